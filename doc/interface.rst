@@ -3,9 +3,9 @@
    interface.rst : Petzite-FCE pins, registers and formats
    ===========================================================================
 
-==================================
+===================================
 Petzite-FCE Interface Specification
-==================================
+===================================
 
 1 Overview
 ==========
@@ -170,8 +170,11 @@ lanes start to send when the FIFO holds four words, so the latency from the
 combiner to the pins is fixed for as long as the stream lasts. A lane that has
 no word at a word boundary sets TX_EMPTY, sends frame and data low for that
 word, and starts again when the FIFO next holds four words. A word that finds
-the FIFO full is dropped and sets TX_FULL. While the tx domain is in reset,
-txN_clk, txN_frame and txN_data are low.
+the FIFO full is dropped and sets TX_FULL. TX_EMPTY is set only when a
+running stream finds the FIFO empty, never during the first fill after a
+reset. While the tx domain is in reset, txN_clk, txN_frame and txN_data are
+low. After a core or tx reset, combiner words are discarded without a status
+bit until both sides of the FIFO have left reset.
 
 6 Sample Alignment
 ==================
@@ -190,8 +193,8 @@ one from each enabled lane, that arrive within 14 core_clk cycles (half a
 sample) of each other. With one lane enabled it starts with that lane's first
 word. The lane skew limit of 80 ns in Table 2 keeps this choice unambiguous.
 
-A FIFO that is full when a word arrives drops its oldest word, sets the lane's
-SLIP bit, and restarts pairing.
+A word that arrives while its lane's FIFO is full sets the lane's SLIP bit
+and restarts pairing, which empties both FIFOs.
 
 7 SPI Port
 ==========
@@ -236,7 +239,8 @@ ignored. Fields not listed read as zero.
    0x00     ID           RO    0xFCE4  Chip identifier
    0x01     CTRL         RW    0x0000  [0] RX0_EN, [1] RX1_EN
    0x02     RESET        W1P   0x0000  [0] CORE, [1] RX0, [2] RX1, [3] TX. Reads give
-                                       the soft resets in progress
+                                       the soft resets whose 32-cycle pulse is
+                                       still running
    0x03     STATUS       W1C   0x0000  [0] SLIP0, [1] SLIP1, [2] OVERRUN, [3] TX_EMPTY,
                                        [4] TX_FULL, [5] APPEND_REFUSED,
                                        [6] CLEAR_REFUSED, [7] SWAP_REFUSED
@@ -306,7 +310,7 @@ resource. A refused request changes nothing except its STATUS bit.
    SPI read during a register update              The read returns the value before or after the update;
                                                   either is correct, and no mixed value is returned
    Write of a W1C bit while hardware sets it      The bit stays set
-   Receive FIFO full                              Oldest word dropped, SLIPn set, pairing restarts
+   Receive FIFO full                              SLIPn set, both FIFOs emptied, pairing restarts
    Transmit FIFO full                             Newest word dropped, TX_FULL set
    Transmit FIFO empty at a word boundary         Idle word sent, TX_EMPTY set, restart at four words
    SPI transfer cut short by spi_cs_n             No effect

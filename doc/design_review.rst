@@ -1,0 +1,192 @@
+..
+   ===========================================================================
+   design_review.rst : findings of the plan reviews and their fixes
+   ===========================================================================
+
+================================
+Petzite-FCE Design Review Record
+================================
+
+1 Method
+========
+
+Before design work started, the plan was reviewed by reviewers who had no part
+in it and who were given only the requirements and the plan. They worked
+concrete cases through it step by step, recomputed its budgets, and reported
+only faults that they could show with a failing case. Findings reported by
+more than one reviewer were merged. The plan was then fixed, and the fixes are
+part of the Petzite-FCE Design Specification.
+
+A later change of the architecture was reviewed in the same way, and its cases
+are numbered S1 to S6.
+
+None of the covering runs and checks below has been run yet. Every one of them
+is planned. The bench runs are those of the Petzite-FCE Design Specification,
+section 11.2.
+
+2 First Review
+==============
+
+Table 1 gives the findings of the first review.
+
+.. list-table:: Table 1. First review
+   :header-rows: 1
+   :widths: 5 38 9 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write placed after the last tap issue reaches row wp + 1 = wp - 511
+       at or before the offset-511 read of that row, and the two-port macro
+       has no conflict handling.
+     - Serious
+     - The write is a slot of the issue stream at C3, between the previous
+       sample's last read and the new sample's first. Stages C0 to C2 run
+       ahead and hold while the sample is late.
+     - Bench run review: offset 511 last and offset 0 first, back-to-back
+       samples. Planned
+   * - R2
+     - A lane with no tap of a link never reloads that link's register, so C9
+       adds a product of an earlier page. A tile with no taps never fires C9
+       and stalls the combiner.
+     - Serious
+     - An end-of-sample marker runs down every lane. Each link register has a
+       loaded flag cleared every sample, and an unloaded link adds zero.
+     - Bench runs review and pages: a link held by one lane after a swap from
+       a page that used the other, and an empty page. Planned
+   * - R3
+     - spi_cs_n rising 10 ns after the last SCLK rise clears the held word
+       before core_clk copies it, and returns the request toggle, which the
+       core takes as a second, all-zero request.
+     - Serious
+     - The word is copied to a hold register and the toggle changes on the
+       last SCLK rise. spi_cs_n resets only the bit counter and shift
+       register. Hold register, toggles and synchronizers are reset by rst_n
+       alone.
+     - Bench run review: spi_cs_n at the earliest edge, transfers cut short at
+       every bit. Planned
+   * - R4
+     - The two receive lanes leave reset on their own clocks and drift in
+       ppm, so index pairing mixes antennas 200 ns apart, stops for good, or
+       applies a swap on different samples. A receive reset can also deliver
+       a false word through the toggle.
+     - Serious
+     - A sample aligner pairs the lanes by arrival and gives all tiles one
+       index, with slip detection and re-pairing. The core ignores the toggle
+       while the lane is in reset. Swap targets lie at least two samples
+       ahead.
+     - Bench runs lanes and resets: lane skew, opposite ppm offsets, each
+       receive reset alone in mid-traffic. Planned
+   * - R5
+     - The sample_cycles figure counted pipeline latency, 31 to 35 cycles for
+       a legal 26-tap lane, so a design that keeps up fails the 28-cycle
+       goal.
+     - Serious
+     - The figure counts occupancy from the write slot to the last slot,
+       page-write slot included. Latency is a separate figure.
+     - Bench run workload, printing sample_cycles and sample_latency with 26
+       taps in one bank and page writes. Planned
+   * - R6
+     - Transmit pad-time spread of about 1.18 ns at slow: data launches on
+       tx_ref fall, the clock on its rise, the input pad passes a fall
+       0.56 ns late, and output pads and unshared paths add 0.62 ns.
+     - Serious
+     - A matched delay of standard cells in the forwarded clock path, sized
+       at both corners. Each lane's pads side by side, launch registers on
+       one leaf with equal routes. The spread budget is shared out.
+     - Transmit spread script at slow and fast on the routed chip. Planned
+   * - R7
+     - Four-entry partial FIFOs for each tile need 3,344 scan flops, about
+       212,000 um2, nearly all of the top's planned 220,000 um2.
+     - Moderate
+     - Partials stay in the tiles until the combiner takes them, since the
+       tiles run in step. The top estimate is 230,000 um2 from about 2,400
+       registers.
+     - First synthesis area report of the top. Planned
+   * - R8
+     - The die is not pad-limited. A 3,760 um die holds about 168 pads
+       against 57 signal and about 24 supply pads.
+     - Serious
+     - None possible with these macros. The tiles alone need a core of at
+       least 2.9 mm, whose ring holds about 144 pads. The die follows the
+       utilization target, the ring is filled with I/O fillers, and the
+       target is listed as not met.
+     - Pad count against ring capacity in the floorplan report. Planned
+   * - R9
+     - SRAM data and mask pins need 1.03 to 1.05 ns of hold at slow and 0.40
+       to 0.41 ns at fast, not 0.85 and 0.34 ns, and no padding cells were
+       budgeted.
+     - Moderate
+     - Hold is taken per pin from the Liberty, the SRAMs are clocked about
+       0.5 ns early, and 500 delay cells a tile are budgeted.
+     - Hold slack of the routed tile at the fast corner. Planned
+
+3 Second Review
+===============
+
+Table 2 gives the findings of the review of the changed plan.
+
+.. list-table:: Table 2. Second review
+   :header-rows: 1
+   :widths: 5 38 9 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a receive lane reset, the aligner paired the first words that
+       came, which could belong to neighbouring samples, so the lanes stayed
+       one sample apart for good.
+     - Serious
+     - Pairing restarts after every lane or core reset, slip or change of
+       CTRL.RX_EN, and starts only with two words within half a sample
+       (14 cycles). The pin lane skew limit is 80 ns.
+     - Bench runs lanes and resets: each receive reset alone with skew of
+       80 ns either way. Planned
+   * - S2
+     - Under 100 ppm of arrival jitter and a page write, a tile with few taps
+       replaced its partial before the slowest tile delivered the same index,
+       so the combiner never saw all four.
+     - Serious
+     - The marker is issued no earlier than W + 8, which keeps the partials
+       of one index together for at least 6 cycles.
+     - Bench run workload with an empty page in one tile, 26 taps in one bank
+       in another, page writes and a fast receive clock. Planned
+   * - S3
+     - The first nibble of a transmitted word could fall on either edge of
+       the forwarded clock, depending on the divider phase at start.
+     - Serious
+     - Beat 0 is centred on a rising edge of the lane clock, and a serializer
+       starts only in that divider phase.
+     - Bench runs lanes and resets: transmit start after a reset at every
+       tx_ref phase. Planned
+   * - S4
+     - Declaring every clock asynchronous also removed the check of the
+       transmit data window against the forwarded clocks.
+     - Serious
+     - tx_ref, tx_fwd, tx_fwd0 and tx_fwd1 are one synchronous group.
+       Maximum delay without hold applies only between groups.
+     - Top timing in func at slow and fast, which must report the output
+       checks of txN_data against tx_fwd0 and tx_fwd1. Planned
+   * - S5
+     - A reset of one side of the transmit FIFO left its pointers
+       inconsistent with the other side, so the FIFO ran with a false fill.
+     - Serious
+     - The core or tx reset clears both pointers, each side is released
+       through its own synchronizer, and writes wait until the write side has
+       seen the read side leave reset.
+     - Bench run resets: core and tx resets alone in each cycle of a FIFO
+       transfer, with the latency checked after each. Planned
+   * - S6
+     - After a reset, taps read delay-line rows not written since the reset,
+       so outputs depended on old or unknown SRAM contents.
+     - Moderate
+     - A history count of samples written, saturating at 512. A tap with an
+       offset not below the count reads zero.
+     - Bench runs resets and review: long offsets right after a reset,
+       against the model's zero-filled delay line. Planned

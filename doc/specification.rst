@@ -1,0 +1,726 @@
+..
+   ===========================================================================
+   specification.rst : Petzite-FCE design, floorplan and clocking
+   ===========================================================================
+
+================================
+Petzite-FCE Design Specification
+================================
+
+1 Design Overview
+=================
+
+Petzite-FCE is a four-channel MIMO fading channel emulator in IHP SG13G2. Four
+complex input channels arrive at 5 MS/s over two source-synchronous receive
+lanes. Every input channel is convolved with four time-varying channel
+responses, one for each output, and the sixteen link contributions are summed
+into four outputs that leave over two transmit lanes. The core clock runs at
+140 MHz, so every sample period of 200 ns holds exactly 28 core cycles.
+
+The design has two levels. The convolver tile ``fce_tile`` is hardened once
+and placed four times as ``u_tile0`` to ``u_tile3``, and input channel t is
+processed in tile t. The chip ``fce_top`` contains the pad ring, the receive
+and transmit lane logic, the sample aligner, the SPI port with the register
+file, the page loader, the combiner and the core clock root. Sixteen SRAM
+macros are used, four in each tile.
+
+Pins, registers, the tap entry, the arithmetic and the tile ports are given in
+the Petzite-FCE Interface Specification and are not repeated here.
+
+2 Data Path and Formats
+=======================
+
+Table 1 gives the width of every quantity in the data path. The widths set
+the multiplier sizes and the port widths, and section 10.2 derives them. The
+binary points are those of the Petzite-FCE Interface Specification, section
+3.3.
+
+.. table:: Table 1. Data path widths
+
+   ======================  =====  ===============================================
+   Quantity                Bits   Format
+   ======================  =====  ===============================================
+   Sample, in and out      12     Signed integer, I and Q, packed {I, Q}
+   Tap entry               64     Fields as in the interface specification
+   Base gain               16     Signed, 14 fraction bits
+   Slope                   10     Signed, units of 2^-24
+   k                       16     Unsigned, saturating
+   Slope x k               26     Signed, shifted right by 10 into gain units
+   Gain                    16     Signed, 14 fraction bits, saturated
+   Product                 29     Signed, 14 fraction bits
+   Lane accumulator        33     Signed, 14 fraction bits, per link, I and Q
+   Lane sum                34     Sum of the two lane accumulators
+   Tile partial            24     Signed, 4 fraction bits, rounded and saturated
+   Chip sum                26     Sum of four partials
+   Output                  12     Signed integer, rounded and saturated
+   ======================  =====  ===============================================
+
+3 Convolver Tile
+================
+
+3.1 Delay line
+--------------
+
+The delay line holds 512 samples in two interleaved banks of
+``RM_IHPSG13_2P_256x32_c2_bm_bist``. Sample address a is stored in bank a[0]
+at row a[8:1], in the low 24 bits of the word. Port A writes and port B reads.
+Lane L holds only the taps whose offset parity equals L, so its read address
+wp - offset falls in bank wp[0] xor L. The two lanes never meet on a bank, and
+the 2x2 crossbar between banks and lanes changes its setting once a sample.
+
+The tile keeps a history count of the samples written since its reset,
+saturating at 512. A tap whose offset is not below the count reads zero
+instead of the bank data. Rows never written since the reset therefore never
+reach the arithmetic, the first 511 samples after a reset are defined, and the
+reference model starts from a delay line of zeros.
+
+3.2 Page store
+--------------
+
+Each lane has one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` holding two pages of 32
+entries at {page, index}, with a tap count for each page beside it. The page
+loader refuses a 27th tap of one parity, so a lane holds at most 26 taps a
+page. A page write goes to the inactive page only and takes one RAM cycle. At
+most one is accepted in a sample, so it delays that sample's reads by one
+cycle at most.
+
+A swap armed with target index s takes effect at the write slot of the sample
+with index s, where the active page changes and k restarts at zero. Every tile
+receives each sample with the same index, so all sixteen links change on one
+sample.
+
+3.3 Issue stream
+----------------
+
+For each sample the tile issues one stream of slots into both lanes. It starts
+with the write slot W, continues with one read slot for each tap of the busier
+lane, and ends with the end-of-sample marker in slot E. The other lane issues
+empty slots until E.
+
+The write slot writes the new sample into bank wp[0] at C3, after the previous
+sample's last read at C3 and before the new sample's first. Offset 511 thus
+reads the oldest sample before it is overwritten, offset 0 reads the new one,
+and a port never reads and writes one row in the same cycle.
+
+The marker is issued in every lane in the slot E = max(W + 8, last read slot),
+and the next write slot follows E. It runs down each lane even when the lane
+has no taps, so every sample produces a partial. The lower bound of W + 8 keeps
+the partials of one index from busy and idle tiles at the tile edges together
+for several cycles (section 10.5).
+
+Stages C0 to C2 of the next sample need only wp + 1, k + 1 and the page bit,
+so they run ahead while the last reads finish. While the next sample is late,
+the write slot waits at C3 and the slots behind it hold. An arriving sample
+waits in a one-entry buffer, and a sample that finds the buffer full is
+dropped and sets the tile's overrun bit.
+
+3.4 Lane pipeline
+-----------------
+
+Each lane has ten stages. Table 2 gives the work of each stage.
+
+.. table:: Table 2. Lane pipeline
+
+   =======  ===================================================================
+   Stage    Work
+   =======  ===================================================================
+   C0       Coefficient RAM read at {page, index}, or a page write
+   C1       RAM output registered beside the macro
+   C2       Row (wp - offset)[8:1] and history check. Slope x k, first half
+   C3       Bank read on port B, or the sample write on port A in the write
+            slot. Slope x k, second half
+   C4       Bank output registered beside the macro
+   C5       Crossbar select. Gain = base + product, saturated
+   C6, C7   Complex multiply in two stages
+   C8       Accumulate into the link register, a single-cycle loop
+   C9       On the marker, lane sums added for each link, rounded, saturated
+            and registered at the tile edge as the partial
+   =======  ===================================================================
+
+The add at C8 stays a single-cycle loop, because consecutive taps may feed the
+same link. Each link register has a loaded flag that clears with every marker.
+The first tap of a link in a sample loads instead of adding, and a link that no
+tap loaded adds zero at C9, so no sum from an earlier sample or page survives.
+
+3.5 Partials and monitor
+------------------------
+
+The tile holds its partial and its sample index at its edge until the next
+marker reaches C9, so it needs no output queue. The monitor keeps, since it
+was last cleared, the largest occupancy E - W + 1 (including a page-write
+cycle in that span, at most 28) and the largest latency from the write slot to
+the cycle in which the partial appears at the tile edge.
+
+4 Chip
+======
+
+4.1 Receive lanes
+-----------------
+
+Each receive lane captures data and frame on both clock edges in registers
+beside the pads. A 12-beat deserializer on the lane clock assembles a 48-bit
+word every 200 ns, copies it into a hold register and changes a toggle. The
+core side sees the toggle through two synchronizer registers, within three
+core cycles and more than 170 ns before the hold register is next written. It
+ignores the toggle while the lane is in reset and takes the toggle's level as
+its reference when the lane's release has reached core_clk, so a reset never
+delivers a word.
+
+4.2 Sample aligner
+------------------
+
+The sample aligner gives the whole core one sample index. Each enabled lane
+feeds a four-word FIFO on core_clk. A sample tick takes one word from each
+enabled lane in the same cycle and hands the four channel samples and their
+index to the four tiles, which therefore run in step. A disabled lane supplies
+zeros.
+
+Pairing restarts after a reset of either lane or of the core data path, after
+a slip, and after any change of CTRL.RX_EN. Until then both FIFOs are empty
+and words are discarded. Pairing starts with the first two words, one from
+each enabled lane, that arrive within 14 core cycles (half a sample) of each
+other, or with one lane enabled, with that lane's first word. The pin lane
+skew is limited to 80 ns so that this match is unambiguous (section 10.4). A
+FIFO that is full when a word arrives sets its lane's slip bit and restarts
+pairing. Both lanes carry one sample clock, so the FIFOs stay near one word
+each.
+
+4.3 SPI port, register file and page loader
+-------------------------------------------
+
+The SPI port runs in mode 0. A shift register on spi_sclk exchanges command,
+address and data with the register file on core_clk through a toggle
+handshake. A received word is copied into a hold register, and the request
+toggle changes, on its last SCLK rise. spi_cs_n high resets only the bit
+counter and the shift register. The hold register, the toggles and their
+synchronizers are reset by rst_n alone, so a transfer cut short does nothing
+and the end of a transfer never raises a second request.
+
+The page loader assembles a 64-bit entry from ENTRY0 to ENTRY3 and, on the
+write of ENTRY3, sends one append request to the selected tile, which writes
+it into the lane of its offset parity and answers with done or refused. CLEAR
+is sent the same way, and a new request waits for the previous answer. An
+accepted SWAP target goes to all four tiles at least one sample period before
+the swap sample, because it lies at least two samples ahead.
+
+4.4 Combiner
+------------
+
+When all four partials are valid, carry one sample index, and that index has
+not been combined yet, the combiner sums them for each output, rounds,
+saturates and writes one entry of two 48-bit words, one for each transmit
+lane, into the transmit FIFO. An index that a tile never produces (after an
+overrun) is skipped.
+
+4.5 Transmit FIFO and lanes
+---------------------------
+
+The transmit FIFO holds eight entries of 96 bits and crosses from core_clk to
+tx_ref with Gray-coded pointers. The read side starts at four entries, which
+fixes the latency for as long as the stream lasts (section 10.6). A running
+stream that finds the FIFO empty at a word boundary sets TX_EMPTY and starts
+again at four entries. A word that finds the FIFO full is dropped and sets
+TX_FULL.
+
+A reset of the core data path or of the tx domain clears both pointers. Each
+side is released through its own synchronizer, and writes stay blocked until
+the write side has seen the read side leave reset. Draining therefore always
+starts from empty at half full, and the latency after any reset is the same.
+
+Each lane serializes 12 nibbles a sample. Data and frame are launched on
+tx_ref falling edges. A divider register toggles on tx_ref rising edges and
+drives the forwarded clock through a clock buffer and a matched delay, so data
+changes midway between forwarded edges. Beat 0 is the beat centred on a rising
+edge of the lane clock, in both directions, and a serializer starts a word only
+in the divider phase where that holds. Both lanes start every word on the same
+edge.
+
+The tx_ref input pad passes a falling edge about 0.56 ns later than a rising
+one at slow, and 0.25 ns later at fast. The forwarded clock path therefore
+carries standard delay cells that match this offset at both corners. The six
+pads of each lane sit side by side, and their launch registers share one clock
+leaf and have equal routes to the pads.
+
+5 Clocks
+========
+
+5.1 Clock definitions
+---------------------
+
+Table 3 lists the clocks by their SDC names, as used in the constraints and in
+the sign-off limits.
+
+.. table:: Table 3. Clocks in the func mode
+
+   ==========  ==========================================  ===========  ===========  ==========
+   Clock       Source                                      Period (ns)  Setup        Hold
+                                                                        uncertainty  uncertainty
+                                                                        (ns)         (ns)
+   ==========  ==========================================  ===========  ===========  ==========
+   core_clk    Pad core_clk                                7.142        0.20         0.05
+   rx_clk0     Pad rx0_clk                                 33.333       1.00         0.05
+   rx_clk1     Pad rx1_clk                                 33.333       1.00         0.05
+   tx_ref      Pad tx_ref                                  16.666       0.50         0.05
+   tx_fwd      Generated, tx_ref / 2, on the clock buffer  33.332       1.00         0.05
+               after the divider register
+   tx_fwd0     Generated from tx_fwd on port tx0_clk       33.332       1.00         0.05
+   tx_fwd1     Generated from tx_fwd on port tx1_clk       33.332       1.00         0.05
+   spi_sclk    Pad spi_sclk                                100.000      3.00         0.05
+   ==========  ==========================================  ===========  ===========  ==========
+
+The setup uncertainty is 200 ps on core_clk and 3% of the period on every
+other clock.
+
+5.2 Clock groups and crossings
+------------------------------
+
+tx_ref, tx_fwd, tx_fwd0 and tx_fwd1 form one synchronous group and are timed
+against each other. This keeps the output windows of the transmit lanes, which
+are launched by tx_ref and checked against tx_fwd0 and tx_fwd1 at the ports,
+under timing. The groups {core_clk}, {rx_clk0}, {rx_clk1}, {tx_ref, tx_fwd,
+tx_fwd0, tx_fwd1} and {spi_sclk} are asynchronous to each other.
+
+Every crossing between groups uses a two-register synchronizer (``fce_sync``)
+or the Gray-pointer FIFO (``fce_async_fifo``). Every crossing path is bounded
+by a maximum delay of 7.0 ns and has no hold check. The bound is one period of
+the fastest capturing clock, so the bits of a Gray pointer never arrive more
+than one code apart, and held data settles before its toggle is seen. The
+asynchronous relation is written as these path constraints alone and not as
+clock groups, because a clock-group exception would also remove the maximum
+delay.
+
+6 Resets
+========
+
+6.1 Reset domains
+-----------------
+
+The pad rst_n asserts every reset asynchronously. The core, rx0, rx1 and tx
+domains, and each side of the transmit FIFO, have their own reset
+synchronizer, which releases its domain two cycles of the domain's clock after
+the last request ends. The soft resets come from the register file as pulses
+of exactly 32 core cycles and enter the same synchronizers. The register file
+and the SPI handshake are reset by rst_n alone. Table 4 lists the domains.
+
+.. table:: Table 4. Reset domains
+
+   ====================  ==========  ==============================================
+   Domain                Clock       Reset requests
+   ====================  ==========  ==============================================
+   Register file, SPI    core_clk    rst_n
+   handshake
+   SPI shift register    spi_sclk    rst_n, and spi_cs_n high for the bit counter
+                                     and shift register
+   Core data path        core_clk    rst_n, RESET.CORE
+   Receive lane n        rx_clkn     rst_n, RESET.RXn
+   Transmit lanes        tx_ref      rst_n, RESET.TX
+   FIFO write side       core_clk    rst_n, RESET.CORE, RESET.TX
+   FIFO read side        tx_ref      rst_n, RESET.CORE, RESET.TX
+   ====================  ==========  ==============================================
+
+Every control register (valid bits, counters, pointers, toggles and
+synchronizer stages) takes its reset asynchronously. Data registers have no
+reset and are used only under a valid bit. A domain whose clock is stopped
+stays in reset until its clock runs, and the core side of each crossing waits
+for the domain's release to reach core_clk before it accepts anything from
+it.
+
+6.2 Reset of one domain alone
+-----------------------------
+
+Table 5 gives what a reset of one domain does while the others keep running.
+No port accepts a transfer while the logic behind it is in reset.
+
+.. table:: Table 5. Reset of one domain
+
+   ==========  ====================================================================
+   Reset       Effect while the other domains run
+   ==========  ====================================================================
+   RESET.CORE  Aligner FIFOs emptied and INDEX set to 0xFFFF. Every tile empties
+               both pages, disarms the swap and clears k, the history count, the
+               sample buffer, the pipeline and the monitor. The combiner forgets
+               the last index. Both FIFO sides clear, and the lanes send idle
+               words from the next word boundary. Appends, clears and swaps are
+               refused with their STATUS bits
+   RESET.RXn   The lane's deserializer and toggle clear and its words are
+               discarded. Pairing restarts after the release. The tiles hold
+               their partials, and the transmit FIFO runs empty, sets TX_EMPTY
+               and restarts at half full when samples flow again
+   RESET.TX    Divider and serializers clear, and the lane pins are low. Both
+               FIFO sides clear, and combiner words are discarded without a
+               status bit until the write side has seen the read side leave
+               reset
+   ==========  ====================================================================
+
+TX_EMPTY is set only when a running stream finds the FIFO empty, and not when
+a reset of the FIFO stops the stream.
+
+6.3 Reset lengths
+-----------------
+
+rst_n must be held low for at least 250 ns. A soft reset lasts exactly 32
+core cycles (228.6 ns). Table 6 gives what each reset must clear and what that
+needs.
+
+.. table:: Table 6. Needs of the reset lengths
+
+   ======================  =======================================================
+   Item cleared            Need
+   ======================  =======================================================
+   Clocks                  None, because every control register clears
+                           asynchronously. Release follows two cycles later
+   Pipelines               None. Tile stages, sample buffer, deserializers and
+                           serializers lose their valid bits at once
+   Reset network           A few ns at slow to every register
+   Receive toggle          Three core cycles, for the toggle change caused by the
+                           reset to pass the core-side synchronizer
+   Release of a domain     Three core cycles, to return to core_clk
+   Transmit FIFO           None. Both sides and both pointer synchronizers clear
+   ======================  =======================================================
+
+The largest need is three core cycles (21 ns) beside the reset network, so a
+soft reset has about ten times the length it needs, and rst_n more.
+
+7 Modes and Test
+================
+
+There are two modes. In ``func`` the clocks of Table 3 apply, and scan_en and
+test_mode are low. In ``shift`` every clock pin is driven at 25 MHz (40 ns)
+with 1.2 ns of setup uncertainty, and scan_en and test_mode are high. Where
+the shift constraints keep tx_fwd, it is tx_ref / 2 with an 80 ns period.
+
+The design has full scan. Clock gates are ``sg13g2_slgcp_1`` cells behind the
+wrapper ``fce_clock_gate``, with their test enable driven by scan_en. test_mode
+bypasses the reset synchronizers and masks the soft reset requests, so every
+reset follows rst_n directly. Table 7 lists the twelve chains.
+
+.. table:: Table 7. Scan chains
+
+   ===============  ==========  ====================================================
+   scan_in index    Count       Chains
+   ===============  ==========  ====================================================
+   2t, 2t + 1       8           Tile t, two chains stitched inside the tile
+   8 to 10          3           Top registers on core_clk
+   11               1           Mixed chain of rx_clk0, rx_clk1, tx_ref and spi_sclk
+                                segments
+   ===============  ==========  ====================================================
+
+In the mixed chain the segments are joined through lockup latches at the top,
+and the registers on falling edges come first in each segment, so that every
+register holds its own bit of the shift.
+
+8 Floorplan and Power
+=====================
+
+8.1 Utilization
+---------------
+
+Utilization is the area of standard cells (fill and decap excluded) and
+macros, or of tiles at the top, over the core area. It is the figure that
+OpenROAD reports. The target is 53% in the tile and 50% at the top.
+
+8.2 Tile
+--------
+
+The tile is an upright rectangle of 1.5:1 with a core of about 934 x 1401 um
+(section 10.3). All macros sit against the outer long edge. Table 8 gives the
+stack from south to north.
+
+.. table:: Table 8. Tile macro stack, south to north
+
+   =================  ===============================  ================  =========
+   Row                Macro                            Size (um)         Pins face
+   =================  ===============================  ================  =========
+   Coefficient RAM 0  RM_IHPSG13_1P_64x64_c2_bm_bist   784.48 x 64.36    North
+   Lane 0 logic
+   Bank 0             RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97   South
+   Bank 1             RM_IHPSG13_2P_256x32_c2_bm_bist  702.83 x 136.97   North
+   Lane 1 logic
+   Coefficient RAM 1  RM_IHPSG13_1P_64x64_c2_bm_bist   784.48 x 64.36    South
+   =================  ===============================  ================  =========
+
+Each lane's logic therefore faces its own coefficient RAM and one bank. The
+channel of about 230 um beside the banks holds the write path, the crossbar
+and the lane sums, next to the interface pins at mid height on the inner long
+edge. Every tile input feeds a register within 50 um of its pin, and every
+tile output comes from a register. Every SRAM DOUT bit feeds one register
+within 50 um of its pin and nothing else.
+
+The tile routes signals on Metal1 to Metal5 and carries its grid on TopMetal1.
+Metal5 stripes over the SRAMs reach their Metal4 supply pins.
+
+8.3 Chip
+--------
+
+The chip places the tiles 2x2 around a central vertical band, with a plain
+channel of at most 50 um between the north and south tiles of each column.
+u_tile0 is placed south-west in R0, u_tile1 north-west in MX, u_tile2
+south-east in MY and u_tile3 north-east in R180, so every interface edge faces
+the band. The band holds the aligner, combiner, register file and page loader,
+with the core_clk root at the die centre. The receive logic sits in a west
+strip beside its pads, the transmit logic in an east strip, and the SPI logic
+at the north end of the band.
+
+The die is set by the utilization target and not by the pads. The core is
+about 3,320 um square and the die about 3,760 um (section 10.3). Each edge then
+has room for 42 pads of 80 um between the corner cells, 168 in all, against 57
+signal pads and about 24 supply pads, and the ring is completed with I/O
+fillers. The die is therefore not pad-limited. That target cannot be met with
+these macros and stands as not met. Table 9 gives the pads of each edge.
+
+.. table:: Table 9. Pad ring
+
+   ======  =============================================  ======  ======  =====
+   Edge    Signal pads                                    Signal  Supply  Slots
+   ======  =============================================  ======  ======  =====
+   West    core_clk (southmost slot), receive lanes 0, 1  13      6       42
+   South   rst_n, next to the south-west corner           1       6       42
+   East    tx_ref, transmit lanes 0, 1                    13      6       42
+   North   SPI, scan_en, test_mode, scan_in, scan_out     30      6       42
+   ======  =============================================  ======  ======  =====
+
+Every pad is an ``sg13g2_IOPad*`` cell, and outputs use the 30 mA pad. The
+supply pads of each edge are two VDD, two VSS, one IOVDD and one IOVSS.
+
+8.4 Clock distribution
+----------------------
+
+core_clk runs from its pad to the die centre and then in an H to the four tile
+clock pins, which sit at the middle of each interface edge. The planned
+insertion is 2.3 ns to the tile pins and 1.5 to 2.0 ns inside a tile, against
+6.0 ns. The four tiles are one hardened block, so their internal insertion is
+equal up to on-chip variation, and the top registers on core_clk are balanced
+to the tile registers to hold 0.8 ns of skew chip-wide. The SRAM clock pins
+take their clock about 0.5 ns ahead of the registers around them (section
+9.4).
+
+Each receive lane has its own small tree beside its pads, with at most 3.5 ns
+of insertion and 0.8 ns of arrival spread at the lane's capture registers.
+The transmit lanes share one tx_ref tree beside their pads.
+
+8.5 Power
+---------
+
+The top carries power on TopMetal2 and TopMetal1, and over the tiles on
+TopMetal2 alone, joined to the tiles' TopMetal1 grid pins. The static IR drop
+of 3% per rail is shared as 1.5% in the tile and 1.5% at the top, because the
+two drops add. The SRAMs are abstract views in the layout and their Liberty
+gives no leakage, so static IR and power figures inside the macro outlines are
+estimates.
+
+9 Budgets
+=========
+
+9.1 Pin budgets
+---------------
+
+The interface windows give the budgets at the pins in Table 10. The SPI
+input window is read as 10 ns either side of the rising edge.
+
+.. table:: Table 10. Pin budgets
+
+   ===================  ==============================================================
+   Port                 Budget against its clock at the pin
+   ===================  ==============================================================
+   rxN_data, rxN_frame  Input delay min 3.0 ns, max 13.667 ns, both edges
+   txN_data, txN_frame  Output delay min -3.5 ns, max 3.5 ns against tx_fwdN, both
+                        edges, into 8 pF
+   spi_mosi, spi_cs_n   Input delay min 10 ns, max 90 ns from SCLK rise
+   spi_miso             Output delay max 10 ns to SCLK rise, launched on the fall
+   scan_in              Input delay min 10 ns, max 20 ns in shift
+   scan_out             Output delay max 8 ns in shift
+   ===================  ==============================================================
+
+At the tile boundary, 6.942 ns are left of the core_clk period after
+uncertainty. The top takes 4.0 ns for its launch register, the wire across the
+band and its own logic, and the tile keeps 2.9 ns to its edge register. The
+top delivers the tile reset within 2.5 ns.
+
+9.2 Receive capture
+-------------------
+
+A capture register sees the pin window shifted by its clock insertion Lc and
+its data delay Ld. Setup holds while Ld - Lc stays below 3.0 ns less the
+1.0 ns uncertainty and the register's setup time, about +1.9 ns. Hold holds
+while Ld - Lc stays above -3.0 ns plus 0.05 ns and the hold time, about
+-2.9 ns. The data delay of every bit of a lane must stay in that band at both
+corners, with the lane's 0.8 ns of clock spread inside it.
+
+9.3 Transmit spread
+-------------------
+
+The transmit pad-time spread of data, frame and clock is at most 1.0 ns at
+both corners. Table 11 shares it out.
+
+.. table:: Table 11. Transmit spread
+
+   ===================================================  =========
+   Contribution                                         ns
+   ===================================================  =========
+   Residual input-pad edge offset after matched delay   0.2
+   Output-pad on-chip variation                         0.4
+   Output-pad rise against fall                         0.2
+   Launch and routing mismatch                          0.2
+   Total                                                1.0
+   ===================================================  =========
+
+9.4 SRAM timing
+---------------
+
+Both SRAMs have 5.2 to 5.4 ns from clock to DOUT at the slow corner, against
+a 7.142 ns period. About 1.5 ns remain after uncertainty, and the early SRAM
+clock adds about 0.5 ns, so each DOUT bit drives one register within 50 um of
+its pin and nothing else.
+
+The SRAM inputs need hold of 0.85 ns (address) and 1.03 to 1.05 ns (data and
+mask) at slow, and 0.34 and 0.40 to 0.41 ns at fast, per pin in the macros'
+slow and fast Liberty views. Clocking the SRAMs about 0.5 ns early covers about
+half of that and costs little, because the setup times at these inputs are
+below zero. The flow pads the rest, budgeted as an estimate at 500 delay cells
+a tile until the routed tile gives the count.
+
+10 Derivation of Sizes and Margins
+==================================
+
+10.1 Cycles and tap slots
+-------------------------
+
+140 MHz over 5 MS/s gives 28 core cycles a sample. One sample needs one write
+slot, at most one page-write cycle and one read slot for each tap of the
+busier lane. 28 = 1 + 1 + 26, so each lane holds at most 26 taps, 52 a tile.
+The 48 taps of a channel (12 for each of four links) fit with any split of
+parity up to 26 to 22.
+
+Page writes are limited by SPI to one in about 13 us (four 32-clock writes at
+10 MHz), one in 64 samples. The sustained occupancy is therefore at most 27
+cycles, which leaves room for a receive clock that runs faster than the core
+clock.
+
+10.2 Arithmetic widths
+----------------------
+
+A product is the sum of two 12 x 16 products, so its magnitude is below 2^27
+and it fits in 29 bits. A lane accumulates at most 26 products for one link,
+and 26 x 2^27 < 2^32, so the 33-bit accumulator never wraps with a legal page.
+The sum of both lanes is below 52 x 2^27 < 2^33 and fits in 34 bits. After the
+shift by 10 it is below 52 x 2^17 < 2^23, so the 24-bit partial never
+saturates with a legal page, and saturation is kept as a guard. The sum of
+four partials needs 26 bits. After the shift by 4 it can exceed 12 bits, so
+the output saturation clips with strong gains.
+
+10.3 Core and die sizes
+-----------------------
+
+The tile macros use 293,511 um2 (two banks of 702.83 x 136.97 um and two
+coefficient RAMs of 784.48 x 64.36 um). With an estimated 400,000 um2 of
+placed cells, 53% gives a core of 1,308,500 um2, about 934 x 1401 um at 1.5:1,
+which leaves a channel of 231 um beside the banks and 150 um beside the
+coefficient RAMs.
+
+The top has about 2,400 registers, mostly in the transmit and aligner FIFOs,
+and an estimated 230,000 um2 of cells. With four tiles of about
+1,320,000 um2 including their margins, 50% gives a core of 11,020,000 um2,
+about 3,320 um square, and with 180 um pads and a 40 um gap a die of about
+3,760 um. The four tiles alone need a core of at least 2.9 mm, whose ring
+would hold about 144 pads, so no smaller die would be pad-limited either, nor
+would one MAC lane a tile change this. These sizes rest on estimated cell
+areas, and the first synthesis replaces them.
+
+10.4 Pairing window and lane skew
+---------------------------------
+
+Half a sample is 100 ns, 14 core cycles. The arrival of a word at the aligner
+follows its pin time by a fixed delay plus the sampling phase and resolution
+of the toggle synchronizer, and the mismatch of the two lanes' pads, clock
+trees and deserializers. Together these change the difference between the two
+lanes' arrivals by up to about 20 ns, just under three core cycles. With a pin
+skew of at most 80 ns, the words of one sample arrive less than 100 ns apart,
+and words of neighbouring samples arrive more than 200 - 80 - 20 = 100 ns
+apart. Only words of one sample can then pair within 14 cycles. A limit of
+100 ns would leave no such margin.
+
+10.5 End-of-sample marker
+-------------------------
+
+A partial appears at the tile edge a fixed number of cycles P after its marker
+slot and stays until the next one. A tile with no taps has E = W + 8. A tile
+with 26 taps in one lane and a page write has E = W + 27, and may lag the idle
+tile by d cycles when a sample arrived early. Because the synchronizers
+quantize arrival times, sample ticks arrive 27 to 29 cycles apart, and 27
+occurs more often when the receive clock runs fast.
+
+With a tick spacing T, the idle tile holds partial n until W + T + 8 + P, and
+the busy tile presents it from W + d + 27 + P. Both are present for
+T - 19 - d cycles. With T = 27 and d up to 2 (one cycle from a short spacing
+and one from a page write), they overlap for at least 6 cycles. Without the
+lower bound of W + 8, the overlap would be T - 27 - d, which is zero or less,
+and the combiner could miss the index.
+
+10.6 Transmit FIFO
+------------------
+
+The combiner writes one entry every 200 ns, with a jitter of a few tens of
+nanoseconds from tap counts and arrival times, and the lanes read one every
+200 ns of tx_ref. Starting at half full leaves four entries of margin each
+way. Jitter and pointer synchronizers use less than one, and the other three
+absorb the drift between the receive source and tx_ref, about 3 ms at a
+200 ppm offset. An unbroken stream therefore needs tx_ref derived from the
+same reference as the receive lanes. Otherwise the FIFO runs empty or full at
+that interval and restarts at half full. The latency from combiner to pins is
+three sample periods plus the pointer synchronizer and the divider phase,
+about 0.7 us.
+
+10.7 Cell estimates
+-------------------
+
+The planning estimate is 17,000 cells (400,000 um2) for each tile and 13,000
+cells (230,000 um2) for the top, 81,000 cells in all. The first synthesis
+replaces it, and the outline is fixed from that synthesis at RTL freeze.
+
+11 Verification
+===============
+
+11.1 Reference model
+--------------------
+
+The reference model (``model/fce_model.py``) computes the outputs bit-exactly
+from the interface arithmetic, by sample index, starting from a delay line of
+zeros and applying page swaps at their target index.
+
+11.2 Chip testbench
+-------------------
+
+The chip testbench drives the pins of ``fce_top`` with receive lanes, an SPI
+host and a transmit receiver, and checks every output word against the
+reference model. It is written from this specification and the interface
+specification, independently of the RTL. Table 12 lists its runs. None of
+them has been run yet.
+
+.. table:: Table 12. Testbench runs
+
+   ========  ==============================================================  =======
+   Run       Content                                                         Status
+   ========  ==============================================================  =======
+   workload  Sustained traffic, 26 taps in one bank, page writes active,     Planned
+             activity for power
+   resets    Each reset alone in mid-traffic and all together, at minimum    Planned
+             length, from a random state, in each cycle of a crossing,
+             with an access in the first cycle after the reset
+   review    The failing cases of the design review                          Planned
+   lanes     Lane skew to 80 ns, opposite ppm offsets, slips, one lane,      Planned
+             CTRL.RX_EN changes, transmit start phase
+   pages     Appends, clears and swaps with every refusal                    Planned
+   status    STATUS, MONITOR and TILE registers, reads during updates        Planned
+   ========  ==============================================================  =======
+
+The workload run reads every tile's monitor over SPI and prints
+``FIGURE sample_cycles N``, the largest occupancy, which must not exceed 28,
+and ``FIGURE sample_latency N``, the largest write-to-partial latency. A scan
+shift simulation through every chain and a four-state simulation in which no
+control output is unknown after reset are planned as well.
+
+11.3 RTL freeze
+---------------
+
+The RTL is not frozen yet. The cell estimates of section 10.7 stand until the
+first synthesis, and sign-off has not been run at any level.
