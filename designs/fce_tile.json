@@ -1,0 +1,71 @@
+{
+  "top": "fce_tile",
+  "files": [
+    "rtl/tile/fce_bank_ram.sv",
+    "rtl/tile/fce_coef_ram.sv",
+    "rtl/tile/fce_tile_pages.sv",
+    "rtl/tile/fce_tile_issue.sv",
+    "rtl/tile/fce_tile_lane.sv",
+    "rtl/tile/fce_tile_monitor.sv",
+    "rtl/tile/fce_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "fce_tb",
+    "files": [
+      "rtl/common/fce_sync.sv",
+      "rtl/common/fce_reset_sync.sv",
+      "rtl/common/fce_clock_gate.sv",
+      "rtl/common/fce_clock_buffer.sv",
+      "rtl/common/fce_delay_line.sv",
+      "rtl/common/fce_async_fifo.sv",
+      "rtl/top/fce_reset_ctrl.sv",
+      "rtl/top/fce_rx_lane.sv",
+      "rtl/top/fce_aligner.sv",
+      "rtl/top/fce_spi.sv",
+      "rtl/top/fce_regfile.sv",
+      "rtl/top/fce_loader.sv",
+      "rtl/top/fce_combiner.sv",
+      "rtl/top/fce_tx.sv",
+      "rtl/top/fce_top.sv",
+      "tb/fce_tb.sv"
+    ],
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fce_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "constraints/fce_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sample_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
