@@ -303,8 +303,7 @@ resource. A refused request changes nothing except its STATUS bit.
    SWAP while a swap is armed                     Refused, SWAP_REFUSED
    Append, CLEAR or SWAP during a core reset      Refused with its STATUS bit
    Page write against a running page              The running page is never written, so samples are not
-                                                  disturbed. A page write may delay one sample's reads
-                                                  by one cycle inside the tile
+                                                  disturbed, and reads are never delayed
    Sample arrives while the tile is still busy    Held in a one-entry buffer. A sample that finds the
                                                   buffer full is dropped and sets OVERRUN
    SPI read during a register update              The read returns the value before or after the update;

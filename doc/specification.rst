@@ -80,9 +80,9 @@ reference model starts from a delay line of zeros.
 Each lane has one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` holding two pages of 32
 entries at {page, index}, with a tap count for each page beside it. The page
 loader refuses a 27th tap of one parity, so a lane holds at most 26 taps a
-page. A page write goes to the inactive page only and takes one RAM cycle. At
-most one is accepted in a sample, so it delays that sample's reads by one
-cycle at most.
+page. A page write goes to the inactive page only and takes one RAM cycle. It
+uses a C0 cycle in which its lane reads nothing. The write slot of every
+sample is such a cycle, so a page write never delays a read.
 
 A swap armed with target index s takes effect at the write slot of the sample
 with index s, where the active page changes and k restarts at zero. Every tile
@@ -147,8 +147,8 @@ tap loaded adds zero at C9, so no sum from an earlier sample or page survives.
 
 The tile holds its partial and its sample index at its edge until the next
 marker reaches C9, so it needs no output queue. The monitor keeps, since it
-was last cleared, the largest occupancy E - W + 1 (including a page-write
-cycle in that span, at most 28) and the largest latency from the write slot to
+was last cleared, the largest occupancy E - W + 1 (at most 27) and the
+largest latency from the write slot to
 the cycle in which the partial appears at the tile edge.
 
 4 Chip
@@ -586,8 +586,11 @@ a tile until the routed tile gives the count.
 -------------------------
 
 140 MHz over 5 MS/s gives 28 core cycles a sample. One sample needs one write
-slot, at most one page-write cycle and one read slot for each tap of the
-busier lane. 28 = 1 + 1 + 26, so each lane holds at most 26 taps, 52 a tile.
+slot and one read slot for each tap of the busier lane. The plan set aside one
+more cycle for a page write, so 28 = 1 + 1 + 26 and each lane holds at most 26
+taps, 52 a tile. Because the page write shares the write slot's idle RAM
+cycle, a sample occupies at most 27 cycles and the spare cycle is margin for a
+receive clock that runs fast.
 The 48 taps of a channel (12 for each of four links) fit with any split of
 parity up to 26 to 22.
 
@@ -644,17 +647,16 @@ apart. Only words of one sample can then pair within 14 cycles. A limit of
 
 A partial appears at the tile edge a fixed number of cycles P after its marker
 slot and stays until the next one. A tile with no taps has E = W + 8. A tile
-with 26 taps in one lane and a page write has E = W + 27, and may lag the idle
-tile by d cycles when a sample arrived early. Because the synchronizers
-quantize arrival times, sample ticks arrive 27 to 29 cycles apart, and 27
-occurs more often when the receive clock runs fast.
+with 26 taps in one lane has E = W + 26, and may lag the idle tile by d cycles
+when its sample waited in the buffer. Because the synchronizers quantize
+arrival times, sample ticks arrive 27 to 29 cycles apart, and 27 occurs more
+often when the receive clock runs fast.
 
 With a tick spacing T, the idle tile holds partial n until W + T + 8 + P, and
-the busy tile presents it from W + d + 27 + P. Both are present for
-T - 19 - d cycles. With T = 27 and d up to 2 (one cycle from a short spacing
-and one from a page write), they overlap for at least 6 cycles. Without the
-lower bound of W + 8, the overlap would be T - 27 - d, which is zero or less,
-and the combiner could miss the index.
+the busy tile presents it from W + d + 26 + P. Both are present for
+T - 18 - d cycles. With T = 27 and d up to 1, they overlap for at least 8
+cycles. Without the lower bound of W + 8, the overlap would be T - 26 - d,
+which is one cycle or less, and the combiner could miss the index.
 
 10.6 Transmit FIFO
 ------------------
