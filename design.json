@@ -62,8 +62,21 @@
     "files": [
       "tb/fce_tb.sv"
     ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=review +seed=2",
+      "+test=spi +seed=3",
+      "+test=lanes +seed=4",
+      "+test=resets_soft +seed=5",
+      "+test=resets_pin +seed=6",
+      "+test=pages +seed=7",
+      "+test=events +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

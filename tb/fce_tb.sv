@@ -1,0 +1,718 @@
+// =============================================================================
+// fce_tb.sv : self-checking chip testbench driven by case programs
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module fce_tb;
+
+  localparam int SLOTS      = 16384;
+  localparam int PROG_WORDS = 65536;
+  localparam int MAX_ERRORS = 40;
+
+  // ---------------------------------------------------------------------------
+  // Program operations
+  // ---------------------------------------------------------------------------
+
+  localparam int OP_END         = 8'h00;
+  localparam int OP_WAIT_SLOT   = 8'h01;
+  localparam int OP_WAIT_NS     = 8'h02;
+  localparam int OP_SPI_WRITE   = 8'h03;
+  localparam int OP_SPI_READ    = 8'h04;
+  localparam int OP_RST_PIN     = 8'h06;
+  localparam int OP_RX_PERIOD   = 8'h07;
+  localparam int OP_TX_REF      = 8'h08;
+  localparam int OP_SPI_CUT     = 8'h09;
+  localparam int OP_ALIGN       = 8'h0A;
+  localparam int OP_SPI_CLOCK   = 8'h0B;
+  localparam int OP_FIGURES     = 8'h0C;
+  localparam int OP_MATCH       = 8'h0D;
+  localparam int OP_TOLERANCE   = 8'h0E;
+  localparam int OP_READ_RANGE  = 8'h0F;
+  localparam int OP_START_LANES = 8'h10;
+  localparam int OP_FIRST_SLOT  = 8'h11;
+  localparam int OP_CENTER      = 8'h12;
+  localparam int OP_TX_LOW      = 8'h13;
+  localparam int OP_SPI_EARLY   = 8'h14;
+  localparam int OP_DRAIN       = 8'h15;
+  localparam int OP_WATCH       = 8'h16;
+
+  localparam int MATCH_LATENCY = 0;
+  localparam int MATCH_SEARCH  = 1;
+
+  // ---------------------------------------------------------------------------
+  // Chip pins
+  // ---------------------------------------------------------------------------
+
+  logic        core_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        tx_ref = 1'b0;
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [11:0] scan_in = '0;
+
+  logic        rx_clk   [2];
+  logic        rx_frame [2];
+  logic [3:0]  rx_data  [2];
+
+  wire         tx0_clk;
+  wire         tx0_frame;
+  wire  [3:0]  tx0_data;
+  wire         tx1_clk;
+  wire         tx1_frame;
+  wire  [3:0]  tx1_data;
+  wire         spi_miso;
+  wire  [11:0] scan_out;
+
+  fce_top dut (
+    .core_clk  (core_clk),
+    .rst_n     (rst_n),
+    .rx0_clk   (rx_clk[0]),
+    .rx0_frame (rx_frame[0]),
+    .rx0_data  (rx_data[0]),
+    .rx1_clk   (rx_clk[1]),
+    .rx1_frame (rx_frame[1]),
+    .rx1_data  (rx_data[1]),
+    .tx_ref    (tx_ref),
+    .tx0_clk   (tx0_clk),
+    .tx0_frame (tx0_frame),
+    .tx0_data  (tx0_data),
+    .tx1_clk   (tx1_clk),
+    .tx1_frame (tx1_frame),
+    .tx1_data  (tx1_data),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Case data
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] program_words [PROG_WORDS];
+  logic [97:0] stimulus      [SLOTS];
+  logic [97:0] expected      [SLOTS];
+
+  string       test_name;
+  int          seed;
+  real         core_period;
+  int          errors;
+  int          checked_words;
+  bit          verbose;
+  real         trace_from = 0.0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= MAX_ERRORS) begin
+      $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+    end
+    if (errors == MAX_ERRORS) begin
+      $display("BENCH FAIL too many errors, stopping");
+      $finish;
+    end
+  endtask
+
+  task automatic wait_until(input real moment);
+    if (moment > $realtime) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core clock and transmit reference
+  // ---------------------------------------------------------------------------
+
+  real core_phase;
+  real tx_ref_phase;
+
+  initial begin
+    wait (core_period > 0.0);
+    #(core_phase);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  real tx_ref_period = 1000.0 / 60.0;
+  bit  tx_ref_run = 1'b1;
+
+  initial begin
+    real next_edge;
+    wait (core_period > 0.0);
+    next_edge = tx_ref_phase;
+    forever begin
+      wait_until(next_edge);
+      if (tx_ref_run) begin
+        tx_ref = ~tx_ref;
+      end else begin
+        tx_ref = 1'b0;
+      end
+      next_edge = next_edge + tx_ref_period / 2.0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Receive lanes
+  // ---------------------------------------------------------------------------
+
+  // Each lane counts word slots on its own clock, so a lane that idles in a
+  // slot still advances and stays in step with the other.
+  real rx_period  [2];
+  int  rx_slot    [2];
+  real sent_time  [2][SLOTS];
+  bit  sent_valid [2][SLOTS];
+  bit  lane_enabled [2];
+  int  slots_completed = 0;
+
+  initial begin
+    for (int lane = 0; lane < 2; lane++) begin
+      rx_clk[lane] = 1'b0;
+      rx_frame[lane] = 1'b0;
+      rx_data[lane] = 4'h0;
+      rx_period[lane] = 100.0 / 3.0;
+      rx_slot[lane] = 0;
+      lane_enabled[lane] = 1'b0;
+    end
+  end
+
+  task automatic run_lane(input int lane, input real start);
+    real         edge_time;
+    int          beat;
+    logic [47:0] word;
+    bit          sending;
+    edge_time = start;
+    beat = 0;
+    sending = 1'b0;
+    word = '0;
+    forever begin
+      wait_until(edge_time - rx_period[lane] / 4.0);
+      if (beat == 0) begin
+        sending = rx_slot[lane] < SLOTS && stimulus[rx_slot[lane]][96 + lane] === 1'b1;
+        word = sending ? (lane == 0 ? stimulus[rx_slot[lane]][95:48]
+                                    : stimulus[rx_slot[lane]][47:0]) : 48'h0;
+      end
+      rx_frame[lane] = sending && beat == 0;
+      rx_data[lane] = word[47 - 4 * beat -: 4];
+      wait_until(edge_time);
+      rx_clk[lane] = (beat % 2 == 0);
+      if (beat == 11) begin
+        if (rx_slot[lane] < SLOTS) begin
+          sent_time[lane][rx_slot[lane]] = edge_time;
+          sent_valid[lane][rx_slot[lane]] = sending;
+        end
+        rx_slot[lane]++;
+        slots_completed = slots_done();
+      end
+      beat = (beat + 1) % 12;
+      edge_time = edge_time + rx_period[lane] / 2.0;
+    end
+  endtask
+
+  // Reference time of a slot: the last beat of the later enabled lane.
+  function automatic real slot_time(input int slot);
+    real latest;
+    latest = -1.0;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (sent_valid[lane][slot] && lane_enabled[lane] && sent_time[lane][slot] > latest) begin
+        latest = sent_time[lane][slot];
+      end
+    end
+    return latest;
+  endfunction
+
+  function automatic int slots_done();
+    return rx_slot[0] < rx_slot[1] ? rx_slot[0] : rx_slot[1];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // SPI host
+  // ---------------------------------------------------------------------------
+
+  real spi_half = 50.0;
+  bit  spi_early_release = 1'b0;
+  real last_write_edge;
+
+  // A cut at or above zero ends the transfer after that many rising edges.
+  task automatic spi_transfer(input logic [7:0] command, input logic [7:0] address,
+                              input logic [15:0] data, input int cut,
+                              output logic [15:0] read_data);
+    logic [39:0] outgoing;
+    int          edges;
+    int          stop;
+    edges = command == 8'h03 ? 40 : 32;
+    outgoing = {command, address, command == 8'h03 ? 24'h0 : {data, 8'h0}};
+    stop = cut >= 0 ? cut : edges;
+    read_data = '0;
+    spi_cs_n = 1'b0;
+    spi_mosi = outgoing[39];
+    #(spi_half);
+    for (int bit_number = 0; bit_number < stop; bit_number++) begin
+      spi_sclk = 1'b1;
+      if (bit_number >= 24 && command == 8'h03) begin
+        read_data = {read_data[14:0], spi_miso};
+      end else if (spi_miso !== 1'b0) begin
+        fail($sformatf("spi_miso is %b outside read data, rising edge %0d", spi_miso, bit_number + 1));
+      end
+      if (bit_number == stop - 1) begin
+        if (bit_number == 31 && command == 8'h02) begin
+          last_write_edge = $realtime;
+        end
+        if (spi_early_release || cut >= 0) begin
+          #10.0;
+          spi_cs_n = 1'b1;
+          #(spi_half - 10.0);
+          spi_sclk = 1'b0;
+        end else begin
+          #(spi_half);
+          spi_sclk = 1'b0;
+          #(spi_half);
+          spi_cs_n = 1'b1;
+        end
+      end else begin
+        #(spi_half);
+        spi_sclk = 1'b0;
+        spi_mosi = outgoing[38 - bit_number < 0 ? 0 : 38 - bit_number];
+        #(spi_half);
+      end
+    end
+    if (stop == 0) begin
+      #10.0;
+      spi_cs_n = 1'b1;
+    end
+    spi_mosi = 1'b0;
+    #(spi_half > 60.0 ? spi_half : 60.0);
+    if (spi_miso !== 1'b0) begin
+      fail($sformatf("spi_miso is %b after the transfer", spi_miso));
+    end
+  endtask
+
+  task automatic spi_write(input logic [7:0] address, input logic [15:0] data);
+    logic [15:0] unused;
+    spi_transfer(8'h02, address, data, -1, unused);
+    if (address == 8'h01) begin
+      lane_enabled[0] = data[0];
+      lane_enabled[1] = data[1];
+    end
+  endtask
+
+  task automatic spi_read(input logic [7:0] address, output logic [15:0] value);
+    spi_transfer(8'h03, address, 16'h0, -1, value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Transmit lanes: DDR capture as a DAC board would see them
+  // ---------------------------------------------------------------------------
+
+  int          tx_beat   [2] = '{12, 12};
+  logic [47:0] tx_shift  [2];
+  real         tx_start  [2];
+  real         tx_edge   [2] = '{-100.0, -100.0};
+  real         tx_change [2] = '{-100.0, -100.0};
+  bit          word_ready [2];
+  real         word_time  [2];
+  logic [47:0] word_data  [2];
+  bit          center_check = 1'b1;
+  bit          tx_watch = 1'b1;
+  real         window_ns = 3.5;
+
+  task automatic tx_capture(input int lane, input bit rising, input logic frame,
+                            input logic [3:0] nibble);
+    if (!tx_watch) begin
+      tx_beat[lane] = 12;
+      word_ready[lane] = 1'b0;
+      return;
+    end
+    if (center_check && $realtime - tx_change[lane] < window_ns) begin
+      fail($sformatf("tx%0d data changed %0.3f ns before a clock edge", lane,
+                     $realtime - tx_change[lane]));
+    end
+    if (trace_from > 0.0 && $realtime >= trace_from && $realtime <= trace_from + 1000.0) begin
+      $display("fce_tb: trace %0.3f tx%0d %s frame %b data %h beat %0d rst_n %b", $realtime, lane,
+               rising ? "rise" : "fall", frame, nibble, tx_beat[lane], rst_n);
+    end
+    // A transmit reset stops the clock inside a word, which is then dropped.
+    if (tx_beat[lane] < 12 && $realtime - tx_edge[lane] > 25.0) begin
+      if (center_check) begin
+        fail($sformatf("tx%0d clock stopped after %0d beats of a word", lane, tx_beat[lane]));
+      end
+      tx_beat[lane] = 12;
+    end
+    tx_edge[lane] = $realtime;
+    if ($isunknown({frame, nibble})) begin
+      fail($sformatf("tx%0d frame or data unknown", lane));
+    end
+    if (rising && frame === 1'b1) begin
+      if (tx_beat[lane] != 12) begin
+        fail($sformatf("tx%0d frame after %0d beats of a word", lane, tx_beat[lane]));
+      end
+      tx_beat[lane] = 0;
+      tx_start[lane] = $realtime;
+    end
+    if (tx_beat[lane] < 12) begin
+      tx_shift[lane] = {tx_shift[lane][43:0], nibble};
+      tx_beat[lane]++;
+      if (tx_beat[lane] == 12) begin
+        word_done(lane);
+      end
+    end else if (center_check && nibble !== 4'h0) begin
+      fail($sformatf("tx%0d data %h outside a word", lane, nibble));
+    end
+  endtask
+
+  always @(posedge tx0_clk) tx_capture(0, 1'b1, tx0_frame, tx0_data);
+  always @(negedge tx0_clk) tx_capture(0, 1'b0, tx0_frame, tx0_data);
+  always @(posedge tx1_clk) tx_capture(1, 1'b1, tx1_frame, tx1_data);
+  always @(negedge tx1_clk) tx_capture(1, 1'b0, tx1_frame, tx1_data);
+
+  always @(tx0_data or tx0_frame) begin
+    if (tx_watch && center_check && $realtime - tx_edge[0] < window_ns) begin
+      fail($sformatf("tx0 data changed %0.3f ns after a clock edge", $realtime - tx_edge[0]));
+    end
+    tx_change[0] = $realtime;
+  end
+
+  always @(tx1_data or tx1_frame) begin
+    if (tx_watch && center_check && $realtime - tx_edge[1] < window_ns) begin
+      fail($sformatf("tx1 data changed %0.3f ns after a clock edge", $realtime - tx_edge[1]));
+    end
+    tx_change[1] = $realtime;
+  end
+
+  // Both lanes must start every word on the same edge.
+  task automatic word_done(input int lane);
+    int other;
+    other = 1 - lane;
+    if (word_ready[other]) begin
+      word_ready[other] = 1'b0;
+      if (word_time[other] != tx_start[lane]) begin
+        fail($sformatf("tx%0d word at %0.3f ns has no partner on the other lane", other,
+                       word_time[other]));
+      end else if (lane == 0) begin
+        output_word(tx_start[lane], {tx_shift[0], word_data[1]});
+      end else begin
+        output_word(tx_start[lane], {word_data[0], tx_shift[1]});
+      end
+    end else begin
+      word_ready[lane] = 1'b1;
+      word_time[lane] = tx_start[lane];
+      word_data[lane] = tx_shift[lane];
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Output checker
+  // ---------------------------------------------------------------------------
+
+  // Every output word is keyed to the input slot whose arrival it follows by
+  // the fixed latency. The first word after start is given by the program.
+  int  match_mode = MATCH_LATENCY;
+  int  last_slot = -1;
+  int  first_slot = -1;
+  bit  have_latency = 1'b0;
+  real latency;
+  real first_latency;
+  real latency_since;
+  real tolerance_ns = 60.0;
+  real drift_ppm = 0.0;
+  int  rebase_pending = 0;
+  int  zero_words = 0;
+  bit  searched = 1'b0;
+  real restart_spread_ns = 60.0;
+
+  function automatic string show(input logic [95:0] word);
+    return $sformatf("%h %h %h %h", word[95:72], word[71:48], word[47:24], word[23:0]);
+  endfunction
+
+  task automatic output_word(input real moment, input logic [95:0] word);
+    int  slot;
+    real best;
+    real offset;
+    real allowed;
+    slot = -1;
+    searched = match_mode == MATCH_SEARCH;
+    if (first_slot >= 0) begin
+      slot = first_slot;
+      first_slot = -1;
+      latency = moment - slot_time(slot);
+      first_latency = latency;
+      latency_since = moment;
+      have_latency = 1'b1;
+      $display("fce_tb: first word is slot %0d, latency %0.3f ns", slot, latency);
+    end else if (match_mode == MATCH_SEARCH) begin
+      // a zero word can't be placed by its data, so it is only counted
+      if (word == '0) begin
+        zero_words++;
+        return;
+      end
+      for (int candidate = last_slot + 1; candidate < last_slot + 200 && candidate < SLOTS; candidate++) begin
+        if (expected[candidate][96] && expected[candidate][95:0] == word) begin
+          slot = candidate;
+          break;
+        end
+      end
+      if (slot < 0) begin
+        fail($sformatf("word %s matches no expected slot after %0d", show(word), last_slot));
+        return;
+      end
+      if (rebase_pending > 0) begin
+        rebase_pending--;
+        if (rebase_pending == 0) begin
+          latency = moment - slot_time(slot);
+          latency_since = moment;
+          have_latency = 1'b1;
+          match_mode = MATCH_LATENCY;
+          $display("fce_tb: slot %0d, latency now %0.3f ns", slot, latency);
+          if (latency < first_latency - restart_spread_ns || latency > first_latency + restart_spread_ns) begin
+            fail($sformatf("latency %0.3f ns after a restart, first was %0.3f ns", latency, first_latency));
+          end
+        end
+      end
+    end else begin
+      if (!have_latency) begin
+        fail($sformatf("word %s before the first slot is known", show(word)));
+        return;
+      end
+      best = 1.0e9;
+      for (int candidate = (last_slot > 8 ? last_slot - 8 : 0); candidate < slots_done(); candidate++) begin
+        if (slot_time(candidate) >= 0.0) begin
+          offset = moment - slot_time(candidate) - latency;
+          if ((offset < 0.0 ? -offset : offset) < (best < 0.0 ? -best : best)) begin
+            best = offset;
+            slot = candidate;
+          end
+        end
+      end
+      allowed = tolerance_ns + drift_ppm * 1.0e-6 * (moment - latency_since);
+      if (slot < 0 || (best < 0.0 ? -best : best) > allowed) begin
+        fail($sformatf("word %s at latency %0.3f ns from the nearest slot %0d, expected %0.3f ns",
+                       show(word), best + latency, slot, latency));
+        return;
+      end
+    end
+    if (slot <= last_slot) begin
+      fail($sformatf("slot %0d sent again or out of order after slot %0d", slot, last_slot));
+      return;
+    end
+    for (int missing = last_slot + 1; missing < slot; missing++) begin
+      if (missing >= 0 && expected[missing][97] && !(searched && expected[missing][95:0] == '0)) begin
+        fail($sformatf("no output word for slot %0d", missing));
+      end
+    end
+    last_slot = slot;
+    checked_words++;
+    if (verbose) begin
+      $display("fce_tb: %0.3f ns word %s slot %0d mode %0d latency %0.3f", moment, show(word), slot,
+               match_mode, moment - slot_time(slot));
+    end
+    if (expected[slot][96] && expected[slot][95:0] !== word) begin
+      fail($sformatf("slot %0d: got %s, expected %s", slot, show(word), show(expected[slot][95:0])));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Program
+  // ---------------------------------------------------------------------------
+
+  task automatic reset_pin(input real length);
+    $display("fce_tb: rst_n low for %0.3f ns", length);
+    rst_n = 1'b0;
+    lane_enabled[0] = 1'b0;
+    lane_enabled[1] = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic check_tx_low(input real from_ns, input real span_ns);
+    fork
+      begin
+        real start;
+        start = last_write_edge;
+        wait_until(start + from_ns);
+        while ($realtime < start + from_ns + span_ns) begin
+          if ({tx0_clk, tx0_frame, tx0_data, tx1_clk, tx1_frame, tx1_data} !== '0) begin
+            fail("transmit pins not low during a transmit reset");
+            break;
+          end
+          #2.0;
+        end
+      end
+    join_none
+  endtask
+
+  task automatic read_figures();
+    logic [15:0] value;
+    int          cycles;
+    int          latency_cycles;
+    cycles = 0;
+    latency_cycles = 0;
+    for (int tile = 0; tile < 4; tile++) begin
+      spi_read(8'h10 + 8'(4 * tile), value);
+      $display("fce_tb: CYCLES_%0d = %0d", tile, value);
+      if (value > 63 || value == 0) fail($sformatf("CYCLES_%0d reads %0d", tile, value));
+      if (value > cycles) cycles = value;
+      spi_read(8'h11 + 8'(4 * tile), value);
+      $display("fce_tb: LATENCY_%0d = %0d", tile, value);
+      if (value > 63 || value == 0) fail($sformatf("LATENCY_%0d reads %0d", tile, value));
+      if (value > latency_cycles) latency_cycles = value;
+    end
+    $display("FIGURE sample_cycles %0d", cycles);
+    $display("FIGURE sample_latency %0d", latency_cycles);
+  endtask
+
+  task automatic drain(input int final_slot);
+    for (int slot = last_slot + 1; slot <= final_slot; slot++) begin
+      if (expected[slot][97] && !(match_mode == MATCH_SEARCH && expected[slot][95:0] == '0)) begin
+        fail($sformatf("no output word for slot %0d at the end", slot));
+      end
+    end
+    if (word_ready[0] || word_ready[1]) begin
+      fail("a transmit word without its partner at the end");
+    end
+  endtask
+
+  initial begin
+    logic [15:0] value;
+    int          pc;
+    int          operation;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    string       path;
+    real         period;
+
+    errors = 0;
+    checked_words = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL no +test given");
+      $finish;
+    end
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("trace_ns=%f", trace_from)) trace_from = 0.0;
+    if (!$value$plusargs("period_ns=%f", period)) period = 1000.0 / 140.0;
+    void'($urandom(seed));
+    core_phase = period * $urandom_range(0, 999) / 1000.0;
+    tx_ref_phase = tx_ref_period * $urandom_range(0, 999) / 1000.0;
+    core_period = period;
+
+    path = {"tests/cases/", test_name, ".prog.hex"};
+    $readmemh(path, program_words);
+    path = {"tests/cases/", test_name, ".stim.hex"};
+    $readmemh(path, stimulus);
+    path = {"tests/cases/", test_name, ".exp.hex"};
+    $readmemh(path, expected);
+    if (program_words[0] !== 32'hFCE0_0001 || $isunknown(program_words[1])) begin
+      $display("BENCH FAIL case program for %s missing or unreadable", test_name);
+      $finish;
+    end
+    $display("fce_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+
+    // watchdog
+    fork
+      begin
+        #(program_words[1] * 1000.0);
+        $display("BENCH FAIL watchdog at %0.3f us", $realtime / 1000.0);
+        $finish;
+      end
+    join_none
+
+    pc = 4;
+    forever begin
+      operation = program_words[pc];
+      a = program_words[pc + 1];
+      b = program_words[pc + 2];
+      c = program_words[pc + 3];
+      pc += 4;
+      if ($isunknown(operation) || $isunknown({a, b, c})) begin
+        $display("BENCH FAIL unreadable program word at %0d", pc - 4);
+        $finish;
+      end
+      case (operation)
+        OP_END: begin
+          #(a * 1.0);
+          drain(b);
+          $display("fce_tb: %0d output words checked, last slot %0d", checked_words, last_slot);
+          if (checked_words == 0) fail("no output word was checked");
+          if (errors == 0) begin
+            $display("BENCH PASS");
+          end else begin
+            $display("BENCH FAIL %0d errors", errors);
+          end
+          $finish;
+        end
+        OP_WAIT_SLOT: wait (slots_completed > int'(a));
+        OP_WAIT_NS:   #(a * 1.0);
+        OP_SPI_WRITE: spi_write(a[7:0], b[15:0]);
+        OP_SPI_READ: begin
+          spi_read(a[7:0], value);
+          if ((value & c[15:0]) !== (b[15:0] & c[15:0])) begin
+            fail($sformatf("register %02h reads %04h, expected %04h under mask %04h",
+                           a[7:0], value, b[15:0], c[15:0]));
+          end
+        end
+        OP_READ_RANGE: begin
+          spi_read(a[7:0], value);
+          if (16'(value - b[15:0]) > 16'(c[15:0] - b[15:0])) begin
+            fail($sformatf("register %02h reads %04h, expected %04h to %04h",
+                           a[7:0], value, b[15:0], c[15:0]));
+          end
+        end
+        OP_SPI_CUT: begin
+          spi_transfer(a[15:8], a[7:0], b[15:0], c, value);
+        end
+        OP_RST_PIN: begin
+          reset_pin(a * 0.001);
+        end
+        OP_RX_PERIOD: rx_period[a] = b * 0.001;
+        OP_TX_REF: begin
+          tx_ref_run = a[0];
+        end
+        OP_ALIGN: begin
+          // wait for the next word boundary of lane a, then b picoseconds
+          int slot;
+          slot = rx_slot[a];
+          wait (rx_slot[a] > slot);
+          #(rx_period[a] / 2.0 + b * 0.001);
+        end
+        OP_SPI_CLOCK: spi_half = a * 0.001;
+        OP_FIGURES:   read_figures();
+        OP_MATCH: begin
+          if (verbose) $display("fce_tb: %0.3f ns match mode %0d", $realtime, a);
+          match_mode = a;
+          rebase_pending = b;
+          if (c != 0) restart_spread_ns = c * 0.001;
+        end
+        OP_TOLERANCE: begin
+          tolerance_ns = a * 0.001;
+          drift_ppm = b;
+        end
+        OP_START_LANES: begin
+          fork
+            run_lane(0, $realtime + 10.0);
+            run_lane(1, $realtime + 10.0 + a * 0.001);
+          join_none
+        end
+        OP_FIRST_SLOT: first_slot = a;
+        OP_CENTER:     center_check = a[0];
+        OP_WATCH:      tx_watch = a[0];
+        OP_TX_LOW:     check_tx_low(a * 0.001, b * 0.001);
+        OP_SPI_EARLY:  spi_early_release = a[0];
+        OP_DRAIN:      drain(a);
+        default: begin
+          $display("BENCH FAIL unknown program operation %0h", operation);
+          $finish;
+        end
+      endcase
+    end
+  end
+
+endmodule
