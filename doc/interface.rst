@@ -166,8 +166,12 @@ Lane 0 carries output channels 0 and 1, and lane 1 carries channels 2 and 3.
 Both lanes start every word on the same txN_clk edge.
 
 Output words pass through an eight-entry FIFO from core_clk to tx_ref. The
-lanes start to send when the FIFO holds four words, so the latency from the
-combiner to the pins is fixed for as long as the stream lasts. A lane that has
+lanes start their first word within two tx_ref periods of the FIFO holding
+four words, at the next divider phase that puts beat 0 on a rising edge, so
+the latency from a sample tick to beat 0 at the pins is the same after every
+start to within 35 ns and stays fixed for as long as the stream lasts. A gap
+in the input stream that does not empty the FIFO shortens the latency by the
+length of the gap until the next restart. A lane that has
 no word at a word boundary sets TX_EMPTY, sends frame and data low for that
 word, and starts again when the FIFO next holds four words. A word that finds
 the FIFO full is dropped and sets TX_FULL. TX_EMPTY is set only when a
@@ -180,9 +184,10 @@ bit until both sides of the FIFO have left reset.
 ==================
 
 The receive words of both lanes are paired into samples on core_clk. Each
-enabled lane feeds a four-word FIFO. A sample tick takes one word from each
+enabled lane feeds a two-word FIFO. A sample tick takes one word from each
 enabled lane in the same cycle and hands the four channel samples, with one
-sample index, to the four tiles. A disabled lane supplies zeros. The sample
+sample index, to the four tiles. A disabled lane supplies zeros. With both
+lanes disabled there are no ticks and no output words. The sample
 index counts ticks modulo 65536, and the first tick after a reset of the core
 data path has index 0.
 
@@ -193,8 +198,11 @@ one from each enabled lane, that arrive within 14 core_clk cycles (half a
 sample) of each other. With one lane enabled it starts with that lane's first
 word. The lane skew limit of 80 ns in Table 2 keeps this choice unambiguous.
 
-A word that arrives while its lane's FIFO is full sets the lane's SLIP bit
-and restarts pairing, which empties both FIFOs.
+While the lanes are paired, a lane holds at most one word between ticks. A
+word that arrives while its lane's FIFO already holds one therefore means that
+the other lane has missed a sample (a pause, a lost word or drift beyond the
+skew limit). It sets the lane's SLIP bit and restarts pairing, which empties
+both FIFOs, so words of different samples are never paired.
 
 7 SPI Port
 ==========
@@ -215,7 +223,7 @@ with spi_cs_n falling and holds one access. Table 4 gives the two commands.
    0x03      command, address, turnaround, then 16 clocks of read data   40
    ========  ==========================================================  ======
 
-A write takes effect on the 32nd rising edge of spi_sclk. A read request is
+A write takes effect within 100 ns of the 32nd rising edge of spi_sclk. A read request is
 made on the 16th rising edge. The register is sampled by the core within
 100 ns, and its value leaves on spi_miso from the falling edge after the 24th
 rising edge, MSB first. spi_miso is low at all other times. Any other command
@@ -305,11 +313,12 @@ resource. A refused request changes nothing except its STATUS bit.
    Page write against a running page              The running page is never written, so samples are not
                                                   disturbed, and reads are never delayed
    Sample arrives while the tile is still busy    Held in a one-entry buffer. A sample that finds the
-                                                  buffer full is dropped and sets OVERRUN
+                                                  buffer full is dropped and sets OVERRUN, and no
+                                                  output word is sent for its index
    SPI read during a register update              The read returns the value before or after the update;
                                                   either is correct, and no mixed value is returned
    Write of a W1C bit while hardware sets it      The bit stays set
-   Receive FIFO full                              SLIPn set, both FIFOs emptied, pairing restarts
+   Second word waiting in a receive FIFO          SLIPn set, both FIFOs emptied, pairing restarts
    Transmit FIFO full                             Newest word dropped, TX_FULL set
    Transmit FIFO empty at a word boundary         Idle word sent, TX_EMPTY set, restart at four words
    SPI transfer cut short by spi_cs_n             No effect

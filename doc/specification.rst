@@ -170,7 +170,7 @@ delivers a word.
 ------------------
 
 The sample aligner gives the whole core one sample index. Each enabled lane
-feeds a four-word FIFO on core_clk. A sample tick takes one word from each
+feeds a two-word FIFO on core_clk. A sample tick takes one word from each
 enabled lane in the same cycle and hands the four channel samples and their
 index to the four tiles, which therefore run in step. A disabled lane supplies
 zeros.
@@ -180,10 +180,14 @@ a slip, and after any change of CTRL.RX_EN. Until then both FIFOs are empty
 and words are discarded. Pairing starts with the first two words, one from
 each enabled lane, that arrive within 14 core cycles (half a sample) of each
 other, or with one lane enabled, with that lane's first word. The pin lane
-skew is limited to 80 ns so that this match is unambiguous (section 10.4). A
-FIFO that is full when a word arrives sets its lane's slip bit and restarts
-pairing. Both lanes carry one sample clock, so the FIFOs stay near one word
-each.
+skew is limited to 80 ns so that this match is unambiguous (section 10.4).
+While paired, each lane holds at most one word between ticks, because the
+other lane's word of the same sample follows within 14 cycles. A second word
+waiting in one FIFO therefore shows that the other lane missed a sample, and
+it sets the lane's slip bit and restarts pairing. A short pause of one lane is
+caught this way as well as a long one. The plan's four-word FIFO would have
+paired the lanes several samples apart after such a pause without any sign, so
+two words are enough and the other two were removed.
 
 4.3 SPI port, register file and page loader
 -------------------------------------------
@@ -216,8 +220,12 @@ overrun) is skipped.
 ---------------------------
 
 The transmit FIFO holds eight entries of 96 bits and crosses from core_clk to
-tx_ref with Gray-coded pointers. The read side starts at four entries, which
-fixes the latency for as long as the stream lasts (section 10.6). A running
+tx_ref with Gray-coded pointers. The read side starts at four entries, and
+the serializers start their first word at the next divider phase that puts
+beat 0 on a rising forwarded edge, within two tx_ref periods, rather than at a
+free-running word boundary that could add up to one word period. This fixes
+the latency after every start to within 35 ns, and for as long as the stream
+lasts (section 10.6). A running
 stream that finds the FIFO empty at a word boundary sets TX_EMPTY and starts
 again at four entries. A word that finds the FIFO full is dropped and sets
 TX_FULL.
