@@ -202,7 +202,10 @@ While the lanes are paired, a lane holds at most one word between ticks. A
 word that arrives while its lane's FIFO already holds one therefore means that
 the other lane has missed a sample (a pause, a lost word or drift beyond the
 skew limit). It sets the lane's SLIP bit and restarts pairing, which empties
-both FIFOs, so words of different samples are never paired.
+both FIFOs. A pause of the leading lane shows the other way: a word that finds
+the other lane's word waiting for longer than 14 core_clk cycles also restarts
+pairing, and sets the SLIP bit of the lane that kept sending. Words of
+different samples are therefore never paired.
 
 7 SPI Port
 ==========
@@ -361,7 +364,10 @@ core_clk cycles from the write that starts it, and each domain leaves reset
 two cycles of its own clock after its reset request ends. A receive or
 transmit domain whose clock is stopped stays in reset until the clock runs.
 No port accepts a transfer while the logic behind it is in reset. A word that
-a receive lane was assembling when its reset began is never delivered.
+a receive lane was assembling when its reset began is never delivered. A tx
+or core reset cuts the transmit word in flight: txN_clk, txN_frame and
+txN_data fall at once, so the receiver sees an incomplete word, which it must
+discard.
 
 10 Tile Interface
 =================

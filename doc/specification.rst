@@ -184,8 +184,10 @@ skew is limited to 80 ns so that this match is unambiguous (section 10.4).
 While paired, each lane holds at most one word between ticks, because the
 other lane's word of the same sample follows within 14 cycles. A second word
 waiting in one FIFO therefore shows that the other lane missed a sample, and
-it sets the lane's slip bit and restarts pairing. A short pause of one lane is
-caught this way as well as a long one. The plan's four-word FIFO would have
+it sets the lane's slip bit and restarts pairing. A pause of the leading lane
+leaves instead the other lane's word waiting, and a word that finds it waiting
+for longer than the 14-cycle window restarts pairing too. A short pause of
+either lane is caught this way as well as a long one. The plan's four-word FIFO would have
 paired the lanes several samples apart after such a pause without any sign, so
 two words are enough and the other two were removed.
 

@@ -33,9 +33,10 @@ module fce_aligner (
   logic            searching;
   logic [1:0]      held;
   logic [1:0][3:0] age;
-  logic [1:0][2:0] count;
+  logic [1:0]      filled;
   logic [1:0]      arrive;
   logic [1:0]      fresh;
+  logic [1:0]      fresh_paired;
   logic [1:0]      overflow;
   logic            restart;
   logic            pair_found;
@@ -46,7 +47,8 @@ module fce_aligner (
   // A held word is still a pairing partner if it arrived at most
   // PAIR_WINDOW cycles before the other lane's word.
   for (genvar lane = 0; lane < 2; lane++) begin : gen_fresh
-    assign fresh[lane] = held[lane] & (age[lane] < PAIR_WINDOW);
+    assign fresh[lane]        = held[lane] & (age[lane] < PAIR_WINDOW);
+    assign fresh_paired[lane] = age[lane] < PAIR_WINDOW;
   end
 
   always_comb begin
@@ -60,11 +62,20 @@ module fce_aligner (
   end
 
   assign tick = ~searching & (rx_enable != 2'b00)
-              & (~rx_enable[0] | (count[0] != 3'd0))
-              & (~rx_enable[1] | (count[1] != 3'd0));
+              & (~rx_enable[0] | filled[0])
+              & (~rx_enable[1] | filled[1]);
 
+  // While paired, a lane holds at most one word between ticks, so a second
+  // word before the tick is a slip. A word that arrives in the tick cycle
+  // goes to the other slot, which is why each FIFO has two.
+  //
+  // A pause of the leading lane leaves no second word. The lagging lane's
+  // word waits instead, and would be paired with the next sample. A word
+  // that finds the other lane's word waiting longer than the pairing window
+  // is therefore a slip as well, charged to the lane that is still sending.
   for (genvar lane = 0; lane < 2; lane++) begin : gen_overflow
-    assign overflow[lane] = ~searching & arrive[lane] & (count[lane] == 3'd4) & ~tick;
+    assign overflow[lane] = ~searching & ((arrive[lane] & filled[lane] & ~tick)
+                          | (arrive[1-lane] & ~filled[1-lane] & filled[lane] & ~fresh_paired[lane]));
   end
 
   // An enabled lane in reset holds pairing in restart. A disabled lane only
@@ -119,13 +130,13 @@ module fce_aligner (
   logic [1:0][47:0] head;
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_lane
-    logic [1:0]  write_pointer;
-    logic [1:0]  read_pointer;
-    logic        push;
-    logic        pop;
-    logic        replace;
-    logic [1:0]  write_slot;
-    logic [3:0][47:0] entry;
+    logic             write_pointer;
+    logic             read_pointer;
+    logic             push;
+    logic             pop;
+    logic             replace;
+    logic             write_slot;
+    logic [1:0][47:0] entry;
 
     // While searching, a lane keeps only its latest word, in the slot that
     // the next pop reads.
@@ -138,26 +149,26 @@ module fce_aligner (
       if (!core_rst_n) begin
         write_pointer <= '0;
         read_pointer  <= '0;
-        count[lane]   <= '0;
+        filled[lane]  <= 1'b0;
       end else if (restart) begin
         write_pointer <= read_pointer;
-        count[lane]   <= '0;
+        filled[lane]  <= 1'b0;
       end else if (replace) begin
-        write_pointer <= read_pointer + 2'd1;
-        count[lane]   <= 3'd1;
+        write_pointer <= ~read_pointer;
+        filled[lane]  <= 1'b1;
       end else begin
-        write_pointer <= write_pointer + 2'(push);
-        read_pointer  <= read_pointer + 2'(pop);
-        count[lane]   <= count[lane] + 3'(push) - 3'(pop);
+        write_pointer <= write_pointer ^ push;
+        read_pointer  <= read_pointer ^ pop;
+        filled[lane]  <= push | (filled[lane] & ~pop);
       end
     end
 
-    for (genvar slot = 0; slot < 4; slot++) begin : gen_entry
+    for (genvar slot = 0; slot < 2; slot++) begin : gen_entry
       logic        entry_write;
       logic        entry_clk;
       logic [47:0] value;
 
-      assign entry_write = (replace | push) & (write_slot == slot);
+      assign entry_write = (replace | push) & (write_slot == 1'(slot));
 
       fce_clock_gate u_gate (
         .clk         (core_clk),

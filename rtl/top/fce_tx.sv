@@ -68,8 +68,10 @@ module fce_tx (
   // {pair, divider}: even beats leave while divider is 0, so beat 0 is
   // centred on the next rising forwarded edge.
   logic [2:0]  pair;
-  logic        boundary;
+  logic        word_end;
   logic        draining;
+  logic        start;
+  logic        next_word;
   logic        send;
   logic        underrun;
   logic        empty_toggle;
@@ -77,12 +79,18 @@ module fce_tx (
   logic [47:0] lane0_shift;
   logic [47:0] lane1_shift;
 
+  // A stopped stream starts in the first divider phase with four words
+  // queued rather than at a word boundary, so every start has the same
+  // latency to within two tx_ref periods.
+  assign word_end  = divider & (pair == 3'd5);
+  assign start     = divider & ~draining & (fifo_level >= START_LEVEL);
+  assign next_word = word_end & draining & (fifo_level != 4'd0);
+  assign send      = start | next_word;
+  assign fifo_read = send;
+
   // Only a drain that runs dry raises TX_EMPTY. Idle words sent while the
   // FIFO fills after a reset or an underrun do not raise it again.
-  assign boundary  = divider & (pair == 3'd5);
-  assign send      = boundary & ((draining & (fifo_level != 4'd0)) | (fifo_level >= START_LEVEL));
-  assign underrun  = boundary & draining & (fifo_level == 4'd0);
-  assign fifo_read = send;
+  assign underrun  = word_end & draining & (fifo_level == 4'd0);
 
   always_ff @(posedge tx_ref or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
@@ -93,8 +101,10 @@ module fce_tx (
       lane0_shift  <= '0;
       lane1_shift  <= '0;
     end else begin
-      if (divider) begin
-        pair <= boundary ? 3'd0 : pair + 3'd1;
+      if (send | word_end) begin
+        pair <= '0;
+      end else if (divider) begin
+        pair <= pair + 3'd1;
       end
 
       if (send) begin
@@ -109,9 +119,11 @@ module fce_tx (
 
       frame_next <= send;
 
-      if (boundary) begin
-        lane0_shift <= send ? fifo_data[95:48] : 48'd0;
-        lane1_shift <= send ? fifo_data[47:0] : 48'd0;
+      // The shift registers empty themselves, so a lane with no word sends
+      // an idle word of zeros.
+      if (send) begin
+        lane0_shift <= fifo_data[95:48];
+        lane1_shift <= fifo_data[47:0];
       end else begin
         lane0_shift <= {lane0_shift[43:0], 4'd0};
         lane1_shift <= {lane1_shift[43:0], 4'd0};
