@@ -1,0 +1,231 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_timing.py : flat chip timing per mode and corner in OpenSTA
+# ============================================================================
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+SCRIPT = os.path.join(ROOT, "scripts", "flat_timing", "flat_timing.tcl")
+SESSION_LIMIT_S = 3600
+TILES = ["u_tile0", "u_tile1", "u_tile2", "u_tile3"]
+
+# ----------------------------------------------------------------------------
+# Session log
+# ----------------------------------------------------------------------------
+
+NUMBER = r"(-?[0-9]+\.[0-9]+)"
+SINK = r"(\S+) insertion (max|min) " + NUMBER + r" at (\S+)"
+
+# Every line that starts with one of these prefixes must match its pattern
+LINE_PATTERNS = [
+    ("worst slack", re.compile(r"^worst slack (max|min) " + NUMBER + r"$")),
+    ("tns",         re.compile(r"^tns (max|min) " + NUMBER + r"$")),
+    ("Found",       re.compile(r"^Found ([0-9]+) (partially )?unannotated drivers\.$")),
+    ("flat_timing: ", re.compile(
+        r"^flat_timing: (parasitics (absent|annotated)"
+        r"|worst (setup|hold) path"
+        r"|" + SINK +
+        r"|(\S+) sinks ([0-9]+)"
+        r"|chip skew (with SRAMs )?" + NUMBER +
+        r"|done)$")),
+]
+
+
+class CheckError(Exception):
+    pass
+
+
+def parse_session(log_path, parasitics):
+    figures = {}
+    with open(log_path) as handle:
+        lines = handle.read().splitlines()
+
+    for line in lines:
+        if re.match(r"^(Error|\[ERROR)", line) or "flat_timing: error" in line:
+            raise CheckError(f"{log_path}: {line.strip()}")
+        if re.match(r"^Warning", line) and re.search(r"not found|no .*object|unannotated|not annotated", line):
+            raise CheckError(f"{log_path}: {line.strip()}")
+
+        for prefix, pattern in LINE_PATTERNS:
+            if not line.startswith(prefix):
+                continue
+            match = pattern.match(line)
+            if not match:
+                raise CheckError(f"{log_path}: unparsed line '{line}'")
+            text = line[len(prefix):].strip()
+            if prefix == "Found":
+                figures["unannotated"] = figures.get("unannotated", 0) + int(match.group(1))
+            elif prefix in ("worst slack", "tns"):
+                kind, value = text.split()
+                key = f"{'setup' if kind == 'max' else 'hold'}_{'wns' if prefix == 'worst slack' else 'tns'}"
+                if key in figures:
+                    raise CheckError(f"{log_path}: {key} reported twice")
+                figures[key] = float(value)
+            else:
+                sink = re.match(SINK + "$", text)
+                count = re.match(r"(\S+) sinks ([0-9]+)$", text)
+                skew = re.match(r"chip skew (with SRAMs )?" + NUMBER + "$", text)
+                if sink:
+                    figures[f"{sink.group(1)}_{sink.group(2)}"] = float(sink.group(3))
+                    figures[f"{sink.group(1)}_{sink.group(2)}_pin"] = sink.group(4)
+                elif count:
+                    figures[f"{count.group(1)}_sinks"] = int(count.group(2))
+                elif skew:
+                    figures["skew_all" if skew.group(1) else "skew"] = float(skew.group(2))
+                elif text.startswith("parasitics"):
+                    figures["parasitics"] = text.split()[1]
+                elif text == "done":
+                    figures["done"] = True
+
+    needed = ["setup_wns", "setup_tns", "hold_wns", "hold_tns", "tile_max", "tile_min",
+              "sram_max", "sram_min", "chip_max", "chip_min", "skew", "skew_all", "parasitics", "done"]
+    needed += [f"{tile}_max" for tile in TILES]
+    missing = [key for key in needed if key not in figures]
+    if missing:
+        raise CheckError(f"{log_path}: no {', '.join(missing)} in the report")
+    if figures["parasitics"] != parasitics:
+        raise CheckError(f"{log_path}: parasitics {figures['parasitics']}, {parasitics} was asked for")
+    if parasitics == "annotated":
+        if "unannotated" not in figures:
+            raise CheckError(f"{log_path}: no parasitic annotation report")
+        if figures["unannotated"] > 0:
+            raise CheckError(f"{log_path}: {figures['unannotated']} drivers lack parasitics")
+    return figures
+
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+def run_session(args, mode, corner):
+    log_path = os.path.join(args.out, f"{mode}_{corner}.log")
+    environment = dict(os.environ)
+    environment.update({
+        "FCE_MODE": mode,
+        "FLAT_CORNER": corner,
+        "FLAT_TOP_NETLIST": os.path.abspath(args.top),
+        "FLAT_TILE_NETLIST": os.path.abspath(args.tile),
+        "FLAT_TOP_SPEF": os.path.abspath(args.top_spef) if args.top_spef else "none",
+        "FLAT_TILE_SPEF": os.path.abspath(args.tile_spef) if args.tile_spef else "none",
+        "FLAT_SDC": os.path.abspath(args.sdc),
+    })
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", SCRIPT],
+                                    cwd=ROOT, env=environment, stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=SESSION_LIMIT_S).returncode
+        except subprocess.TimeoutExpired:
+            return mode, corner, log_path, "timed out"
+    return mode, corner, log_path, status
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True, help="chip netlist")
+    parser.add_argument("--tile", required=True, help="tile netlist")
+    parser.add_argument("--top-spef")
+    parser.add_argument("--tile-spef")
+    parser.add_argument("--no-parasitics", action="store_true",
+                        help="time without SPEF; results are marked as such")
+    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "fce_top.sdc"))
+    parser.add_argument("--modes", default="func,shift")
+    parser.add_argument("--corners", default="slow,fast")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "flat_timing"))
+    args = parser.parse_args()
+
+    try:
+        if shutil.which("sta") is None:
+            raise CheckError("sta not found")
+        if "PDK_ROOT" not in os.environ:
+            raise CheckError("PDK_ROOT is not set")
+        if args.no_parasitics and (args.top_spef or args.tile_spef):
+            raise CheckError("--no-parasitics given with a SPEF")
+        if not args.no_parasitics and not (args.top_spef and args.tile_spef):
+            raise CheckError("both SPEF files are needed, or --no-parasitics")
+        for path in (args.top, args.tile, args.top_spef, args.tile_spef, args.sdc, SCRIPT):
+            if path and not os.path.isfile(path):
+                raise CheckError(f"missing file {path}")
+        modes = args.modes.split(",")
+        corners = args.corners.split(",")
+        for mode in modes:
+            if mode not in ("func", "shift"):
+                raise CheckError(f"unknown mode {mode}")
+        for corner in corners:
+            if corner not in ("slow", "fast"):
+                raise CheckError(f"unknown corner {corner}")
+        os.makedirs(args.out, exist_ok=True)
+
+        # One corner per session
+        with ThreadPoolExecutor(max_workers=args.threads) as pool:
+            sessions = list(pool.map(lambda pair: run_session(args, *pair),
+                                     [(mode, corner) for mode in modes for corner in corners]))
+
+        parasitics = "absent" if args.no_parasitics else "annotated"
+        results = []
+        for mode, corner, log_path, status in sessions:
+            figures = parse_session(log_path, parasitics)
+            if status != 0:
+                raise CheckError(f"sta {mode} {corner} ended with status {status}, see {log_path}")
+            results.append((mode, corner, figures))
+
+    except (CheckError, OSError) as error:
+        print(f"flat_timing: FAIL {error}")
+        return 2
+
+    # ------------------------------------------------------------------------
+    # Summary
+    # ------------------------------------------------------------------------
+
+    lines = []
+    if args.no_parasitics:
+        lines.append("Parasitics absent: figures come from unextracted netlists and are no timing result.")
+    lines.append("Slack in ns, per mode and corner:")
+    lines.append(f"{'mode':6s} {'corner':6s} {'setup WNS':>10s} {'setup TNS':>12s} {'hold WNS':>10s} {'hold TNS':>12s}")
+    violated = []
+    for mode, corner, figures in results:
+        lines.append(f"{mode:6s} {corner:6s} {figures['setup_wns']:10.3f} {figures['setup_tns']:12.3f} "
+                     f"{figures['hold_wns']:10.3f} {figures['hold_tns']:12.3f}")
+        for kind in ("setup", "hold"):
+            if figures[f"{kind}_wns"] < 0:
+                violated.append(f"{kind} {mode} {corner} {figures[f'{kind}_wns']:.3f} ns")
+    lines.append("")
+    lines.append("core_clk insertion from the core_clk pin in ns (late rise arrival, pad included), "
+                 "and skew as the spread of those arrivals:")
+    lines.append(f"{'mode':6s} {'corner':6s} " + " ".join(f"{tile + ' max':>12s}" for tile in TILES)
+                 + f" {'SRAM min':>9s} {'SRAM max':>9s} {'chip skew':>10s} {'with SRAMs':>10s}")
+    for mode, corner, figures in results:
+        lines.append(f"{mode:6s} {corner:6s} " + " ".join(f"{figures[tile + '_max']:12.3f}" for tile in TILES)
+                     + f" {figures['sram_min']:9.3f} {figures['sram_max']:9.3f} {figures['skew']:10.3f}"
+                     f" {figures['skew_all']:10.3f}")
+    for mode, corner, figures in results:
+        lines.append(f"{mode} {corner}: latest tile sink {figures['tile_max_pin']}, "
+                     f"{figures['chip_sinks']} registers from {figures['chip_min']:.3f} to {figures['chip_max']:.3f}")
+    lines.append("")
+
+    marker = " (parasitics absent)" if args.no_parasitics else ""
+    if violated:
+        lines.append(f"flat_timing: FAIL slack violated{marker}: {'; '.join(violated)}")
+    else:
+        lines.append(f"flat_timing: PASS every mode and corner meets setup and hold{marker}")
+
+    with open(os.path.join(args.out, "summary.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(args.out, "summary.json"), "w") as handle:
+        json.dump({"parasitics": parasitics, "passed": not violated,
+                   "sessions": [dict(figures, mode=mode, corner=corner) for mode, corner, figures in results]},
+                  handle, indent=2)
+    print("\n".join(lines))
+    return 1 if violated else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
