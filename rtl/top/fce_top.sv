@@ -182,8 +182,9 @@ module fce_top (
     .p2c (test_mode_core)
   );
 
+  // The top's own chains stay unread until the flow stitches them
   for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : gen_pad_scan_in
-    sg13g2_IOPadIn u_pad_scan_in (
+    (* keep *) sg13g2_IOPadIn u_pad_scan_in (
       .pad (scan_in[bit_index]),
       .p2c (scan_in_core[bit_index])
     );
