@@ -1,0 +1,125 @@
+# =============================================================================
+# tile.mk : convolver tile flow stages
+# =============================================================================
+
+TILE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TILE_WORK    ?= $(TILE_ROOT)/build/tile
+TILE_CORES   ?= 6
+TILE_STAMPS  := $(TILE_WORK)/stamps
+TILE_RESULTS := $(TILE_WORK)/results/ihp-sg13g2/fce_tile/base
+TILE_PYTHON  ?= python3
+
+# OpenROAD runs pinned to a fixed set of cores, so that a rerun at the same
+# thread count repeats exactly.
+TILE_CPUS ?= 0-$(shell echo $$(($(TILE_CORES) - 1)))
+TILE_ORFS  = TMPDIR=/tmp taskset -c $(TILE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(TILE_ROOT)/flow/tile/config.mk \
+             WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES) \
+             $(if $(TILE_VERILOG_FILES),TILE_VERILOG_FILES="$(TILE_VERILOG_FILES)") \
+             $(if $(TILE_SDC),TILE_SDC=$(TILE_SDC)) \
+             $(if $(LANES),LANES=$(LANES))
+
+.PHONY: tile-synth tile-floorplan tile-place tile-ci tile-check-floorplan FORCE
+
+# -----------------------------------------------------------------------------
+# Input fingerprints
+# -----------------------------------------------------------------------------
+
+# Each stage reruns when the content of its inputs changes. A fingerprint
+# file is rewritten only then, so its date marks the last real change.
+define tile-fingerprint
+	@mkdir -p $(TILE_STAMPS)
+	@{ echo "cores $(TILE_CORES) lanes $(LANES) rtl $(TILE_VERILOG_FILES) sdc $(TILE_SDC)"; \
+	   cat $(3) 2>/dev/null; \
+	   sha256sum $(2); } > $(1).new
+	@cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
+endef
+
+TILE_SYNTH_INPUTS = $(shell $(TILE_PYTHON) $(TILE_ROOT)/flow/common/design_files.py fce_tile) \
+                    $(wildcard $(TILE_ROOT)/designs/fce_tile.json $(TILE_ROOT)/design.json) \
+                    $(TILE_ROOT)/constraints/fce_tile.sdc \
+                    $(TILE_ROOT)/flow/tile/config.mk \
+                    $(TILE_ROOT)/flow/tile/synth.tcl \
+                    $(TILE_ROOT)/flow/common/design_files.py \
+                    $(TILE_VERILOG_FILES) $(TILE_SDC)
+
+TILE_FLOORPLAN_INPUTS = $(TILE_ROOT)/flow/tile/floorplan.py \
+                        $(TILE_ROOT)/flow/tile/post_floorplan.tcl \
+                        $(TILE_ROOT)/flow/tile/macro_place.tcl \
+                        $(TILE_ROOT)/flow/tile/pdn.tcl \
+                        $(TILE_ROOT)/flow/tile/post_pdn.tcl \
+                        $(TILE_ROOT)/flow/common/ihp_tracks.tcl \
+                        $(TILE_ROOT)/flow/common/ihp_fastroute.tcl \
+                        $(TILE_ROOT)/flow/common/scan_swap.tcl \
+                        $(TILE_ROOT)/flow/common/checks.tcl \
+                        $(TILE_ROOT)/flow/common/scan_chains.tcl
+
+TILE_PLACE_INPUTS = $(TILE_ROOT)/flow/tile/scan_stitch.tcl \
+                    $(TILE_ROOT)/flow/tile/pins.tcl \
+                    $(TILE_ROOT)/flow/tile/post_global_place.tcl \
+                    $(TILE_ROOT)/flow/tile/post_resize.tcl \
+                    $(TILE_ROOT)/flow/tile/post_detail_place.tcl
+
+$(TILE_STAMPS)/synth.inputs: FORCE
+	$(call tile-fingerprint,$@,$(TILE_SYNTH_INPUTS),)
+
+$(TILE_STAMPS)/floorplan.inputs: $(TILE_STAMPS)/synth.inputs FORCE
+	$(call tile-fingerprint,$@,$(TILE_FLOORPLAN_INPUTS),$<)
+
+$(TILE_STAMPS)/place.inputs: $(TILE_STAMPS)/floorplan.inputs FORCE
+	$(call tile-fingerprint,$@,$(TILE_PLACE_INPUTS),$<)
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+$(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.inputs
+	rm -f $(TILE_RESULTS)/1_* $(TILE_RESULTS)/clock_period.txt
+	$(TILE_ORFS) synth
+	touch $@
+
+$(TILE_STAMPS)/floorplan.done: $(TILE_STAMPS)/floorplan.inputs $(TILE_STAMPS)/synth.done
+	$(TILE_PYTHON) $(TILE_ROOT)/flow/tile/floorplan.py \
+	    --stat $(TILE_WORK)/reports/ihp-sg13g2/fce_tile/base/synth_stat.txt \
+	    --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --out $(TILE_WORK)/floorplan/geometry
+	$(TILE_ORFS) do-floorplan
+	touch $@
+
+$(TILE_STAMPS)/place.done: $(TILE_STAMPS)/place.inputs $(TILE_STAMPS)/floorplan.done
+	$(TILE_ORFS) do-place
+	touch $@
+
+$(TILE_STAMPS)/place_report.done: $(TILE_STAMPS)/place.done $(TILE_ROOT)/flow/tile/report_place.tcl \
+                                  $(TILE_ROOT)/flow/tile/image.tcl
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/report_place.tcl RUN_LOG_NAME_STEM=3_tile_report \
+	    TILE_REPORT_GLOBAL_ROUTE=1
+	TILE_IMAGE_DB=$(TILE_RESULTS)/3_place.odb TILE_IMAGE_PNG=$(TILE_WORK)/tile_place.png \
+	    QT_QPA_PLATFORM=offscreen taskset -c $(TILE_CPUS) openroad -gui -no_splash $(TILE_ROOT)/flow/tile/image.tcl
+	touch $@
+
+tile-synth: $(TILE_STAMPS)/synth.done
+tile-floorplan: $(TILE_STAMPS)/floorplan.done
+tile-place: $(TILE_STAMPS)/place_report.done
+
+tile-check-floorplan: tile-place
+	$(TILE_PYTHON) $(TILE_ROOT)/scripts/check_floorplan.py --db $(TILE_RESULTS)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# A fresh run in its own folder: synthesis, floorplan with its checks, global
+# placement, then legalization without timing repair so that the floorplan
+# check sees legal cells. Every step runs, whatever the folder holds.
+TILE_CI_WORK ?= $(TILE_ROOT)/build/tile/ci
+
+tile-ci:
+	rm -rf $(TILE_CI_WORK)
+	$(MAKE) -f $(TILE_ROOT)/flow/tile/tile.mk TILE_WORK=$(TILE_CI_WORK) tile-ci-run
+
+.PHONY: tile-ci-run
+tile-ci-run: tile-floorplan
+	$(TILE_ORFS) POST_RESIZE_TCL= \
+	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
+	$(TILE_PYTHON) $(TILE_ROOT)/scripts/check_floorplan.py --db $(TILE_RESULTS)/3_5_place_dp.odb

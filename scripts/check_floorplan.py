@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_floorplan.py : placed tile against its floorplan and scan rules
+# =============================================================================
+
+import argparse
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+
+try:
+    import odb
+except ImportError:
+    # The odb module comes with OpenROAD's own interpreter, which always
+    # exits with 0, so the verdict is read from the last line.
+    run = subprocess.run(["openroad", "-python", "-exit", "-no_splash", __file__] + sys.argv[1:],
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    print(run.stdout, end="")
+    lines = run.stdout.strip().splitlines()
+    sys.exit(0 if run.returncode == 0 and lines and lines[-1] == "FLOORPLAN CHECK PASS" else 1)
+
+sys.path.insert(0, str(ROOT / "flow" / "tile"))
+import floorplan as plan  # noqa: E402
+
+# -----------------------------------------------------------------------------
+# Rules
+# -----------------------------------------------------------------------------
+
+UTILIZATION_TOLERANCE = 0.02      # absolute, around the planned 53%
+CLOCK_PIN_TOLERANCE   = 2.0       # um from mid height
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_LAYER  = "TopMetal1"
+STACK = [("coef", 0, "MX"), ("bank", 0, "R0"), ("bank", 1, "MX"), ("coef", 1, "R0")]
+PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap|antenna)")
+PLAIN_FLOP    = re.compile(r"sg13g2_df")
+SCAN_FLOP     = re.compile(r"sg13g2_sdf")
+BUFFER        = re.compile(r"sg13g2_(buf|dlygate)")
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, name, detail):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<14} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def microns(block, value):
+    return value / block.getDefUnits()
+
+
+def config_value(name):
+    text = (ROOT / "flow" / "tile" / "config.mk").read_text()
+    match = re.search(rf"^export\s+{name}\s*=\s*(\S+)", text, re.M)
+    return match.group(1) if match else None
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+def check_utilization(report, block):
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy()
+    used = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if PHYSICAL_ONLY.match(master.getName()):
+            continue
+        used += master.getWidth() * master.getHeight()
+    utilization = used / core_area
+    report.check(abs(utilization - plan.UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+                 f"{utilization:.3f} against {plan.UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+
+
+def macros_by_kind(block):
+    found = {"bank": [], "coef": []}
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if name == plan.BANK:
+            found["bank"].append(inst)
+        elif name == plan.COEF:
+            found["coef"].append(inst)
+    # The first number in a macro's path is its lane or bank
+    for kind in found:
+        found[kind].sort(key=lambda inst: int(re.search(r"\d+", inst.getName()).group()))
+    return found
+
+
+def check_stack(report, block, macros):
+    core = block.getCoreArea()
+    if [len(macros["bank"]), len(macros["coef"])] != [2, 2]:
+        report.check(False, "stack", f"found {len(macros['bank'])} banks and {len(macros['coef'])} coefficient RAMs")
+        return
+    previous = None
+    faults = []
+    for kind, index, orient in STACK:
+        inst = macros[kind][index]
+        box = inst.getBBox()
+        if inst.getOrient() != orient:
+            faults.append(f"{inst.getName()} is {inst.getOrient()}, not {orient}")
+        if box.xMin() != core.xMin():
+            faults.append(f"{inst.getName()} is not against the west edge")
+        if previous is not None and box.yMin() < previous:
+            faults.append(f"{inst.getName()} is out of the south to north order")
+        previous = box.yMax()
+    report.check(not faults, "stack", "; ".join(faults) or "coef0 MX, bank0 R0, bank1 MX, coef1 R0, west edge")
+
+
+def keep_out_boxes(block, macros):
+    pin_halo = round(plan.PIN_HALO * block.getDefUnits())
+    east_halo = round(plan.EAST_HALO * block.getDefUnits())
+    boxes = []
+    for inst in macros["bank"] + macros["coef"]:
+        box = inst.getBBox()
+        y1, y2 = box.yMin(), box.yMax()
+        if inst.getOrient() == "MX":
+            y2 += pin_halo
+        else:
+            y1 -= pin_halo
+        boxes.append((inst.getName(), box.xMin(), y1, box.xMax() + east_halo, y2))
+    return boxes
+
+
+def check_keep_outs(report, block, macros):
+    boxes = keep_out_boxes(block, macros)
+    intruders = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        cell = inst.getBBox()
+        for name, x1, y1, x2, y2 in boxes:
+            if cell.xMin() < x2 and x1 < cell.xMax() and cell.yMin() < y2 and y1 < cell.yMax():
+                intruders.append(f"{inst.getName()} in {name}")
+    blocked = sum(1 for _ in block.getBlockages())
+    report.check(not intruders and blocked >= len(boxes), "keep-outs",
+                 f"{len(intruders)} cells inside {len(boxes)} macro keep-outs "
+                 f"({plan.PIN_HALO} um pin edge, {plan.EAST_HALO} um east), {blocked} blockages"
+                 + (f", first {intruders[:3]}" if intruders else ""))
+
+
+def check_pins(report, block):
+    die = block.getDieArea()
+    middle = (die.yMin() + die.yMax()) / 2
+    half_span = plan.PIN_SPAN / 2 * block.getDefUnits()
+    faults = []
+    clock_offset = None
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in term.getBPins():
+            for box in pin.getBoxes():
+                layer = box.getTechLayer().getName()
+                if layer not in SIGNAL_LAYERS:
+                    faults.append(f"{term.getName()} on {layer}")
+                if box.xMax() != die.xMax():
+                    faults.append(f"{term.getName()} off the east edge")
+                center = (box.yMin() + box.yMax()) / 2
+                if abs(center - middle) > half_span:
+                    faults.append(f"{term.getName()} outside the mid-height band")
+                if term.getName() == "core_clk":
+                    clock_offset = microns(block, abs(center - middle))
+        if not term.getBPins():
+            faults.append(f"{term.getName()} has no pin")
+    if clock_offset is None or clock_offset > CLOCK_PIN_TOLERANCE:
+        faults.append(f"core_clk is {clock_offset} um from mid height")
+    report.check(not faults, "pins", "; ".join(faults[:5]) or
+                 f"every port on the east edge within {plan.PIN_SPAN:.0f} um of mid height, "
+                 f"core_clk {clock_offset:.2f} um from the middle")
+
+
+def follow_buffers(net):
+    """Loads of a net, looking through buffers."""
+    loads = []
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        if BUFFER.match(inst.getMaster().getName()):
+            for out in inst.getITerms():
+                if out.isOutputSignal() and out.getNet():
+                    loads += follow_buffers(out.getNet())
+        else:
+            loads.append(iterm)
+    for term in net.getBTerms():
+        if term.getIoType() == "OUTPUT":
+            loads.append(term)
+    return loads
+
+
+def is_scan_load(load):
+    if isinstance(load, odb.dbBTerm):
+        return load.getName().startswith("scan_out")
+    return load.getMTerm().getName() == "SCD"
+
+
+def check_scan(report, block):
+    plain = [inst.getName() for inst in block.getInsts() if PLAIN_FLOP.match(inst.getMaster().getName())]
+    scan = {inst.getName() for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())}
+    report.check(not plain and scan, "scan flops",
+                 f"{len(scan)} scan flops, {len(plain)} plain" + (f", first {plain[:3]}" if plain else ""))
+
+    enable = block.findBTerm("scan_en").getNet()
+    enabled = {iterm.getInst().getName() for iterm in follow_buffers(enable)
+               if isinstance(iterm, odb.dbITerm) and iterm.getMTerm().getName() == "SCE"}
+    report.check(scan <= enabled, "scan enable", f"{len(scan & enabled)} of {len(scan)} flops on scan_en")
+
+    chained = []
+    faults = []
+    for chain in range(2):
+        net = block.findBTerm(f"scan_in[{chain}]").getNet()
+        length = 0
+        while True:
+            loads = [load for load in follow_buffers(net) if is_scan_load(load)]
+            if len(loads) != 1:
+                faults.append(f"chain {chain} breaks after {length} flops ({len(loads)} scan loads)")
+                break
+            load = loads[0]
+            if isinstance(load, odb.dbBTerm):
+                if load.getName() != f"scan_out[{chain}]":
+                    faults.append(f"chain {chain} ends on {load.getName()}")
+                break
+            inst = load.getInst()
+            chained.append(inst.getName())
+            length += 1
+            net = inst.findITerm("Q").getNet()
+            if net is None:
+                faults.append(f"chain {chain} stops at {inst.getName()}")
+                break
+        print(f"      chain {chain}: {length} flops")
+    missing = scan - set(chained)
+    repeated = len(chained) - len(set(chained))
+    report.check(not faults and not missing and not repeated, "scan chains",
+                 "; ".join(faults) or f"{len(missing)} flops off the chains, {repeated} repeated")
+
+
+def check_layers(report, block):
+    faults = []
+    if config_value("MAX_ROUTING_LAYER") != SIGNAL_LAYERS[-1]:
+        faults.append(f"MAX_ROUTING_LAYER is {config_value('MAX_ROUTING_LAYER')}")
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
+            layer = shape.getTechLayer().getName()
+            if layer not in SIGNAL_LAYERS:
+                faults.append(f"{net.getName()} routed on {layer}")
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            layers = {box.getTechLayer().getName() for pin in term.getBPins() for box in pin.getBoxes()}
+            if layers != {SUPPLY_LAYER}:
+                faults.append(f"supply {term.getName()} pins on {sorted(layers)}")
+    report.check(not faults, "layers", "; ".join(faults[:5]) or
+                 f"signals on Metal1 to Metal5, supply pins on {SUPPLY_LAYER}")
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--db", default=str(ROOT / "build/tile/results/ihp-sg13g2/fce_tile/base/3_place.odb"))
+    args = parser.parse_args()
+    if not Path(args.db).exists():
+        print(f"FAIL  database       {args.db} does not exist")
+        sys.exit(1)
+
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.db)
+    block = database.getChip().getBlock()
+
+    report = Report()
+    macros = macros_by_kind(block)
+    check_utilization(report, block)
+    check_stack(report, block, macros)
+    check_keep_outs(report, block, macros)
+    check_pins(report, block)
+    check_scan(report, block)
+    check_layers(report, block)
+    print("FLOORPLAN CHECK " + ("FAIL" if report.failures else "PASS"))
+    sys.exit(1 if report.failures else 0)
+
+
+if __name__ == "__main__":
+    main()
