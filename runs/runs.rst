@@ -1,0 +1,32 @@
+..
+   ===========================================================================
+   runs.rst : table of flow runs
+   ===========================================================================
+
+====
+Runs
+====
+
+The table lists every flow run that decided something, failed ones too. WNS
+and TNS are setup at the slow corner with 5% OCV and the specification's
+uncertainty, hold is at the fast corner, and overflow is the global router's
+total on the placed database. Figures before the clock tree use ideal clocks.
+Area is the placed standard cells and macros (tiles at the top). A run's
+record, where it has one, is the file of the same name.
+
+.. table:: Table 1. Runs
+
+   =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
+   Run    Level        Commit    Stage     WNS (ns)   TNS (ns)  Hold (ns)  DRC    Area (um2)    Note
+   =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
+   T0     fce_tile     none      place     -0.039     -0.052    n/a        n/a    n/a           Adder map left out of synthesis
+   T1     fce_tile     d51f706   place     +0.035     0.000     -0.653     n/a    707,104       Overflow 1,292 (Metal4 over banks)
+   C1     fce_top      d51f706   place     -44.85     -156.9    n/a        n/a    n/a           Scratch tile views, 50.1% util
+   =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
+
+Hold before the clock tree is measured with ideal clocks and is not repaired
+yet, so its figure only shows the scale of the repair to come. DRC is counted
+after detailed routing, which no run has reached. T0 ran on flow scripts
+before their first commit, and its area was not recorded. C1 used the
+committed chip RTL with the scan input pads kept, and scratch views of the
+tile's outline and pins in place of its abstract.
