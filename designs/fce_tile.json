@@ -57,7 +57,11 @@
       "+test=resets_soft +seed=5",
       "+test=resets_pin +seed=6",
       "+test=pages +seed=7",
-      "+test=events +seed=8"
+      "+test=events +seed=8",
+      "+test=pause_lag +seed=9",
+      "+test=pause_lead +seed=10",
+      "+test=test_mode +seed=11",
+      "+test=test_mode_rx +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

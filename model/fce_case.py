@@ -37,6 +37,8 @@ OP_TX_LOW = 0x13
 OP_SPI_EARLY = 0x14
 OP_DRAIN = 0x15
 OP_WATCH = 0x16
+OP_ALIGN_TX = 0x18
+OP_TEST_MODE = 0x19
 
 MAGIC = 0xFCE00001
 
@@ -66,6 +68,9 @@ class Case:
         self.required = [False] * SLOTS
         self.care = [False] * SLOTS
         self.lost = set()
+        self.silent = set()
+        self.shadow = set()
+        self.maybe = set()
         self.optional = set()
         self.dont_care = set()
         self.time = 0.0
@@ -107,8 +112,8 @@ class Case:
             return None
         return max(ends) + TICK_DELAY_NS[0], max(ends) + TICK_DELAY_NS[1]
 
-    def ticks(self, slot):
-        if self.lane_start is None or slot in self.lost:
+    def ticks(self, slot, lost=True):
+        if self.lane_start is None or (lost and slot in self.lost):
             return False
         if not any(self.enabled):
             return False
@@ -128,6 +133,11 @@ class Case:
                 self.tick(slot)
             elif max(self.slot_end(lane, slot) for lane in range(2)) + TICK_DELAY_NS[1] > moment:
                 break
+            else:
+                self.silent.add(slot)
+                if slot in self.shadow and self.ticks(slot, lost=False):
+                    self.outputs[slot] = copy.deepcopy(self.chip).tick(self.channels(slot))
+                    self.care[slot] = True
             self.next_slot += 1
 
     def tick(self, slot):
@@ -214,6 +224,11 @@ class Case:
         start = self.time + last_rise
         self.advance(start)
         uncertain = self.uncertain_ticks(start, WRITE_WINDOW_NS)
+        if address == REG_CTRL and not strict:
+            enabled = self.enabled
+            self.enabled = [bool(data & 1), bool(data & 2)]
+            uncertain = sorted(set(uncertain) | set(self.uncertain_ticks(start, WRITE_WINDOW_NS)))
+            self.enabled = enabled
         if uncertain and strict:
             first = copy.deepcopy(self.chip)
             first.write(address, data)
@@ -225,6 +240,9 @@ class Case:
             if self.state(first) != self.state(second):
                 raise CaseError(f"{self.name}: write {address:#x}={data:#x} at {start:.0f} ns "
                                 f"meets the tick of slot {uncertain[0]}")
+        if uncertain and not strict:
+            for slot in uncertain:
+                self.maybe.update((slot - 1, slot, slot + 1))
         self.advance(start + WRITE_WINDOW_NS, by_start=True)
         self.chip.write(address, data)
         if address == REG_CTRL:
@@ -263,6 +281,19 @@ class Case:
         """STATUS bits that the scenario makes the hardware set."""
         self.advance(self.time)
         self.chip.status |= bits
+
+    def read_fixed(self, address, value, mask=0xFFFF):
+        """Register read of a value that the model does not keep."""
+        _, length = self.transfer_end(40)
+        self.op(OP_SPI_READ, address, value, mask)
+        self.advance(self.time + self.spi_half * 31)
+        self.time += length
+
+    def raw_write(self, address, data):
+        """Register write that the model does not follow, before a reset."""
+        _, length = self.transfer_end(32)
+        self.op(OP_SPI_WRITE, address, data)
+        self.time += length
 
     def read_range(self, address, low, high):
         last_rise, length = self.transfer_end(40)
@@ -314,6 +345,22 @@ class Case:
             if not care:
                 self.dont_care.add(slot)
 
+    def align(self, lane, delay_ns):
+        """Wait for the next word boundary of a receive lane, then a delay."""
+        self.op(OP_ALIGN, lane, int(round(delay_ns * 1000)))
+        slot = self.slot_at(self.time) - 1
+        while self.slot_end(lane, slot) <= self.time:
+            slot += 1
+        self.time = self.slot_end(lane, slot) + self.lane_period[lane] / 2.0 + delay_ns
+        return slot
+
+    def align_tx(self, delay_ns):
+        """Wait for the next beat 0 at the transmit pins, then a delay. The
+        case does not know the latency, so it takes the middle of a word and
+        callers allow half a slot either way."""
+        self.op(OP_ALIGN_TX, 0, int(round(delay_ns * 1000)))
+        self.time += SLOT_NS / 2.0 + delay_ns
+
     def slot_at(self, moment):
         return int(self.lane_position(0, moment))
 
@@ -351,8 +398,9 @@ class Case:
             for slot in range(used):
                 required = self.required[slot] and slot not in self.optional and slot not in self.lost
                 care = self.care[slot] and slot not in self.dont_care
+                absent = slot in self.silent and slot not in self.lost and slot not in self.maybe
                 value = 0
                 for word in self.outputs.get(slot, [0, 0, 0, 0]):
                     value = (value << 24) | word
-                flags = int(required) << 1 | int(care)
+                flags = int(absent) << 2 | int(required) << 1 | int(care)
                 handle.write(f"{flags:01x}{value:024x}\n")

@@ -8,18 +8,20 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fce_case import (Case, OP_ALIGN, OP_CENTER, OP_FIGURES, OP_FIRST_SLOT, OP_MATCH,
-                      OP_RX_PERIOD, OP_TOLERANCE, OP_TX_LOW, OP_TX_REF, OP_WATCH, RX_PERIOD_NS,
-                      SLOTS, SLOT_NS)
-from fce_model import (Tap, APPEND_REFUSED, CLEAR_REFUSED, CHIP_ID, OVERRUN, SLIP0,
-                       SWAP_REFUSED, TX_EMPTY, TX_FULL, REG_CLEAR, REG_CTRL, REG_ENTRY3,
-                       REG_ENTRY_SEL, REG_ID, REG_INDEX, REG_MONITOR, REG_PAGE, REG_RESET,
-                       REG_STATUS, REG_SWAP, REG_TILE)
+from fce_case import (Case, OP_CENTER, OP_FIGURES, OP_FIRST_SLOT, OP_MATCH, OP_RX_PERIOD,
+                      OP_TOLERANCE, OP_TEST_MODE, OP_TX_LOW, OP_TX_REF, OP_WATCH, RX_PERIOD_NS,
+                      SLOTS, SLOT_NS, TICK_DELAY_NS, WRITE_WINDOW_NS)
+from fce_model import (Tap, APPEND_REFUSED, CLEAR_REFUSED, CHIP_ID, OVERRUN, SLIP0, SLIP1,
+                       SWAP_REFUSED, TX_EMPTY, TX_FULL, REG_CLEAR, REG_CTRL, REG_CYCLES,
+                       REG_ENTRY0, REG_ENTRY3, REG_ENTRY_SEL, REG_ID, REG_INDEX, REG_LATENCY,
+                       REG_MONITOR, REG_PAGE, REG_RESET, REG_STATUS, REG_SWAP, REG_TILE)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 GENERATOR = "model/gen_cases.py"
 UNITY = 16384
 CORE_NS = 1000.0 / 140.0
+MATCH_LATENCY = 0
+MATCH_SEARCH = 1
 
 
 # -----------------------------------------------------------------------------
@@ -77,23 +79,61 @@ def arm_ahead(case, distance=6):
     return target
 
 
-def receive_reset(case, bits, spread_ns=700.0):
-    """A receive reset in traffic. Inputs around it are zero, so the samples
-    that it loses change no output, and words are then placed by their data
-    because the gap may leave the transmit FIFO lower."""
+def arm_sharp(case, distance=2):
+    last_rise, _ = case.transfer_end(32)
+    period = case.lane_period[0]
+    anchor = case.slot_at(case.time) + 2
+    before = anchor
+    while True:
+        delay = (max(case.slot_end(lane, before) for lane in range(2)) + TICK_DELAY_NS[1] + 10.0
+                 - last_rise - case.slot_end(0, anchor) - period / 2.0)
+        if delay >= 0.0:
+            break
+        before += 1
+    case.wait_slot(anchor - 1)
+    case.align(0, delay)
+    edge = case.time + last_rise
+    case.advance(edge)
+    latest = max(case.slot_end(lane, case.next_slot) for lane in range(2))
+    if edge + WRITE_WINDOW_NS >= latest + TICK_DELAY_NS[0]:
+        raise RuntimeError(f"{case.name}: sharp swap leaves {latest + TICK_DELAY_NS[0] - edge:.0f} ns")
+    target = (case.chip.index + distance) & 0xFFFF
+    case.arm(target)
+    if not case.chip.armed or case.chip.target != target:
+        raise RuntimeError(f"{case.name}: swap at {target:#x} was not armed")
+    return target
+
+
+def receive_reset(case, bits):
+    """A receive reset in traffic. The active pages hold only offset 0 taps
+    without slope, so the samples that it loses change no other output and
+    every word is placed by its data until the stream has settled."""
     last_rise, _ = case.transfer_end(32)
     reset_slot = case.slot_at(case.time + last_rise)
-    zero_window(case, reset_slot - 8, reset_slot + 10)
     case.write(REG_RESET, bits, strict=False)
-    case.op(OP_MATCH, 1, 3, int(spread_ns * 1000))
+    case.op(OP_MATCH, MATCH_SEARCH, reset_slot + 7)
     for slot in range(reset_slot - 3, reset_slot + 5):
         case.lost.add(slot)
-    case.loosen(reset_slot - 3, reset_slot + 5)
+        case.shadow.add(slot)
+    case.loosen(reset_slot - 3, reset_slot + 5, care=True)
     return reset_slot
 
 
-def restart_match(case, spread_ns=250.0):
-    case.op(OP_MATCH, 1, 3, int(spread_ns * 1000))
+def core_reset(case, bits, spread=0):
+    """A core reset in traffic, placed within spread slots of the estimate.
+    Words are placed by latency throughout, zeros included."""
+    start = case.write(REG_RESET, bits, strict=False)
+    reset_slot = case.slot_at(start)
+    case.loosen(reset_slot - 9 - spread, reset_slot + 4 + spread, care=True)
+    for slot in range(reset_slot - 1 - spread, reset_slot + 3 + spread):
+        case.lost.add(slot)
+    return reset_slot
+
+
+def figures(case, quiet=False):
+    _, length = case.transfer_end(40)
+    case.op(OP_FIGURES, int(quiet))
+    case.time += 8 * length
 
 
 def wait_slots(case, count):
@@ -123,20 +163,25 @@ def set_period(case, lane, ppm=None, period=None):
 # -----------------------------------------------------------------------------
 
 def workload():
-    case = Case("workload", seed=101, watchdog_us=1400)
+    case = Case("workload", seed=101, watchdog_us=2400)
     begin(case, skew_ns=12.0)
     start_stream(case)
 
-    first_page = {0: random_taps(case, 26, parity=0) + random_taps(case, 2, parity=1)}
-    for tile in (1, 2, 3):
-        first_page[tile] = random_taps(case, 3)
+    # every tile busy on the first page, so samples follow each other
+    # closely in all four
+    first_page = {0: random_taps(case, 26, parity=0) + random_taps(case, 2, parity=1),
+                  1: random_taps(case, 26, parity=1),
+                  2: random_taps(case, 22, parity=0),
+                  3: random_taps(case, 26, parity=1)}
     for tile, taps in first_page.items():
         case.load(tile, 1, taps)
     arm_ahead(case)
     wait_slots(case, 8)
     case.read(REG_PAGE)
 
-    second_page = {0: random_taps(case, 26, parity=1) + random_taps(case, 1, parity=0)}
+    # the monitor is cleared under the busy page and must keep its peak
+    # through the lighter page that follows
+    second_page = {0: random_taps(case, 10, parity=1) + random_taps(case, 2, parity=0)}
     for tile in (1, 2, 3):
         second_page[tile] = random_taps(case, 4, gain=6000)
     case.write(REG_MONITOR, 1)
@@ -147,8 +192,37 @@ def workload():
     for tile in range(4):
         case.read(REG_TILE + 4 * tile, mask=0x7FF6)
     case.read(REG_STATUS, mask=0x00E7)
-    case.op(OP_FIGURES)
-    case.time += 8 * 4200.0 / 2.0
+
+    # n taps in the busier lane occupy W to W + max(n, 8)
+    for tile, peak in enumerate((27, 27, 23, 27)):
+        case.read_fixed(REG_CYCLES + 4 * tile, peak)
+    figures(case)
+
+    # the lighter page alone, after a clear
+    case.write(REG_MONITOR, 1)
+    wait_slots(case, 4)
+    for tile, peak in enumerate((11, 9, 9, 9)):
+        case.read_fixed(REG_CYCLES + 4 * tile, peak)
+    figures(case, quiet=True)
+
+    # a single sample after each clear gives its own occupancy, wherever
+    # its write slot falls in the monitor's time base
+    for trial in range(6):
+        here = case.slot_at(case.time)
+        pause(case, here + 2, here + 140)
+        case.wait_slot(here + 3)
+        case.write(REG_MONITOR, 1)
+        single = case.slot_at(case.time) + 2 + trial
+        case.stream(single, single + 1)
+        case.wait_slot(single + 2)
+        for tile, peak in enumerate((11, 9, 9, 9)):
+            case.read_fixed(REG_CYCLES + 4 * tile, peak)
+        # the lone word would start the next stream late, so it is flushed
+        case.write(REG_RESET, 8)
+        case.loosen(single, single + 1, care=True)
+        if case.slot_at(case.time) > here + 136:
+            raise RuntimeError("workload: monitor trial outlasts its pause")
+        case.wait_slot(here + 142)
     finish(case)
     return case
 
@@ -249,11 +323,11 @@ def spi():
 
 
 def lanes():
-    case = Case("lanes", seed=404, watchdog_us=1000)
+    case = Case("lanes", seed=404, watchdog_us=800)
     set_period(case, 0, -100.0)
     set_period(case, 1, 100.0)
     begin(case, skew_ns=80.0)
-    case.op(OP_TOLERANCE, 60000, 120)
+    case.op(OP_TOLERANCE, 3000, 120)
     case.load(0, 1, [Tap(0, 0, UNITY, 0), Tap(1, 1, 8000, 0)])
     case.load(2, 1, [Tap(0, 2, UNITY, 0), Tap(2, 3, 0, 8000)])
     case.load(3, 1, [Tap(0, 3, UNITY, 0)])
@@ -279,22 +353,14 @@ def lanes():
     arm_ahead(case)
     wait_slots(case, 8)
 
-    # opposite offsets again for the receive resets
+    # opposite offsets again; both lanes pause long enough to empty the
+    # transmit FIFO, then lane 1 pauses long enough to slip
     set_period(case, 0, -100.0)
     set_period(case, 1, 100.0)
-
-    # each receive reset alone, in traffic; taps reach back two samples,
-    # so inputs around the reset are zero and the lost samples don't matter
-    for bits in (2, 4, 2, 4):
-        receive_reset(case, bits)
-        wait_slots(case, 15)
-    case.read_range(REG_INDEX, 0, 0x7FFF)
-
-    # both lanes pause, then one lane pauses long enough to slip
     here = case.slot_at(case.time)
-    case.op(OP_MATCH, 1, 3, 700000)
     pause(case, here + 4, here + 10)
     pause(case, here + 30, here + 37, lanes=(1,))
+    case.loosen(here + 37, here + 38, care=True)
     case.wait_slot(here + 55)
     case.event(SLIP0 | TX_EMPTY)
     case.read(REG_STATUS, SLIP0 | TX_EMPTY, SLIP0 | 0x0002 | TX_EMPTY)
@@ -303,99 +369,132 @@ def lanes():
     finish(case)
     return case
 
-
 def resets_soft():
-    case = Case("resets_soft", seed=505, watchdog_us=900)
+    case = Case("resets_soft", seed=505, watchdog_us=1400)
     begin(case, skew_ns=25.0)
-    case.load(0, 1, [Tap(0, 0, UNITY, 0), Tap(1, 1, 6000, -3000)])
+    case.load(0, 1, [Tap(0, 0, UNITY, 0), Tap(0, 1, 6000, -3000)])
     case.load(1, 1, [Tap(0, 1, UNITY, 0)])
-    case.load(2, 1, [Tap(2, 2, UNITY, 0), Tap(0, 3, 0, UNITY)])
+    case.load(2, 1, [Tap(0, 2, UNITY, 0), Tap(0, 3, 0, UNITY)])
     case.load(3, 1, [Tap(0, 3, UNITY, UNITY)])
     case.arm(0x0001)
     start_stream(case)
     wait_slots(case, 12)
 
-    # each soft reset alone, its start swept over every core cycle of a word
-    def event(bits, step):
-        here = case.slot_at(case.time)
-        case.op(OP_ALIGN, 0, int(step * CORE_NS * 1000))
-        case.time += SLOT_NS + step * CORE_NS
-        if bits & 8:
-            case.op(OP_CENTER, 0)
-        if bits & 6:
-            reset_slot = receive_reset(case, bits)
-        else:
-            start = case.write(REG_RESET, bits, strict=False)
-            restart_match(case)
-            reset_slot = case.slot_at(start)
-        if bits & 8:
-            case.op(OP_TX_LOW, 130000, 90000)
-            case.loosen(reset_slot - 9, reset_slot + 3, care=True)
-        wait_slots(case, 10)
-        if bits & 8:
-            case.op(OP_CENTER, 1)
-
-    for step in range(28):
-        event(2, step)
-    for step in range(0, 28, 2):
-        event(8, step)
-    for bits in (4, 4, 2 | 4 | 8):
-        event(bits, case.rng.randrange(28))
-    case.read(REG_RESET, 0x0000)
-    case.read(REG_TILE, 0x0002 | 1 << 4 | 1 << 10, 0x7FF7)
-
-    # core reset alone, then every soft reset together
-    for bits in (1, 0xF):
+    def transmit_reset(spread):
         case.op(OP_CENTER, 0)
-        start = case.write(REG_RESET, bits, strict=False)
-        restart_match(case, 700.0 if bits & 6 else 250.0)
-        if bits & 8:
-            case.op(OP_TX_LOW, 130000, 90000)
+        start = case.write(REG_RESET, 8, strict=False)
+        case.op(OP_TX_LOW, 130000, 90000)
         reset_slot = case.slot_at(start)
-        case.loosen(reset_slot - 9, reset_slot + 4, care=True)
-        for slot in range(reset_slot - 1, reset_slot + 3):
-            case.lost.add(slot)
-        case.read_range(REG_INDEX, 0x0000, 0x0020)
+        case.loosen(reset_slot - 9 - spread, reset_slot + 3 + spread, care=True)
+        wait_slots(case, 10)
+        case.op(OP_CENTER, 1)
+
+    # receive resets swept over every core cycle of a word on its own lane
+    for step in range(28):
+        case.align(0, step * CORE_NS)
+        receive_reset(case, 2)
+        wait_slots(case, 10)
+    for step in range(0, 28, 3):
+        case.align(1, step * CORE_NS)
+        receive_reset(case, 4)
+        wait_slots(case, 10)
+
+    # transmit resets swept over every core cycle of a transmit word
+    for step in range(28):
+        case.align_tx(step * CORE_NS)
+        transmit_reset(1)
+
+    # receive and transmit resets together
+    for bits in (2 | 8, 2 | 4 | 8):
+        case.align(0, case.rng.randrange(28) * CORE_NS)
+        case.op(OP_CENTER, 0)
+        reset_slot = receive_reset(case, bits)
+        case.op(OP_TX_LOW, 130000, 90000)
+        case.loosen(reset_slot - 9, reset_slot + 3, care=True)
+        wait_slots(case, 10)
+        case.op(OP_CENTER, 1)
+    case.read(REG_RESET, 0x0000)
+    case.read(REG_TILE, 0x0002 | 2 << 4, 0x7FF7)
+    wait_slots(case, 6)
+
+    # core resets swept over a transmit word; pages empty, so zero words
+    # are placed by their latency
+    for step in range(0, 28, 2):
+        case.align_tx(step * CORE_NS)
+        case.op(OP_CENTER, 0)
+        core_reset(case, 1, spread=1)
+        case.read_range(REG_INDEX, 0x0000, 0x0030)
         case.op(OP_CENTER, 1)
         case.read(REG_PAGE, 0x0000)
-        case.read(REG_TILE + 8, 0x0000)
-        wait_slots(case, 6)
+        wait_slots(case, 3)
+
+    # every soft reset together
+    case.op(OP_CENTER, 0)
+    core_reset(case, 0xF)
+    case.op(OP_TX_LOW, 130000, 90000)
+    case.read_range(REG_INDEX, 0x0000, 0x0020)
+    case.op(OP_CENTER, 1)
+    case.read(REG_PAGE, 0x0000)
+    case.read(REG_TILE + 8, 0x0000)
+    wait_slots(case, 8)
     finish(case)
     return case
 
-
 def resets_pin():
-    case = Case("resets_pin", seed=606, watchdog_us=600)
+    case = Case("resets_pin", seed=606, watchdog_us=700)
 
-    # the chip runs from an arbitrary state before its first reset
+    # no reset at time zero: traffic and register writes reach a chip in no
+    # defined state, then rst_n at its minimum length must define it
     case.op(OP_WATCH, 0)
     case.start_lanes(30.0)
-    case.stream(0, 12)
-    case.wait_ns(1500.0)
+    case.stream(0, 30)
+    case.wait_ns(300.0)
+    for address, data in ((REG_CTRL, 3), (REG_ENTRY_SEL, 5), (REG_ENTRY0, 0x1234),
+                          (REG_ENTRY0 + 1, 0x5678), (REG_ENTRY0 + 2, 0x4000),
+                          (REG_ENTRY3, 0x8010), (REG_SWAP, 0x0040), (REG_MONITOR, 1)):
+        case.raw_write(address, data)
+    case.wait_ns(600.0)
     case.reset_pin(250.0)
     case.op(OP_WATCH, 1)
+    for address, value in ((REG_ID, CHIP_ID), (REG_CTRL, 0), (REG_RESET, 0), (REG_STATUS, 0),
+                           (REG_INDEX, 0xFFFF), (REG_SWAP, 0), (REG_PAGE, 0), (REG_ENTRY_SEL, 0),
+                           (REG_ENTRY0, 0), (REG_ENTRY0 + 1, 0), (REG_ENTRY0 + 2, 0),
+                           (REG_ENTRY3, 0)):
+        case.read(address, value)
+    for tile in range(4):
+        case.read(REG_TILE + 4 * tile, 0x0000)
+        case.read_fixed(REG_CYCLES + 4 * tile, 0x0000)
+        case.read_fixed(REG_LATENCY + 4 * tile, 0x0000)
+    case.write(REG_ENTRY_SEL, 4)
+    for tile in range(4):
+        case.read(REG_TILE + 4 * tile, 0x0000)
+
     case.write(REG_CTRL, 3)
-    case.read(REG_ID, CHIP_ID)
     for tile in range(4):
         case.load(tile, 1, [Tap(0, tile, UNITY, -UNITY)])
     case.arm(0x0001)
     start_stream(case)
     wait_slots(case, 10)
 
-    # rst_n at its minimum length, swept over every core cycle of a word; an
-    # SPI write begins as the reset ends
-    for step in range(0, 28, 2):
-        case.op(OP_ALIGN, 0, int(step * CORE_NS * 1000))
-        case.time += SLOT_NS + step * CORE_NS
+    # rst_n at its minimum length, swept over every other core cycle of a
+    # receive word and then of a transmit word; an SPI write begins as the
+    # reset ends
+    def pin_reset():
         case.op(OP_CENTER, 0)
         here = case.slot_at(case.time)
         case.loosen(here - 9, here + 30, care=True)
         case.reset_pin(250.0)
-        restart_match(case)
         case.write(REG_CTRL, 3, strict=False)
         case.op(OP_CENTER, 1)
         case.read(REG_TILE, 0x0000)
         wait_slots(case, 2)
+
+    for step in range(0, 28, 2):
+        case.align(0, step * CORE_NS)
+        pin_reset()
+    for step in range(1, 28, 2):
+        case.align_tx(step * CORE_NS)
+        pin_reset()
 
     # rst_n while every soft reset is in progress
     case.op(OP_CENTER, 0)
@@ -403,7 +502,6 @@ def resets_pin():
     here = case.slot_at(case.time)
     case.loosen(here - 25, here + 30)
     case.reset_pin(250.0)
-    restart_match(case)
     case.read(REG_CTRL, 0x0000)
     case.write(REG_CTRL, 3, strict=False)
     case.op(OP_CENTER, 1)
@@ -412,7 +510,6 @@ def resets_pin():
     wait_slots(case, 12)
     finish(case)
     return case
-
 
 def pages():
     case = Case("pages", seed=707, watchdog_us=900)
@@ -440,10 +537,12 @@ def pages():
     case.write(REG_CLEAR, 1)
     case.read(REG_STATUS, SWAP_REFUSED | APPEND_REFUSED | CLEAR_REFUSED)
     case.read(REG_SWAP, 0x7FFE)
-    case.read(REG_TILE + 8, 0x0004)
+    for tile in range(4):
+        case.read(REG_TILE + 4 * tile, 0x0004)
     case.write(REG_RESET, 1)
     case.wait_ns(300.0)
     case.read(REG_PAGE, 0x0000)
+    case.read(REG_SWAP, 0x7FFE)
     case.write(REG_STATUS, 0xFF)
 
     # a 27th tap of one parity is refused, the other parity still fits
@@ -484,20 +583,30 @@ def pages():
     case.wait_slot(case.slot_at(case.time) + 40)
     case.read(REG_PAGE, 0x0000)
     case.read(REG_TILE + 4, mask=0x7FF6)
+
+    # a swap two samples ahead, written 90 ns after one tick can have
+    # happened and over 100 ns before the next can; the write must take
+    # effect between them to be accepted
+    case.load(1, 1, [Tap(0, 1, 0, UNITY)])
+    target = arm_sharp(case)
+    case.read(REG_STATUS, 0x0000, SWAP_REFUSED)
+    case.read(REG_SWAP, target)
+    wait_slots(case, 6)
+    case.read(REG_PAGE, 0x0001)
     finish(case)
     return case
 
 
 def events():
-    case = Case("events", seed=808, watchdog_us=700)
+    case = Case("events", seed=808, watchdog_us=800)
     begin(case)
-    case.load(0, 1, [Tap(0, case.rng.randrange(4), case.rng.randint(-1500, 1500),
-                         case.rng.randint(-1500, 1500)) for _ in range(20)])
+    case.load(0, 1, [Tap(0, link % 4, case.rng.randint(-1500, 1500),
+                         case.rng.randint(-1500, 1500)) for link in range(20)])
     case.load(1, 1, [Tap(0, 1, UNITY, 0)])
     case.load(2, 1, [Tap(0, 2, UNITY, 0)])
     case.load(3, 1, [Tap(0, 3, 0, UNITY)])
     case.arm(0x0001)
-    first = start_stream(case)
+    start_stream(case)
     wait_slots(case, 10)
 
     # transmit FIFO runs empty while both lanes pause
@@ -511,18 +620,30 @@ def events():
     wait_slots(case, 4)
     case.read(REG_STATUS, 0x0000, TX_EMPTY | TX_FULL | OVERRUN | 0x0003)
 
-    # lane 1 disabled, then lane 0, with the stream held over each change
-    for enables in (1, 2, 3):
+    # lane 1 disabled, then lane 0, then both, with the stream held over
+    # each change; with both disabled the stream runs and nothing ticks
+    for enables in (1, 2, 0, 3):
         here = case.slot_at(case.time)
-        pause(case, here + 2, here + 30)
+        hold = 60 if enables == 0 else 30
+        pause(case, here + 2, here + hold)
         case.wait_slot(here + 3)
         case.write(REG_CTRL, enables)
-        case.wait_slot(here + 36)
+        if enables == 0:
+            first = case.slot_at(case.time) + 2
+            case.stream(first, first + 20)
+            case.advance(case.time)
+            index = case.chip.index
+            case.wait_slot(first + 2)
+            case.read(REG_INDEX, index)
+            case.wait_slot(first + 20)
+            case.read(REG_INDEX, index)
+        case.wait_slot(here + hold + 6)
     case.read(REG_STATUS, 0x0000, 0x0003 | OVERRUN | TX_FULL)
 
-    # a burst at 50 MHz overruns tile 0
+    # a burst at 50 MHz overruns tile 0; its offset 0 taps feed every link,
+    # so a word for a dropped index would match no slot
     here = case.slot_at(case.time)
-    case.op(OP_MATCH, 1, 0, 2000000)
+    case.op(OP_MATCH, MATCH_SEARCH, 0)
     case.loosen(here, here + 260, care=True)
     set_period(case, 0, period=20.0)
     set_period(case, 1, period=20.0)
@@ -539,17 +660,18 @@ def events():
     case.read(REG_TILE, 0x0002, 0x0003)
     case.read(REG_STATUS, OVERRUN, OVERRUN)
 
-    # tx_ref held for 3 us fills the transmit FIFO
+    # tx_ref held for 3 us fills the transmit FIFO; the stream that resumes
+    # is no restart
     case.op(OP_CENTER, 0)
+    case.op(0)
     case.op(OP_TX_REF, 0)
     case.wait_ns(3000.0)
     case.op(OP_TX_REF, 1)
     wait_slots(case, 4)
     case.event(TX_FULL)
     case.read(REG_STATUS, TX_FULL, TX_FULL)
-    case.op(OP_CENTER, 0)
+    case.op(1)
     case.write(REG_RESET, 8, strict=False)
-    restart_match(case)
     wait_slots(case, 3)
     case.op(OP_CENTER, 1)
     case.write(REG_STATUS, 0xFF)
@@ -559,7 +681,83 @@ def events():
     return case
 
 
-RUNS = [workload, review, spi, lanes, resets_soft, resets_pin, pages, events]
+def pauses(name, seed, lane):
+    """One lane pauses for 1, 2 and 3 samples. The lane that keeps sending
+    slips, and no word pairs two samples. Lane 1 lags lane 0 by 40 ns."""
+    case = Case(name, seed=seed, watchdog_us=500)
+    begin(case, skew_ns=40.0)
+    for tile in range(4):
+        case.load(tile, 1, [Tap(0, tile, UNITY, 0)])
+    case.arm(0x0001)
+    start_stream(case)
+    wait_slots(case, 12)
+
+    slip = SLIP0 if lane == 1 else SLIP1
+    for length in (1, 2, 3):
+        here = case.slot_at(case.time) + 2
+        case.op(OP_MATCH, MATCH_SEARCH, here + length + 3)
+        pause(case, here, here + length, lanes=(lane,))
+        # the word that shows the slip may go with the emptied FIFOs
+        if lane == 1:
+            case.loosen(here + 1, here + 2, care=True)
+        else:
+            case.loosen(here + length, here + length + 2, care=True)
+        case.wait_slot(here + length + 12)
+        case.event(slip)
+        case.read(REG_STATUS, slip, SLIP0 | SLIP1 if lane == 1 else SLIP1)
+        case.write(REG_STATUS, 0xFF)
+        case.read(REG_STATUS, 0x0000, SLIP0 | SLIP1)
+    finish(case)
+    return case
+
+
+def pause_lag():
+    return pauses("pause_lag", 909, 1)
+
+
+def pause_lead():
+    return pauses("pause_lead", 1010, 0)
+
+
+def test_mode(name="test_mode", seed=1111, soft=(0x1, 0x8, 0x9)):
+    """test_mode high with scan_en low: resets follow rst_n alone and the
+    soft resets are masked, while the data path runs as usual."""
+    case = Case(name, seed=seed, watchdog_us=400)
+    case.op(OP_TEST_MODE, 1)
+    begin(case, skew_ns=20.0)
+    for tile in range(4):
+        case.load(tile, 1, [Tap(0, (tile + 1) % 4, UNITY, 0), Tap(0, tile, 0, UNITY)])
+    case.arm(0x0001)
+    start_stream(case)
+    wait_slots(case, 10)
+
+    for bits in soft:
+        case.raw_write(REG_RESET, bits)
+        wait_slots(case, 4)
+    case.read(REG_PAGE, 0x0001)
+    case.read(REG_TILE, 0x0002 | 2 << 4)
+    case.read(REG_STATUS, 0x0000, 0x001F)
+
+    case.op(OP_CENTER, 0)
+    here = case.slot_at(case.time)
+    case.loosen(here - 9, here + 30, care=True)
+    case.reset_pin(250.0)
+    case.write(REG_CTRL, 3, strict=False)
+    case.op(OP_CENTER, 1)
+    case.read(REG_PAGE, 0x0000)
+    case.read(REG_TILE, 0x0000)
+    wait_slots(case, 12)
+    finish(case)
+    return case
+
+
+def test_mode_rx():
+    return test_mode("test_mode_rx", 1212, (0x2, 0x4, 0x6))
+
+
+RUNS = [workload, review, spi, lanes, resets_soft, resets_pin, pages, events, pause_lag, pause_lead,
+        test_mode, test_mode_rx]
+
 
 
 def main():

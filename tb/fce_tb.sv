@@ -36,16 +36,20 @@ module fce_tb;
   localparam int OP_SPI_EARLY   = 8'h14;
   localparam int OP_DRAIN       = 8'h15;
   localparam int OP_WATCH       = 8'h16;
+  localparam int OP_ALIGN_TX    = 8'h18;
+  localparam int OP_TEST_MODE   = 8'h19;
 
   localparam int MATCH_LATENCY = 0;
   localparam int MATCH_SEARCH  = 1;
+
+  localparam real WORD_NS = 200.0;
 
   // ---------------------------------------------------------------------------
   // Chip pins
   // ---------------------------------------------------------------------------
 
   logic        core_clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        tx_ref = 1'b0;
   logic        spi_sclk = 1'b0;
   logic        spi_cs_n = 1'b1;
@@ -99,7 +103,7 @@ module fce_tb;
 
   logic [31:0] program_words [PROG_WORDS];
   logic [97:0] stimulus      [SLOTS];
-  logic [97:0] expected      [SLOTS];
+  logic [98:0] expected      [SLOTS];
 
   string       test_name;
   int          seed;
@@ -107,6 +111,7 @@ module fce_tb;
   int          errors;
   int          checked_words;
   bit          verbose;
+  bit          judging = 1'b1;
   real         trace_from = 0.0;
 
   task automatic fail(input string message);
@@ -207,7 +212,7 @@ module fce_tb;
       if (beat == 11) begin
         if (rx_slot[lane] < SLOTS) begin
           sent_time[lane][rx_slot[lane]] = edge_time;
-          sent_valid[lane][rx_slot[lane]] = sending;
+          sent_valid[lane][rx_slot[lane]] = sending && lane_enabled[lane];
         end
         rx_slot[lane]++;
         slots_completed = slots_done();
@@ -217,12 +222,14 @@ module fce_tb;
     end
   endtask
 
-  // Reference time of a slot: the last beat of the later enabled lane.
+  // Reference time of a slot: the last beat of the later lane that was
+  // enabled when it sent the slot's word.
   function automatic real slot_time(input int slot);
     real latest;
     latest = -1.0;
+    if (slot < 0 || slot >= SLOTS) return latest;
     for (int lane = 0; lane < 2; lane++) begin
-      if (sent_valid[lane][slot] && lane_enabled[lane] && sent_time[lane][slot] > latest) begin
+      if (sent_valid[lane][slot] && sent_time[lane][slot] > latest) begin
         latest = sent_time[lane][slot];
       end
     end
@@ -259,13 +266,17 @@ module fce_tb;
       spi_sclk = 1'b1;
       if (bit_number >= 24 && command == 8'h03) begin
         read_data = {read_data[14:0], spi_miso};
-      end else if (spi_miso !== 1'b0) begin
+      end else if (judging && spi_miso !== 1'b0) begin
         fail($sformatf("spi_miso is %b outside read data, rising edge %0d", spi_miso, bit_number + 1));
       end
-      if (bit_number == stop - 1) begin
-        if (bit_number == 31 && command == 8'h02) begin
-          last_write_edge = $realtime;
+      if (bit_number == 31 && command == 8'h02) begin
+        last_write_edge = $realtime;
+        if (address == 8'h01) begin
+          lane_enabled[0] = data[0];
+          lane_enabled[1] = data[1];
         end
+      end
+      if (bit_number == stop - 1) begin
         if (spi_early_release || cut >= 0) begin
           #10.0;
           spi_cs_n = 1'b1;
@@ -290,7 +301,7 @@ module fce_tb;
     end
     spi_mosi = 1'b0;
     #(spi_half > 60.0 ? spi_half : 60.0);
-    if (spi_miso !== 1'b0) begin
+    if (judging && spi_miso !== 1'b0) begin
       fail($sformatf("spi_miso is %b after the transfer", spi_miso));
     end
   endtask
@@ -298,10 +309,6 @@ module fce_tb;
   task automatic spi_write(input logic [7:0] address, input logic [15:0] data);
     logic [15:0] unused;
     spi_transfer(8'h02, address, data, -1, unused);
-    if (address == 8'h01) begin
-      lane_enabled[0] = data[0];
-      lane_enabled[1] = data[1];
-    end
   endtask
 
   task automatic spi_read(input logic [7:0] address, output logic [15:0] value);
@@ -321,12 +328,11 @@ module fce_tb;
   real         word_time  [2];
   logic [47:0] word_data  [2];
   bit          center_check = 1'b1;
-  bit          tx_watch = 1'b1;
   real         window_ns = 3.5;
 
   task automatic tx_capture(input int lane, input bit rising, input logic frame,
                             input logic [3:0] nibble);
-    if (!tx_watch) begin
+    if (!judging) begin
       tx_beat[lane] = 12;
       word_ready[lane] = 1'b0;
       return;
@@ -361,7 +367,7 @@ module fce_tb;
       tx_shift[lane] = {tx_shift[lane][43:0], nibble};
       tx_beat[lane]++;
       if (tx_beat[lane] == 12) begin
-        word_done(lane);
+        word_settle(lane, $realtime, tx_shift[lane], tx_start[lane]);
       end
     end else if (center_check && nibble !== 4'h0) begin
       fail($sformatf("tx%0d data %h outside a word", lane, nibble));
@@ -374,37 +380,57 @@ module fce_tb;
   always @(negedge tx1_clk) tx_capture(1, 1'b0, tx1_frame, tx1_data);
 
   always @(tx0_data or tx0_frame) begin
-    if (tx_watch && center_check && $realtime - tx_edge[0] < window_ns) begin
+    if (judging && center_check && $realtime - tx_edge[0] < window_ns) begin
       fail($sformatf("tx0 data changed %0.3f ns after a clock edge", $realtime - tx_edge[0]));
     end
     tx_change[0] = $realtime;
   end
 
   always @(tx1_data or tx1_frame) begin
-    if (tx_watch && center_check && $realtime - tx_edge[1] < window_ns) begin
+    if (judging && center_check && $realtime - tx_edge[1] < window_ns) begin
       fail($sformatf("tx1 data changed %0.3f ns after a clock edge", $realtime - tx_edge[1]));
     end
     tx_change[1] = $realtime;
   end
 
+  // A transmit reset forces clock and data low together, which can look
+  // like the last edge of a word. A word is therefore taken only once its
+  // last beat has held for the window, and one whose data moved at that
+  // edge is dropped while the program allows it.
+  task automatic word_settle(input int lane, input real edge_at, input logic [47:0] data,
+                             input real started);
+    fork
+      begin
+        #(window_ns);
+        if (tx_change[0] >= edge_at || tx_change[1] >= edge_at) begin
+          if (center_check) begin
+            fail($sformatf("tx%0d data changed at the last edge of a word", lane));
+          end
+        end else begin
+          word_done(lane, data, started);
+        end
+      end
+    join_none
+  endtask
+
   // Both lanes must start every word on the same edge.
-  task automatic word_done(input int lane);
+  task automatic word_done(input int lane, input logic [47:0] data, input real started);
     int other;
     other = 1 - lane;
     if (word_ready[other]) begin
       word_ready[other] = 1'b0;
-      if (word_time[other] != tx_start[lane]) begin
+      if (word_time[other] != started) begin
         fail($sformatf("tx%0d word at %0.3f ns has no partner on the other lane", other,
                        word_time[other]));
       end else if (lane == 0) begin
-        output_word(tx_start[lane], {tx_shift[0], word_data[1]});
+        output_word(started, {data, word_data[1]});
       end else begin
-        output_word(tx_start[lane], {word_data[0], tx_shift[1]});
+        output_word(started, {word_data[0], data});
       end
     end else begin
       word_ready[lane] = 1'b1;
-      word_time[lane] = tx_start[lane];
-      word_data[lane] = tx_shift[lane];
+      word_time[lane] = started;
+      word_data[lane] = data;
     end
   endtask
 
@@ -412,33 +438,64 @@ module fce_tb;
   // Output checker
   // ---------------------------------------------------------------------------
 
-  // Every output word is keyed to the input slot whose arrival it follows by
-  // the fixed latency. The first word after start is given by the program.
+  // Every output word is placed at the input slot that it follows by the
+  // running latency. The first word's slot comes from the program, and a
+  // word that starts the stream again after an idle word is placed by the
+  // first word's latency. In search mode words are placed by their data
+  // instead, until one lands at or after the program's rebase slot.
   int  match_mode = MATCH_LATENCY;
   int  last_slot = -1;
   int  first_slot = -1;
+  int  rebase_slot = 0;
   bit  have_latency = 1'b0;
   real latency;
   real first_latency;
   real latency_since;
-  real tolerance_ns = 60.0;
+  // A running stream keeps its latency except for receive clock drift
+  real tolerance_ns = 3.0;
   real drift_ppm = 0.0;
-  int  rebase_pending = 0;
-  int  zero_words = 0;
-  bit  searched = 1'b0;
-  real restart_spread_ns = 60.0;
+  real restart_spread_ns;
+  real previous_word = -1.0e9;
+  int  starts_checked = 0;
 
   function automatic string show(input logic [95:0] word);
     return $sformatf("%h %h %h %h", word[95:72], word[71:48], word[47:24], word[23:0]);
   endfunction
 
-  task automatic output_word(input real moment, input logic [95:0] word);
+  function automatic real magnitude(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // Slot whose word would leave at this moment under the given latency
+  function automatic int nearest_slot(input real moment, input real reference);
     int  slot;
     real best;
     real offset;
-    real allowed;
     slot = -1;
-    searched = match_mode == MATCH_SEARCH;
+    best = 1.0e9;
+    for (int candidate = (last_slot > 8 ? last_slot - 8 : 0); candidate < slots_done(); candidate++) begin
+      if (slot_time(candidate) >= 0.0) begin
+        offset = moment - slot_time(candidate) - reference;
+        if (magnitude(offset) < magnitude(best)) begin
+          best = offset;
+          slot = candidate;
+        end
+      end
+    end
+    return slot;
+  endfunction
+
+  task automatic output_word(input real moment, input logic [95:0] word);
+    int  slot;
+    bit  start;
+    real measured;
+    real allowed;
+    real steps;
+
+    start = moment - previous_word > WORD_NS + 8.0;
+    previous_word = moment;
+    slot = -1;
+
     if (first_slot >= 0) begin
       slot = first_slot;
       first_slot = -1;
@@ -446,13 +503,12 @@ module fce_tb;
       first_latency = latency;
       latency_since = moment;
       have_latency = 1'b1;
+      match_mode = MATCH_LATENCY;
       $display("fce_tb: first word is slot %0d, latency %0.3f ns", slot, latency);
+    end else if (!have_latency) begin
+      fail($sformatf("word %s before the first slot is known", show(word)));
+      return;
     end else if (match_mode == MATCH_SEARCH) begin
-      // a zero word can't be placed by its data, so it is only counted
-      if (word == '0) begin
-        zero_words++;
-        return;
-      end
       for (int candidate = last_slot + 1; candidate < last_slot + 200 && candidate < SLOTS; candidate++) begin
         if (expected[candidate][96] && expected[candidate][95:0] == word) begin
           slot = candidate;
@@ -463,47 +519,53 @@ module fce_tb;
         fail($sformatf("word %s matches no expected slot after %0d", show(word), last_slot));
         return;
       end
-      if (rebase_pending > 0) begin
-        rebase_pending--;
-        if (rebase_pending == 0) begin
-          latency = moment - slot_time(slot);
-          latency_since = moment;
-          have_latency = 1'b1;
-          match_mode = MATCH_LATENCY;
-          $display("fce_tb: slot %0d, latency now %0.3f ns", slot, latency);
-          if (latency < first_latency - restart_spread_ns || latency > first_latency + restart_spread_ns) begin
-            fail($sformatf("latency %0.3f ns after a restart, first was %0.3f ns", latency, first_latency));
-          end
+      // Without a rebase slot the input is irregular and nothing is timed.
+      // Otherwise a restart has the first latency, and a gap that left words
+      // queued shortens it by whole samples.
+      measured = moment - slot_time(slot);
+      if (rebase_slot > 0 && (start || slot >= rebase_slot)) begin
+        steps = start ? 0.0 : $floor((first_latency - measured) / WORD_NS + 0.5);
+        allowed = restart_spread_ns + (start ? 0.0 : drift_ppm * 1.0e-6 * (moment - latency_since));
+        if (start) starts_checked++;
+        if (steps < 0.0 || magnitude(measured + steps * WORD_NS - first_latency) > allowed) begin
+          fail($sformatf("slot %0d at latency %0.3f ns, not the first latency %0.3f ns less whole samples",
+                         slot, measured, first_latency));
         end
+        latency = measured;
+        latency_since = moment;
+        match_mode = MATCH_LATENCY;
+        $display("fce_tb: slot %0d, latency now %0.3f ns", slot, latency);
       end
+    end else if (start) begin
+      slot = nearest_slot(moment, first_latency);
+      measured = slot < 0 ? 1.0e9 : moment - slot_time(slot);
+      starts_checked++;
+      if (verbose) $display("fce_tb: %0.3f ns restart at slot %0d, latency %0.3f ns", moment, slot, measured);
+      if (magnitude(measured - first_latency) > restart_spread_ns) begin
+        fail($sformatf("word %s restarts the stream at latency %0.3f ns from slot %0d, first latency %0.3f ns",
+                       show(word), measured, slot, first_latency));
+        if (slot < 0) return;
+      end
+      latency = measured;
+      latency_since = moment;
+      match_mode = MATCH_LATENCY;
     end else begin
-      if (!have_latency) begin
-        fail($sformatf("word %s before the first slot is known", show(word)));
-        return;
-      end
-      best = 1.0e9;
-      for (int candidate = (last_slot > 8 ? last_slot - 8 : 0); candidate < slots_done(); candidate++) begin
-        if (slot_time(candidate) >= 0.0) begin
-          offset = moment - slot_time(candidate) - latency;
-          if ((offset < 0.0 ? -offset : offset) < (best < 0.0 ? -best : best)) begin
-            best = offset;
-            slot = candidate;
-          end
-        end
-      end
+      slot = nearest_slot(moment, latency);
       allowed = tolerance_ns + drift_ppm * 1.0e-6 * (moment - latency_since);
-      if (slot < 0 || (best < 0.0 ? -best : best) > allowed) begin
+      measured = slot < 0 ? 1.0e9 : moment - slot_time(slot);
+      if (magnitude(measured - latency) > allowed) begin
         fail($sformatf("word %s at latency %0.3f ns from the nearest slot %0d, expected %0.3f ns",
-                       show(word), best + latency, slot, latency));
+                       show(word), measured, slot, latency));
         return;
       end
     end
+
     if (slot <= last_slot) begin
       fail($sformatf("slot %0d sent again or out of order after slot %0d", slot, last_slot));
       return;
     end
     for (int missing = last_slot + 1; missing < slot; missing++) begin
-      if (missing >= 0 && expected[missing][97] && !(searched && expected[missing][95:0] == '0)) begin
+      if (missing >= 0 && expected[missing][97]) begin
         fail($sformatf("no output word for slot %0d", missing));
       end
     end
@@ -513,7 +575,9 @@ module fce_tb;
       $display("fce_tb: %0.3f ns word %s slot %0d mode %0d latency %0.3f", moment, show(word), slot,
                match_mode, moment - slot_time(slot));
     end
-    if (expected[slot][96] && expected[slot][95:0] !== word) begin
+    if (expected[slot][98]) begin
+      fail($sformatf("word %s for slot %0d, which has no sample tick", show(word), slot));
+    end else if (expected[slot][96] && expected[slot][95:0] !== word) begin
       fail($sformatf("slot %0d: got %s, expected %s", slot, show(word), show(expected[slot][95:0])));
     end
   endtask
@@ -548,29 +612,45 @@ module fce_tb;
     join_none
   endtask
 
-  task automatic read_figures();
+  // A partial leaves the tile a fixed time after its marker, so latency
+  // less occupancy is the same in every tile and at every occupancy. The
+  // first reading prints the figures, later ones are checked against it.
+  int pipeline = -1;
+
+  task automatic read_figures(input bit quiet);
     logic [15:0] value;
     int          cycles;
-    int          latency_cycles;
-    cycles = 0;
-    latency_cycles = 0;
+    int          most_cycles;
+    int          most_latency;
+    most_cycles = 0;
+    most_latency = 0;
     for (int tile = 0; tile < 4; tile++) begin
       spi_read(8'h10 + 8'(4 * tile), value);
       $display("fce_tb: CYCLES_%0d = %0d", tile, value);
-      if (value > 63 || value == 0) fail($sformatf("CYCLES_%0d reads %0d", tile, value));
-      if (value > cycles) cycles = value;
+      // occupancy E - W + 1 is at most 27 cycles
+      if (value > 27 || value == 0) fail($sformatf("CYCLES_%0d reads %0d", tile, value));
+      cycles = value;
+      if (value > most_cycles) most_cycles = value;
       spi_read(8'h11 + 8'(4 * tile), value);
       $display("fce_tb: LATENCY_%0d = %0d", tile, value);
       if (value > 63 || value == 0) fail($sformatf("LATENCY_%0d reads %0d", tile, value));
-      if (value > latency_cycles) latency_cycles = value;
+      if (pipeline < 0) begin
+        pipeline = value - cycles;
+      end else if (value - cycles != pipeline) begin
+        fail($sformatf("LATENCY_%0d - CYCLES_%0d is %0d, earlier %0d", tile, tile, value - cycles,
+                       pipeline));
+      end
+      if (value > most_latency) most_latency = value;
     end
-    $display("FIGURE sample_cycles %0d", cycles);
-    $display("FIGURE sample_latency %0d", latency_cycles);
+    if (!quiet) begin
+      $display("FIGURE sample_cycles %0d", most_cycles);
+      $display("FIGURE sample_latency %0d", most_latency);
+    end
   endtask
 
   task automatic drain(input int final_slot);
     for (int slot = last_slot + 1; slot <= final_slot; slot++) begin
-      if (expected[slot][97] && !(match_mode == MATCH_SEARCH && expected[slot][95:0] == '0)) begin
+      if (expected[slot][97]) begin
         fail($sformatf("no output word for slot %0d at the end", slot));
       end
     end
@@ -603,6 +683,10 @@ module fce_tb;
     core_phase = period * $urandom_range(0, 999) / 1000.0;
     tx_ref_phase = tx_ref_period * $urandom_range(0, 999) / 1000.0;
     core_period = period;
+    // The interface allows 35 ns between starts. The bench times each word
+    // from the last receive beat, and the tick behind it is resolved to one
+    // core_clk cycle, so one core period is added.
+    restart_spread_ns = 35.0 + period;
 
     path = {"tests/cases/", test_name, ".prog.hex"};
     $readmemh(path, program_words);
@@ -640,7 +724,8 @@ module fce_tb;
         OP_END: begin
           #(a * 1.0);
           drain(b);
-          $display("fce_tb: %0d output words checked, last slot %0d", checked_words, last_slot);
+          $display("fce_tb: %0d output words checked, last slot %0d, %0d restarts", checked_words,
+                   last_slot, starts_checked);
           if (checked_words == 0) fail("no output word was checked");
           if (errors == 0) begin
             $display("BENCH PASS");
@@ -684,12 +769,11 @@ module fce_tb;
           #(rx_period[a] / 2.0 + b * 0.001);
         end
         OP_SPI_CLOCK: spi_half = a * 0.001;
-        OP_FIGURES:   read_figures();
+        OP_FIGURES:   read_figures(a[0]);
         OP_MATCH: begin
           if (verbose) $display("fce_tb: %0.3f ns match mode %0d", $realtime, a);
           match_mode = a;
-          rebase_pending = b;
-          if (c != 0) restart_spread_ns = c * 0.001;
+          rebase_slot = b;
         end
         OP_TOLERANCE: begin
           tolerance_ns = a * 0.001;
@@ -703,7 +787,13 @@ module fce_tb;
         end
         OP_FIRST_SLOT: first_slot = a;
         OP_CENTER:     center_check = a[0];
-        OP_WATCH:      tx_watch = a[0];
+        OP_WATCH:      judging = a[0];
+        OP_TEST_MODE:  test_mode = a[0];
+        OP_ALIGN_TX: begin
+          // wait for the next beat 0 on transmit lane 0, then b picoseconds
+          @(posedge tx0_clk iff tx0_frame === 1'b1);
+          #(b * 0.001);
+        end
         OP_TX_LOW:     check_tx_low(a * 0.001, b * 0.001);
         OP_SPI_EARLY:  spi_early_release = a[0];
         OP_DRAIN:      drain(a);

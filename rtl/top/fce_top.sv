@@ -264,6 +264,11 @@ module fce_top (
     .spi_rst_n        (spi_rst_n)
   );
 
+  // test_mode masks soft resets here as at the synchronizers
+  logic [3:0] soft_lane;
+
+  assign soft_lane = soft_active & {4{~test_mode_core}};
+
   // ==========================================================================
   // Receive lanes and sample aligner
   // ==========================================================================
@@ -280,7 +285,7 @@ module fce_top (
     .rx_data           (rx0_data_core),
     .core_clk          (core_clk_core),
     .reg_rst_n         (reg_rst_n),
-    .soft_reset_active (soft_active[1]),
+    .soft_reset_active (soft_lane[1]),
     .lane_ready        (lane_ready[0]),
     .word_valid        (lane_word_valid[0]),
     .word              (lane_word[0])
@@ -294,7 +299,7 @@ module fce_top (
     .rx_data           (rx1_data_core),
     .core_clk          (core_clk_core),
     .reg_rst_n         (reg_rst_n),
-    .soft_reset_active (soft_active[2]),
+    .soft_reset_active (soft_lane[2]),
     .lane_ready        (lane_ready[1]),
     .word_valid        (lane_word_valid[1]),
     .word              (lane_word[1])
@@ -625,7 +630,7 @@ module fce_top (
     .tx1_data          (tx1_data_core),
     .core_clk          (core_clk_core),
     .reg_rst_n         (reg_rst_n),
-    .soft_reset_active (soft_active[3]),
+    .soft_reset_active (soft_lane[3]),
     .empty_event       (tx_empty_event)
   );
 
