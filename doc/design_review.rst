@@ -20,9 +20,10 @@ part of the Petzite-FCE Design Specification.
 A later change of the architecture was reviewed in the same way, and its cases
 are numbered S1 to S6.
 
-None of the covering runs and checks below has been run yet. Every one of them
-is planned. The bench runs are those of the Petzite-FCE Design Specification,
-section 11.2.
+The bench runs are those of the Petzite-FCE Design Specification, section
+11.2. All twelve passed at both levels at commit adeb8e1. The physical checks
+marked planned need the clock trees and routing, which have not been made
+yet.
 
 2 First Review
 ==============
@@ -47,7 +48,7 @@ Table 1 gives the findings of the first review.
        sample's last read and the new sample's first. Stages C0 to C2 run
        ahead and hold while the sample is late.
      - Bench run review: offset 511 last and offset 0 first, back-to-back
-       samples. Planned
+       samples. Passed (adeb8e1)
    * - R2
      - A lane with no tap of a link never reloads that link's register, so C9
        adds a product of an earlier page. A tile with no taps never fires C9
@@ -56,7 +57,7 @@ Table 1 gives the findings of the first review.
      - An end-of-sample marker runs down every lane. Each link register has a
        loaded flag cleared every sample, and an unloaded link adds zero.
      - Bench runs review and pages: a link held by one lane after a swap from
-       a page that used the other, and an empty page. Planned
+       a page that used the other, and an empty page. Passed (adeb8e1)
    * - R3
      - spi_cs_n rising 10 ns after the last SCLK rise clears the held word
        before core_clk copies it, and returns the request toggle, which the
@@ -66,8 +67,8 @@ Table 1 gives the findings of the first review.
        last SCLK rise. spi_cs_n resets only the bit counter and shift
        register. Hold register, toggles and synchronizers are reset by rst_n
        alone.
-     - Bench run review: spi_cs_n at the earliest edge, transfers cut short at
-       every bit. Planned
+     - Bench run spi: spi_cs_n at the earliest edge, transfers cut short at
+       every bit. Passed (adeb8e1)
    * - R4
      - The two receive lanes leave reset on their own clocks and drift in
        ppm, so index pairing mixes antennas 200 ns apart, stops for good, or
@@ -78,8 +79,8 @@ Table 1 gives the findings of the first review.
        index, with slip detection and re-pairing. The core ignores the toggle
        while the lane is in reset. Swap targets lie at least two samples
        ahead.
-     - Bench runs lanes and resets: lane skew, opposite ppm offsets, each
-       receive reset alone in mid-traffic. Planned
+     - Bench runs lanes and resets_soft: lane skew, opposite ppm offsets,
+       each receive reset alone in mid-traffic. Passed (adeb8e1)
    * - R5
      - The sample_cycles figure counted pipeline latency, 31 to 35 cycles for
        a legal 26-tap lane, so a design that keeps up fails the 28-cycle
@@ -88,7 +89,7 @@ Table 1 gives the findings of the first review.
      - The figure counts occupancy from the write slot to the last slot,
        page-write slot included. Latency is a separate figure.
      - Bench run workload, printing sample_cycles and sample_latency with 26
-       taps in one bank and page writes. Planned
+       taps in one bank and page writes (27 and 33 cycles). Passed (adeb8e1)
    * - R6
      - Transmit pad-time spread of about 1.18 ns at slow: data launches on
        tx_ref fall, the clock on its rise, the input pad passes a fall
@@ -105,7 +106,8 @@ Table 1 gives the findings of the first review.
      - Partials stay in the tiles until the combiner takes them, since the
        tiles run in step. The top estimate is 230,000 um2 from about 2,400
        registers.
-     - First synthesis area report of the top. Planned
+     - First synthesis of the top in run C1: 11,741 logic cells and
+       203,178 um2, within the rederived 230,000 um2
    * - R8
      - The die is not pad-limited. A 3,760 um die holds about 168 pads
        against 57 signal and about 24 supply pads.
@@ -114,7 +116,8 @@ Table 1 gives the findings of the first review.
        least 2.9 mm, whose ring holds about 144 pads. The die follows the
        utilization target, the ring is filled with I/O fillers, and the
        target is listed as not met.
-     - Pad count against ring capacity in the floorplan report. Planned
+     - Floorplan of run C1: 81 pads in a ring of 172 slots. Not met, as
+       stated
    * - R9
      - SRAM data and mask pins need 1.03 to 1.05 ns of hold at slow and 0.40
        to 0.41 ns at fast, not 0.85 and 0.34 ns, and no padding cells were
@@ -146,8 +149,9 @@ Table 2 gives the findings of the review of the changed plan.
      - Pairing restarts after every lane or core reset, slip or change of
        CTRL.RX_EN, and starts only with two words within half a sample
        (14 cycles). The pin lane skew limit is 80 ns.
-     - Bench runs lanes and resets: each receive reset alone with skew of
-       80 ns either way. Planned
+     - Bench runs lanes, pause_lag, pause_lead and resets_soft: each receive
+       reset alone with skew of 80 ns either way, and pauses of either lane.
+       Passed (adeb8e1)
    * - S2
      - Under 100 ppm of arrival jitter and a page write, a tile with few taps
        replaced its partial before the slowest tile delivered the same index,
@@ -156,15 +160,16 @@ Table 2 gives the findings of the review of the changed plan.
      - The marker is issued no earlier than W + 8, which keeps the partials
        of one index together for at least 6 cycles.
      - Bench run workload with an empty page in one tile, 26 taps in one bank
-       in another, page writes and a fast receive clock. Planned
+       in another, page writes and a fast receive clock, in runs review and
+       workload. Passed (adeb8e1)
    * - S3
      - The first nibble of a transmitted word could fall on either edge of
        the forwarded clock, depending on the divider phase at start.
      - Serious
      - Beat 0 is centred on a rising edge of the lane clock, and a serializer
        starts only in that divider phase.
-     - Bench runs lanes and resets: transmit start after a reset at every
-       tx_ref phase. Planned
+     - Bench runs review and resets_soft: transmit start after a reset at
+       every tx_ref phase. Passed (adeb8e1)
    * - S4
      - Declaring every clock asynchronous also removed the check of the
        transmit data window against the forwarded clocks.
@@ -180,13 +185,13 @@ Table 2 gives the findings of the review of the changed plan.
      - The core or tx reset clears both pointers, each side is released
        through its own synchronizer, and writes wait until the write side has
        seen the read side leave reset.
-     - Bench run resets: core and tx resets alone in each cycle of a FIFO
-       transfer, with the latency checked after each. Planned
+     - Bench run resets_soft: core and tx resets alone in each cycle of a FIFO
+       transfer, with the latency checked after each. Passed (adeb8e1)
    * - S6
      - After a reset, taps read delay-line rows not written since the reset,
        so outputs depended on old or unknown SRAM contents.
      - Moderate
      - A history count of samples written, saturating at 512. A tap with an
        offset not below the count reads zero.
-     - Bench runs resets and review: long offsets right after a reset,
-       against the model's zero-filled delay line. Planned
+     - Bench runs resets_pin and review: long offsets right after a reset,
+       against the model's zero-filled delay line. Passed (adeb8e1)

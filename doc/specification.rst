@@ -705,25 +705,34 @@ zeros and applying page swaps at their target index.
 The chip testbench drives the pins of ``fce_top`` with receive lanes, an SPI
 host and a transmit receiver, and checks every output word against the
 reference model. It is written from this specification and the interface
-specification, independently of the RTL. Table 12 lists its runs. None of
-them has been run yet.
+specification, independently of the RTL. Table 12 lists its twelve runs. All
+of them passed at both levels at the commit that added this table.
 
 .. table:: Table 12. Testbench runs
 
-   ========  ==============================================================  =======
-   Run       Content                                                         Status
-   ========  ==============================================================  =======
-   workload  Sustained traffic, 26 taps in one bank, page writes active,     Planned
-             activity for power
-   resets    Each reset alone in mid-traffic and all together, at minimum    Planned
-             length, from a random state, in each cycle of a crossing,
-             with an access in the first cycle after the reset
-   review    The failing cases of the design review                          Planned
-   lanes     Lane skew to 80 ns, opposite ppm offsets, slips, one lane,      Planned
-             CTRL.RX_EN changes, transmit start phase
-   pages     Appends, clears and swaps with every refusal                    Planned
-   status    STATUS, MONITOR and TILE registers, reads during updates        Planned
-   ========  ==============================================================  =======
+   ============  ==========================================================
+   Run           Content
+   ============  ==========================================================
+   workload      Sustained traffic, 26 taps in one bank, page writes and a
+                 swap in mid-stream, activity for power, the CYCLES and
+                 LATENCY figures of every tile
+   review        The failing cases R1 to R5 and S1 to S6 of the design
+                 review
+   spi           Transfers cut short at every bit, spi_cs_n at its earliest
+                 edge, reads and writes of every register
+   lanes         Lane skew to 80 ns, opposite ppm offsets, slips, one lane,
+                 CTRL.RX_EN changes
+   pause_lag     The lagging lane pauses for one, two and three samples
+   pause_lead    The leading lane pauses for one, two and three samples
+   resets_soft   Each soft reset alone in traffic, swept over the cycles of
+                 a receive word and a transmit word
+   resets_pin    rst_n from an undefined state at its minimum length, swept
+                 over receive and transmit words
+   pages         Appends, clears and swaps with every refusal
+   events        Overrun, transmit FIFO empty and full, lanes disabled
+   test_mode     Soft resets of the core and tx domains masked in test mode
+   test_mode_rx  Soft resets of the receive lanes masked in test mode
+   ============  ==========================================================
 
 The workload run reads every tile's monitor over SPI and prints
 ``FIGURE sample_cycles N``, the largest occupancy, which must not exceed 28,
