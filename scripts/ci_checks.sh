@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci_checks.sh : continuous integration steps and their tally
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+jobs=${CI_JOBS:-12}
+tile_db=build/tile/results/ihp-sg13g2/fce_tile/base/3_5_place_dp.odb
+top_netlist=build/top/results/ihp-sg13g2/fce_top/base/1_2_yosys.v
+passed=0
+failed=0
+failures=()
+
+# Each step logs to build/ci/NAME.log and counts once
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: FAIL $name ($((SECONDS - start)) s)"
+    tail -n 20 "build/ci/$name.log"
+  fi
+}
+
+# A verdict of FAIL or ERROR, or none, counts as a failure
+signoff_step() {
+  local log=$1
+  shift
+  signoff "$@" | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return "$status"
+  grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
+}
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+step model_test python3 -m model.test_model
+step tile_function signoff_step build/ci/tile_function.verdict \
+  run signoff/fce_tile.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_tile_function
+step top_function signoff_step build/ci/top_function.verdict \
+  run signoff/fce_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/signoff_top_function
+step reset_xcheck scripts/xcheck/xcheck.sh --out build/ci/xcheck
+
+# ----------------------------------------------------------------------------
+# Tile flow through global placement
+# ----------------------------------------------------------------------------
+
+step tile_flow make tile-ci TILE_CI_WORK="$PWD/build/tile"
+step tile_floorplan_targets python3 scripts/check_floorplan.py --db "$tile_db"
+step tile_early signoff_step build/ci/tile_early.verdict \
+  run signoff/fce_tile.toml --early "$tile_db" --out build/ci/signoff_tile_early
+
+# ----------------------------------------------------------------------------
+# Top synthesis on the tile's views and early constraints
+# ----------------------------------------------------------------------------
+
+step tile_views make tile-abstract
+step top_synth make top-synth
+step top_early signoff_step build/ci/top_early.verdict \
+  run signoff/fce_top.toml --early "$top_netlist" --out build/ci/signoff_top_early
+
+[ "$failed" -eq 0 ] || echo "ci: failed steps: ${failures[*]}"
+echo "ci: ${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
