@@ -31,6 +31,9 @@ import floorplan as plan  # noqa: E402
 
 UTILIZATION_TOLERANCE = 0.02      # absolute, around the planned 53%
 CLOCK_PIN_TOLERANCE   = 2.0       # um from mid height
+PORT_REGISTER_REACH   = 50.0      # um from an input pin to its register's D
+PIN_GROUPS = ["smp", "cfg", "core_clk", "part", "mon", "scan"]   # south to north
+UNREGISTERED_INPUTS = {"core_clk", "rst_n", "scan_en", "test_mode"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER  = "TopMetal1"
 STACK = [("coef", 0, "MX"), ("bank", 0, "R0"), ("bank", 1, "MX"), ("coef", 1, "R0")]
@@ -43,11 +46,32 @@ BUFFER        = re.compile(r"sg13g2_(buf|dlygate)")
 class Report:
     def __init__(self):
         self.failures = 0
+        self.misses = 0
+        self.listed = listed_misses()
 
+    # A miss listed in signoff/pending is printed and does not fail the run
     def check(self, passed, name, detail):
+        key = "floorplan_" + name.replace(" ", "_")
+        if not passed and key in self.listed:
+            print(f"MISS  {name:<14} {detail} (listed: {self.listed[key]})")
+            self.misses += 1
+            return
         print(f"{'PASS' if passed else 'FAIL'}  {name:<14} {detail}")
+        if passed and key in self.listed:
+            print(f"NOTE  {name:<14} passes, so its row {key} in signoff/pending must go")
         if not passed:
             self.failures += 1
+
+
+def listed_misses():
+    rows = {}
+    pending = ROOT / "signoff" / "pending"
+    if pending.exists():
+        for line in pending.read_text().splitlines():
+            fields = line.split(None, 1)
+            if len(fields) == 2 and fields[0].startswith("floorplan_"):
+                rows[fields[0]] = fields[1].strip()
+    return rows
 
 
 def microns(block, value):
@@ -174,6 +198,64 @@ def check_pins(report, block):
                  f"core_clk {clock_offset:.2f} um from the middle")
 
 
+def pin_group(name):
+    if name == "core_clk":
+        return "core_clk"
+    if name.startswith(("scan_", "test_mode")):
+        return "scan"
+    prefix = name.split("_")[0]
+    return prefix if prefix in PIN_GROUPS else None
+
+
+def check_pin_groups(report, block):
+    spans = {}
+    faults = []
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND") or term.getName() == "rst_n":
+            continue
+        group = pin_group(term.getName())
+        if group is None:
+            faults.append(f"{term.getName()} in no group")
+            continue
+        for pin in term.getBPins():
+            box = pin.getBBox()
+            center = (box.yMin() + box.yMax()) / 2
+            low, high = spans.get(group, (center, center))
+            spans[group] = (min(low, center), max(high, center))
+    present = [group for group in PIN_GROUPS if group in spans]
+    for south, north in zip(present, present[1:]):
+        if spans[south][1] >= spans[north][0]:
+            faults.append(f"{south} reaches into {north}")
+    report.check(not faults, "pin groups", "; ".join(faults[:5]) or
+                 ", ".join(f"{group} {microns(block, spans[group][0]):.0f}-{microns(block, spans[group][1]):.0f}"
+                           for group in present) + " um, south to north")
+
+
+def check_port_registers(report, block):
+    distances = []
+    faults = []
+    for term in block.getBTerms():
+        if term.getIoType() != "INPUT" or term.getSigType() != "SIGNAL" or term.getName() in UNREGISTERED_INPUTS:
+            continue
+        net = term.getNet()
+        found, pin_x, pin_y = term.getFirstPinLocation()
+        registers = [load for load in follow_buffers(net) if isinstance(load, odb.dbITerm)
+                     and load.getInst().getMaster().isSequential() and load.getMTerm().getName() == "D"]
+        if not registers:
+            faults.append(f"{term.getName()} feeds no register")
+        for load in registers:
+            found, x, y = load.getAvgXY()
+            distance = microns(block, abs(x - pin_x) + abs(y - pin_y))
+            distances.append(distance)
+            if distance > PORT_REGISTER_REACH:
+                faults.append(f"{term.getName()} {distance:.1f} um")
+    worst = max(distances, default=0.0)
+    mean = sum(distances) / len(distances) if distances else 0.0
+    report.check(not faults and distances, "port registers", "; ".join(faults[:5]) or
+                 f"{len(distances)} input registers, worst {worst:.1f} um, mean {mean:.1f} um "
+                 f"(limit {PORT_REGISTER_REACH:.0f})")
+
+
 def follow_buffers(net):
     """Loads of a net, looking through buffers."""
     loads = []
@@ -284,8 +366,11 @@ def main():
     check_stack(report, block, macros)
     check_keep_outs(report, block, macros)
     check_pins(report, block)
+    check_pin_groups(report, block)
+    check_port_registers(report, block)
     check_scan(report, block)
     check_layers(report, block)
+    print(f"listed misses: {report.misses}")
     print("FLOORPLAN CHECK " + ("FAIL" if report.failures else "PASS"))
     sys.exit(1 if report.failures else 0)
 

@@ -1,28 +1,68 @@
 # =============================================================================
-# pins.tcl : tile ports on the east edge at mid height
+# pins.tcl : tile ports on the east edge, grouped by interface
 # =============================================================================
-
-source $::env(TILE_GEOMETRY_TCL)
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set east  [ord::dbu_to_microns [$die xMax]]
 set middle [expr {[ord::dbu_to_microns [expr {[$die yMin] + [$die yMax]}]] / 2.0}]
+set track 0.42
 
-# The clock enters at the middle of the edge, where the top's tree ends.
-set clock_y [expr {round($middle / 0.42) * 0.42}]
+# The clock enters at the middle of the edge, where the top's tree ends, and
+# the reset beside it.
+set clock_y [expr {round($middle / $track) * $track}]
 place_pin -pin_name core_clk -layer Metal3 -location [list $east $clock_y] \
   -pin_size {0.6 0.3} -force_to_die_boundary
+place_pin -pin_name rst_n -layer Metal3 -location [list $east [expr {$clock_y + 6 * $track}]] \
+  -pin_size {0.6 0.3} -force_to_die_boundary
 
-# Every other port in a band around it
-set others {}
+# -----------------------------------------------------------------------------
+# Interface groups
+# -----------------------------------------------------------------------------
+
+# Requests lie south of the clock and answers north of it, each group in a
+# band of its own. The request bands take five tracks a pin, so that each
+# input register finds a place within 50 um of its pin, and the answers
+# three.
+set ports [dict create smp {} cfg {} part {} mon {} scan {}]
 foreach term [$block getBTerms] {
-  set type [$term getSigType]
-  if {$type eq "POWER" || $type eq "GROUND" || [$term getName] eq "core_clk"} {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND} || $name in {core_clk rst_n}} {
     continue
   }
-  lappend others [$term getName]
+  if {[regexp {^(smp|cfg|part|mon)_} $name -> group]} {
+    dict lappend ports $group $name
+  } elseif {[regexp {^(scan_|test_mode)} $name]} {
+    dict lappend ports scan $name
+  } else {
+    utl::error FLW 950 "Port $name belongs to no interface group."
+  }
 }
-set low  [expr {$middle - $::tile_geometry(pin_span) / 2.0}]
-set high [expr {$middle + $::tile_geometry(pin_span) / 2.0}]
-set_io_pin_constraint -pin_names $others -region right:$low-$high
+
+set pitch     [dict create smp [expr {5 * $track}] cfg [expr {5 * $track}] \
+                 part [expr {3 * $track}] mon [expr {3 * $track}] scan [expr {3 * $track}]]
+set gap       [expr {12 * $track}]
+set south_end [expr {$clock_y - 2 * $gap}]
+set north_end [expr {$clock_y + 2 * $gap}]
+# The request pins are placed one by one in name order, because the pin
+# placer packs a group tighter than its region and its registers would then
+# crowd beyond reach.
+foreach group {cfg smp} {
+  set names [lsort -dictionary -decreasing [dict get $ports $group]]
+  set low [expr {$south_end - [llength $names] * [dict get $pitch $group]}]
+  set y $south_end
+  foreach name $names {
+    set y [expr {$y - [dict get $pitch $group]}]
+    place_pin -pin_name $name -layer Metal3 -location [list $east $y] \
+      -pin_size {0.6 0.3} -force_to_die_boundary
+  }
+  utl::info FLW 951 [format "%-5s %4d ports %8.2f to %8.2f um" $group [llength $names] $low $south_end]
+  set south_end [expr {$low - $gap}]
+}
+foreach group {part mon scan} {
+  set names [dict get $ports $group]
+  set high [expr {$north_end + max(8, [llength $names]) * [dict get $pitch $group]}]
+  set_io_pin_constraint -pin_names $names -region right:$north_end-$high
+  utl::info FLW 951 [format "%-5s %4d ports %8.2f to %8.2f um" $group [llength $names] $north_end $high]
+  set north_end [expr {$high + $gap}]
+}

@@ -97,3 +97,72 @@ foreach macro [$block getInsts] {
   }
 }
 utl::info FLW 961 "SRAM output registers moved beside their pins: $moved."
+
+# -----------------------------------------------------------------------------
+# Input port registers
+# -----------------------------------------------------------------------------
+
+# Every request port is registered at the edge. Its register is moved into
+# the rows nearest its pin, packed westward from the east edge of the core,
+# and mirrored so that its D pin faces the edge.
+
+# Registers whose D a net reaches, looking through buffers
+proc tile_port_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf* [$master getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[tile_port_registers [$out getNet]]
+        }
+      }
+    } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set port_registers {}
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"
+      || [$term getName] in {core_clk rst_n scan_en test_mode}} {
+    continue
+  }
+  lassign [$term getFirstPinLocation] found pin_x pin_y
+  foreach inst [tile_port_registers [$term getNet]] {
+    lappend port_registers [list $pin_y $inst]
+  }
+}
+
+# Row ends run westward, one per row
+set row_start [dict create]
+foreach y $row_heights {
+  dict set row_start $y [$core xMax]
+}
+set moved 0
+foreach entry [lsort -integer -index 0 $port_registers] {
+  lassign $entry pin_y inst
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach y $row_heights {
+    set x [expr {[dict get $row_start $y] - $width}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    set cost [expr {abs($y + $row_height / 2 - $pin_y) + [$core xMax] - $x}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $x $y]
+    }
+  }
+  lassign $best cost x y
+  $inst setOrient [expr {[dict get $row_orient $y] eq "R0" ? "MY" : "R180"}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set row_start $y $x
+  incr moved
+}
+utl::info FLW 962 "Input port registers moved beside their pins: $moved."

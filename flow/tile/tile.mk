@@ -12,14 +12,16 @@ TILE_PYTHON  ?= python3
 # OpenROAD runs pinned to a fixed set of cores, so that a rerun at the same
 # thread count repeats exactly.
 TILE_CPUS ?= 0-$(shell echo $$(($(TILE_CORES) - 1)))
-TILE_ORFS  = TMPDIR=/tmp taskset -c $(TILE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-             DESIGN_CONFIG=$(TILE_ROOT)/flow/tile/config.mk \
+tile-orfs  = TMPDIR=/tmp taskset -c $(TILE_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(TILE_ROOT)/flow/tile/$(1) \
              WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_CORES) \
              $(if $(TILE_VERILOG_FILES),TILE_VERILOG_FILES="$(TILE_VERILOG_FILES)") \
              $(if $(TILE_SDC),TILE_SDC=$(TILE_SDC)) \
              $(if $(LANES),LANES=$(LANES))
+TILE_ORFS         = $(call tile-orfs,config.mk)
+TILE_ORFS_BACKEND = $(call tile-orfs,backend.mk)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-ci tile-check-floorplan FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-ci tile-check-floorplan FORCE
 
 # -----------------------------------------------------------------------------
 # Input fingerprints
@@ -60,6 +62,10 @@ TILE_PLACE_INPUTS = $(TILE_ROOT)/flow/tile/scan_stitch.tcl \
                     $(TILE_ROOT)/flow/tile/post_resize.tcl \
                     $(TILE_ROOT)/flow/tile/post_detail_place.tcl
 
+TILE_CTS_INPUTS = $(TILE_ROOT)/flow/tile/backend.mk \
+                  $(TILE_ROOT)/flow/tile/pre_cts.tcl \
+                  $(TILE_ROOT)/flow/tile/post_cts.tcl
+
 $(TILE_STAMPS)/synth.inputs: FORCE
 	$(call tile-fingerprint,$@,$(TILE_SYNTH_INPUTS),)
 
@@ -68,6 +74,9 @@ $(TILE_STAMPS)/floorplan.inputs: $(TILE_STAMPS)/synth.inputs FORCE
 
 $(TILE_STAMPS)/place.inputs: $(TILE_STAMPS)/floorplan.inputs FORCE
 	$(call tile-fingerprint,$@,$(TILE_PLACE_INPUTS),$<)
+
+$(TILE_STAMPS)/cts.inputs: $(TILE_STAMPS)/place.inputs FORCE
+	$(call tile-fingerprint,$@,$(TILE_CTS_INPUTS),$<)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -98,12 +107,64 @@ $(TILE_STAMPS)/place_report.done: $(TILE_STAMPS)/place.done $(TILE_ROOT)/flow/ti
 	    QT_QPA_PLATFORM=offscreen taskset -c $(TILE_CPUS) openroad -gui -no_splash $(TILE_ROOT)/flow/tile/image.tcl
 	touch $@
 
+# Each later stage saves its database, a picture and its figures.
+define tile-stage-report
+	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_tile_report \
+	    TILE_STAGE=$(1) TILE_FIGURES=$(TILE_WORK)/figures.txt
+	TILE_IMAGE_DB=$(TILE_RESULTS)/$(1).odb TILE_IMAGE_PNG=$(TILE_WORK)/tile_$(2).png \
+	    QT_QPA_PLATFORM=offscreen taskset -c $(TILE_CPUS) openroad -gui -no_splash $(TILE_ROOT)/flow/tile/image.tcl
+endef
+
+$(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/cts.inputs $(TILE_STAMPS)/place.done
+	$(TILE_ORFS_BACKEND) do-cts
+	$(call tile-stage-report,4_cts,cts)
+	touch $@
+
+$(TILE_STAMPS)/grt.done: $(TILE_STAMPS)/cts.done
+	$(TILE_ORFS_BACKEND) do-5_1_grt
+	$(call tile-stage-report,5_1_grt,grt)
+	touch $@
+
+$(TILE_STAMPS)/route.done: $(TILE_STAMPS)/grt.done
+	$(TILE_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call tile-stage-report,5_route,route)
+	touch $@
+
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/route.done
+	$(TILE_ORFS_BACKEND) do-finish do-gds
+	$(call tile-stage-report,6_final,final)
+	touch $@
+
+tile-cts: $(TILE_STAMPS)/cts.done
+tile-grt: $(TILE_STAMPS)/grt.done
+tile-route: $(TILE_STAMPS)/route.done
+tile-final: $(TILE_STAMPS)/final.done
+
 tile-synth: $(TILE_STAMPS)/synth.done
 tile-floorplan: $(TILE_STAMPS)/floorplan.done
 tile-place: $(TILE_STAMPS)/place_report.done
 
 tile-check-floorplan: tile-place
 	$(TILE_PYTHON) $(TILE_ROOT)/scripts/check_floorplan.py --db $(TILE_RESULTS)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# Abstract and timing views
+# -----------------------------------------------------------------------------
+
+# Views of the newest tile database, each corner in a session of its own.
+TILE_ABSTRACT_DIR := $(TILE_WORK)/abstract
+TILE_VIEW_SDC     := $(TILE_ABSTRACT_DIR)/fce_tile_views.sdc
+TILE_VIEW_CORNERS := slow fast typ
+
+tile-abstract:
+	mkdir -p $(TILE_ABSTRACT_DIR)
+	sed '/^[[:space:]]*set_driving_cell/d' $(or $(TILE_SDC),$(TILE_ROOT)/constraints/fce_tile.sdc) > $(TILE_VIEW_SDC)
+	! grep -q set_driving_cell $(TILE_VIEW_SDC)
+	$(foreach corner,$(TILE_VIEW_CORNERS),\
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/abstract.tcl RUN_LOG_NAME_STEM=7_tile_abstract_$(corner) \
+	    CORNERS=$(corner) TILE_VIEW_SDC=$(TILE_VIEW_SDC) TILE_ABSTRACT_DIR=$(TILE_ABSTRACT_DIR) &&) true
+	test -s $(TILE_ABSTRACT_DIR)/fce_tile.lef
+	$(foreach corner,$(TILE_VIEW_CORNERS),test -s $(TILE_ABSTRACT_DIR)/fce_tile_$(corner).lib &&) true
 
 # -----------------------------------------------------------------------------
 # Continuous integration

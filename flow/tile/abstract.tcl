@@ -1,0 +1,94 @@
+# =============================================================================
+# abstract.tcl : tile LEF abstract and one corner's timing view
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# The newest stage that has a database
+set stages {6_final 5_route 4_cts 3_place}
+if {[env_var_exists_and_non_empty TILE_ABSTRACT_SOURCE]} {
+  set stages [list $::env(TILE_ABSTRACT_SOURCE)]
+}
+set stem ""
+foreach candidate $stages {
+  if {[file exists $::env(RESULTS_DIR)/$candidate.odb]} {
+    set stem $candidate
+    break
+  }
+}
+if {$stem eq ""} {
+  utl::error FLW 970 "No tile database among $stages in $::env(RESULTS_DIR)."
+}
+set stage [string index $stem 0]
+
+# Exactly one corner a session. With two loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top.
+if {[llength $::env(CORNERS)] != 1} {
+  utl::error FLW 971 "Views are written one corner a session, not for $::env(CORNERS)."
+}
+set view_corner $::env(CORNERS)
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$stem.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+puts "Abstract of $stem.odb at the $view_corner corner"
+
+# -----------------------------------------------------------------------------
+# Parasitics and constraints
+# -----------------------------------------------------------------------------
+
+if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/$stem.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stem.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# The view SDC has no set_driving_cell, because write_timing_model would
+# count the clock driver into every arc.
+if {$stage >= 4} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(TILE_VIEW_SDC)
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+set out $::env(TILE_ABSTRACT_DIR)
+write_timing_model -library_name fce_tile_$view_corner -cell_name fce_tile $out/fce_tile_$view_corner.lib
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/fce_tile.lef
+
+  # TopMetal1 holds only the supply stripes, which are pins, so its blanket
+  # obstruction is dropped to keep the stripes reachable from TopMetal2.
+  set file [open $out/fce_tile.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set in_obs 0
+  set skip 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    }
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set skip [expr {$layer eq "TopMetal1"}]
+    }
+    if {!($in_obs && $skip)} {
+      lappend kept $line
+    }
+  }
+  set file [open $out/fce_tile.lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+}
+puts "Views from $stem written to $out"

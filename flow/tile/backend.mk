@@ -1,0 +1,27 @@
+# =============================================================================
+# backend.mk : tile settings from the clock tree to GDS
+# =============================================================================
+
+# These stages read the placed database, so their settings live apart from
+# the ones that shape synthesis, floorplan and placement.
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/config.mk
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree's leaves as well.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TILE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(TILE_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.03
+
+# -----------------------------------------------------------------------------
+# Routing and finish
+# -----------------------------------------------------------------------------
+
+export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

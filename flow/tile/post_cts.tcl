@@ -1,0 +1,324 @@
+# =============================================================================
+# post_cts.tcl : early SRAM clocks and repair after the tree
+# =============================================================================
+
+source $::env(TILE_GEOMETRY_TCL)
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Constraints with the tree built
+# -----------------------------------------------------------------------------
+
+# Port budgets follow the tree's mean arrival, so the SDC is read again. The
+# flow keeps scan_en and test_mode free, as in the floorplan.
+set ::clock_tree_built 1
+source $::env(TILE_SDC)
+unset_case_analysis [get_ports $::env(TILE_SCAN_ENABLE)]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Clock arrivals
+# -----------------------------------------------------------------------------
+
+# Latest rising arrival at a pin over the loaded corners, in ns
+proc tile_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set arrival [[$paths next] arrival]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    return ""
+  }
+  return [expr {$latest * 1e9}]
+}
+
+report_worst_slack -max
+
+# DOUT registers of each SRAM
+set dout_latency [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set arrivals {}
+  foreach iterm [$inst getITerms] {
+    if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      if {$sink ne $iterm && [[[$sink getInst] getMaster] isSequential]} {
+        set arrival [tile_arrival [sta::find_pin "[[$sink getInst] getName]/CLK"]]
+        if {$arrival ne ""} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 982 "No clocked DOUT register on [$inst getName]."
+  }
+  dict set dout_latency [$inst getName] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Taps: the root and every buffer output of the tree
+set taps {}
+set root [$block findBTerm core_clk]
+lassign [$root getFirstPinLocation] found x y
+lappend taps [list 0.0 $x $y [$root getNet]]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set arrival [tile_arrival [sta::find_pin "[$inst getName]/X"]]
+  if {$arrival eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend taps [list $arrival $x $y [$output getNet]]
+}
+utl::info FLW 983 "Clock taps: [llength $taps]."
+
+# -----------------------------------------------------------------------------
+# Early SRAM clocks
+# -----------------------------------------------------------------------------
+
+# Each SRAM gets its own clock buffer outside its pin keep-out, fed from the
+# tap whose arrival, with the buffer and wire, lands closest to 0.5 ns ahead
+# of the SRAM's DOUT registers.
+set lead 0.5
+set pin_halo [ord::microns_to_dbu [expr {$::tile_geometry(pin_halo) + 1.0}]]
+set master [[ord::get_db] findMaster sg13g2_buf_8]
+set pins_by_macro [dict create]
+foreach entry $::tile_sram_clocks {
+  lassign $entry name terminal
+  dict lappend pins_by_macro $name $terminal
+}
+
+proc tile_pick_tap {taps target delay x y} {
+  set best ""
+  foreach tap $taps {
+    lassign $tap arrival tap_x tap_y net
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set cost [expr {abs($arrival + $delay + 0.0002 * $distance - $target)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $arrival $distance]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+set buffers [dict create]
+set index 0
+dict for {name terminals} $pins_by_macro {
+  set macro [$block findInst $name]
+  set box [$macro getBBox]
+  set pin_x 0
+  foreach terminal $terminals {
+    lassign [[$macro findITerm $terminal] getAvgXY] found x y
+    incr pin_x $x
+  }
+  set pin_x [expr {$pin_x / [llength $terminals]}]
+  if {[$macro getOrient] eq "MX"} {
+    set pin_y [expr {[$box yMax] + $pin_halo}]
+  } else {
+    set pin_y [expr {[$box yMin] - $pin_halo - [$master getHeight]}]
+  }
+
+  set buffer [odb::dbInst_create $block $master sram_clock_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $net
+  foreach terminal $terminals {
+    [$macro findITerm $terminal] connect $net
+  }
+  set target [expr {[dict get $dout_latency $name] - $lead}]
+  lassign [tile_pick_tap $taps $target 0.15 $pin_x $pin_y] tap_net tap_arrival distance
+  [$buffer findITerm A] connect $tap_net
+  dict set buffers $name [list $buffer $target $tap_arrival [lindex $terminals 0]]
+  incr index
+}
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+
+# Further passes correct each choice by the delay measured through the new
+# buffer, less the wire estimate that the next choice adds again.
+foreach pass {2 3 4} {
+  dict for {name entry} $buffers {
+    lassign $entry buffer target tap_arrival terminal
+    set arrival [tile_arrival [sta::find_pin "$name/$terminal"]]
+    if {abs($arrival - $target) <= 0.08} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set tap_net [[$buffer findITerm A] getNet]
+    set tap_distance 0.0
+    foreach tap $taps {
+      if {[lindex $tap 3] eq $tap_net} {
+        set tap_distance [ord::dbu_to_microns [expr {abs([lindex $tap 1] - $x) + abs([lindex $tap 2] - $y)}]]
+      }
+    }
+    set delay [expr {$arrival - $tap_arrival - 0.0002 * $tap_distance}]
+    lassign [tile_pick_tap $taps $target $delay $x $y] tap_net tap_arrival distance
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap_net
+    dict set buffers $name [list $buffer $target $tap_arrival $terminal]
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max
+}
+
+puts "\nSRAM clock against DOUT registers, slow corner, ns"
+puts [format "%-28s %8s %8s %8s" macro registers sram lead]
+dict for {name entry} $buffers {
+  lassign $entry buffer target tap_arrival terminal
+  set arrival [tile_arrival [sta::find_pin "$name/$terminal"]]
+  set registers [dict get $dout_latency $name]
+  puts [format "%-28s %8.3f %8.3f %8.3f" $name $registers $arrival [expr {$registers - $arrival}]]
+}
+
+# -----------------------------------------------------------------------------
+# Nets across the bank pair
+# -----------------------------------------------------------------------------
+
+# The tree's upper levels and a few repair nets join registers north and
+# south of the bank pair, over which neither vertical layer is free. As in
+# placement, each such net gets a buffer in the east channel that drives its
+# far side, a clock buffer on clock nets. The repair below then absorbs the
+# added latency.
+set west_limit 0
+set north_limit 0
+set south_limit ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TILE_BANK_RAM)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west_limit [expr {max($west_limit, [$box xMax])}]
+  set north_limit [expr {max($north_limit, [$box yMax])}]
+  set south_limit [expr {$south_limit eq "" ? [$box yMin] : min($south_limit, [$box yMin])}]
+}
+set channel_x [expr {$west_limit + [ord::microns_to_dbu [expr {$::tile_geometry(east_halo) + 20.0}]]}]
+set channel_step [ord::microns_to_dbu 15.0]
+set channel_rows [expr {($north_limit - $south_limit) / $channel_step}]
+
+set crossings 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set sides [dict create north {} south {}]
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$x > $west_limit || ($y < $north_limit && $y > $south_limit)} {
+      set side east
+    } elseif {$y >= $north_limit} {
+      set side north
+    } else {
+      set side south
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $side
+    } elseif {$side ne "east"} {
+      dict lappend sides $side $iterm
+    }
+  }
+  if {$driver ni {north south}} {
+    continue
+  }
+  set far [expr {$driver eq "north" ? "south" : "north"}]
+  if {[llength [dict get $sides $far]] == 0} {
+    continue
+  }
+  set pins {}
+  foreach iterm [dict get $sides $far] {
+    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set cell [expr {[$net getSigType] eq "CLOCK" ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
+  set x [expr {$channel_x + ($crossings / $channel_rows) * $channel_step}]
+  set y [expr {$south_limit + ($crossings % $channel_rows) * $channel_step + $channel_step / 2}]
+  set name [format "tree_crossing_%d" $crossings]
+  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr crossings
+}
+utl::info FLW 986 "Nets across the bank pair buffered in the east channel: $crossings."
+global_connect
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+set before [llength [$block getInsts]]
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Setup repair can string rebuffer cells along a side path and then stop on
+# it, so chained rebuffers are removed and both repairs run once more. The
+# list is never empty here, because remove_buffers without names strips
+# every buffer, the clock tree too.
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set linked 0
+  if {$input ne "NULL"} {
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set linked 1
+      }
+    }
+  }
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set linked 1
+      }
+    }
+  }
+  if {$linked} {
+    lappend chained [$inst getName]
+  }
+}
+utl::info FLW 985 "Chained rebuffer cells removed: [llength $chained]."
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+}
+utl::info FLW 984 "Cells added by repair after the tree: [expr {[llength [$block getInsts]] - $before}]."
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "\nSetup, slow corner"
+report_checks -path_delay max -scenes slow -format end -group_path_count 3 -digits 3
+report_tns -max -digits 3
+puts "\nHold, fast corner"
+report_checks -path_delay min -scenes fast -format end -group_path_count 3 -digits 3
+puts "\nHold, slow corner"
+report_checks -path_delay min -scenes slow -format end -group_path_count 3 -digits 3
