@@ -22,6 +22,9 @@ record, where it has one, is the file of the same name.
    T0     fce_tile     none      place     -0.039     -0.052    n/a        n/a    n/a           Adder map left out of synthesis
    T1     fce_tile     d51f706   place     +0.035     0.000     -0.653     n/a    707,104       Overflow 1,292 (Metal4 over banks)
    C1     fce_top      d51f706   place     -44.85     -156.9    n/a        n/a    n/a           Scratch tile views, 50.1% util
+   T2     fce_tile     c251b34   place     -0.015     -0.015    -0.231     n/a    711,627       Pins grouped, port registers moved
+   T2     fce_tile     c251b34   cts       -0.008     -0.008    +0.021     n/a    756,789       178 hold cells, SRAM clocks early
+   T3     fce_tile     c251b34   grt       stopped    n/a       n/a        n/a    n/a           Overflow 14,982, not converging
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
