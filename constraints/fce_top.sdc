@@ -150,6 +150,17 @@ if {$mode eq "func"} {
 set_output_delay -clock spi_sclk -min 0.0  [get_ports spi_miso]
 set_output_delay -clock spi_sclk -max 10.0 [get_ports spi_miso]
 
+if {$mode eq "func"} {
+    # spi_cs_n clears the MISO register, which is clocked on the SCLK fall.
+    # STA checks the release against the fall 50 ns after the launching rise,
+    # but spi_cs_n changes only while SCLK is idle low (mode 0) and is valid
+    # 10 ns before the next rise, and the first SCLK edge of a transfer is a
+    # rise. The first fall after a release therefore comes one period later,
+    # 150 ns after the launching rise. Removal stays at the fall before it.
+    set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
+    set_multicycle_path -hold  1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
+}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

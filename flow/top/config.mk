@@ -93,6 +93,9 @@ export GPL_TIMING_DRIVEN     = 0
 # Routability mode counts the tiles, closed on Metal1 to Metal5, as
 # overflow (27% of the bins) and inflates the top cells to no purpose.
 export GPL_ROUTABILITY_DRIVEN = 0
+export TOP_FENCES            = $(TOP_FLOW)/fences.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export POST_RESIZE_TCL       = $(TOP_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 export TOP_REPORT_PLACE      = $(TOP_FLOW)/report_place.tcl

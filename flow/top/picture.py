@@ -14,6 +14,7 @@ COLOURS = {
     "die":      (235, 235, 235),
     "core":     (255, 255, 255),
     "keepout":  (250, 225, 225),
+    "fence":    (225, 240, 225),
     "tile":     (120, 140, 170),
     "supply":   (200, 60, 60),
     "signal":   (90, 90, 90),
@@ -60,7 +61,7 @@ def main():
                 line[column] = colour
 
     # Background first, cells last
-    order = {"core": 0, "keepout": 1, "tile": 2, "pad": 3, "cell": 4}
+    order = {"core": 0, "keepout": 1, "fence": 2, "tile": 3, "pad": 4, "cell": 5}
     for kind, group, *box in sorted((shape for shape in shapes if shape[0] in order),
                                     key=lambda shape: order[shape[0]]):
         x1, y1, x2, y2 = map(float, box)

@@ -147,6 +147,11 @@ proc top_place_shapes {path} {
     set box [$blockage getBBox]
     puts $out "keepout - [top_microns [$box xMin]] [top_microns [$box yMin]] [top_microns [$box xMax]] [top_microns [$box yMax]]"
   }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      puts $out "fence [$region getName] [top_microns [$box xMin]] [top_microns [$box yMin]] [top_microns [$box xMax]] [top_microns [$box yMax]]"
+    }
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]

@@ -60,7 +60,10 @@ TOP_FLOORPLAN_INPUTS = $(TOP_TILE_LEF) \
                        $(TOP_ROOT)/flow/common/ihp_fastroute.tcl \
                        $(TOP_ROOT)/flow/common/scan_swap.tcl
 
-TOP_PLACE_INPUTS = $(TOP_ROOT)/flow/top/post_resize.tcl \
+TOP_PLACE_INPUTS = $(TOP_ROOT)/flow/top/fences.tcl \
+                   $(TOP_ROOT)/flow/top/pre_global_place.tcl \
+                   $(TOP_ROOT)/flow/top/post_global_place.tcl \
+                   $(TOP_ROOT)/flow/top/post_resize.tcl \
                    $(TOP_ROOT)/flow/top/post_detail_place.tcl \
                    $(TOP_ROOT)/flow/top/report_place.tcl \
                    $(TOP_ROOT)/flow/top/picture.py
