@@ -25,6 +25,7 @@ record, where it has one, is the file of the same name.
    T2     fce_tile     c251b34   place     -0.015     -0.015    -0.231     n/a    711,627       Pins grouped, port registers moved
    T2     fce_tile     c251b34   cts       -0.008     -0.008    +0.021     n/a    756,789       178 hold cells, SRAM clocks early
    T3     fce_tile     c251b34   grt       stopped    n/a       n/a        n/a    n/a           Overflow 14,982, not converging
+   C2     fce_top      ea90a28   place     -1.111     -9.52     n/a        n/a    5,768,470     Tile views of T2, lanes fenced
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
