@@ -472,8 +472,8 @@ strip beside its pads, the transmit logic in an east strip, and the SPI logic
 at the north end of the band.
 
 The die is set by the utilization target and not by the pads. The core is
-about 3,320 um square and the die about 3,760 um (section 10.3). Each edge then
-has room for 42 pads of 80 um between the corner cells, 168 in all, against 57
+about 3,390 um square and the die about 4,110 um (section 10.3). Each edge then
+has room for 43 pads of 80 um between the corner cells, 172 in all, against 57
 signal pads and about 24 supply pads, and the ring is completed with I/O
 fillers. The die is therefore not pad-limited. That target cannot be met with
 these macros and stands as not met. Table 9 gives the pads of each edge.
@@ -638,6 +638,12 @@ about 3,320 um square, and with 180 um pads and a 40 um gap a die of about
 would hold about 144 pads, so no smaller die would be pad-limited either, nor
 would one MAC lane a tile change this. These sizes rest on estimated cell
 areas, and the first synthesis replaces them.
+
+The IHP pad ring needs more than the 220 um allowed above: 70 um of seal ring
+offset, a 70 um bond pad and the 180 um pad cell, 320 um from die edge to pad
+inner edge, plus the core ring. The tiles as synthesized (962 by 1,436 um)
+and 50% utilization give a core of 3,386.88 um square and a die of 4,113 um,
+with 43 pad slots an edge (172 in all) for 81 pads.
 
 10.4 Pairing window and lane skew
 ---------------------------------
