@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-jobs=${CI_JOBS:-12}
+jobs=${CI_JOBS:-8}
 tile_db=build/tile/results/ihp-sg13g2/fce_tile/base/3_5_place_dp.odb
 top_netlist=build/top/results/ihp-sg13g2/fce_top/base/1_2_yosys.v
 passed=0
@@ -38,6 +38,12 @@ signoff_step() {
   grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
 }
 
+# The tile flow holds six cores of its own, so it runs beside the function
+# checks and is counted once they are done.
+make tile-ci TILE_CI_WORK="$PWD/build/tile" >build/ci/tile_flow.log 2>&1 &
+flow_pid=$!
+flow_start=$SECONDS
+
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
@@ -53,16 +59,24 @@ step reset_xcheck scripts/xcheck/xcheck.sh --out build/ci/xcheck
 # Tile flow through global placement
 # ----------------------------------------------------------------------------
 
-step tile_flow make tile-ci TILE_CI_WORK="$PWD/build/tile"
+if wait "$flow_pid"; then
+  passed=$((passed + 1))
+  echo "ci: PASS tile_flow ($((SECONDS - flow_start)) s, beside the function checks)"
+else
+  failed=$((failed + 1))
+  failures+=("tile_flow")
+  echo "ci: FAIL tile_flow ($((SECONDS - flow_start)) s)"
+  tail -n 20 build/ci/tile_flow.log
+fi
 step tile_floorplan_targets python3 scripts/check_floorplan.py --db "$tile_db"
 step tile_early signoff_step build/ci/tile_early.verdict \
   run signoff/fce_tile.toml --early "$tile_db" --out build/ci/signoff_tile_early
 
 # ----------------------------------------------------------------------------
-# Top synthesis on the tile's views and early constraints
+# Top synthesis on the views of the placed tile, early constraints
 # ----------------------------------------------------------------------------
 
-step tile_views make tile-abstract
+step tile_views env TILE_ABSTRACT_SOURCE=3_5_place_dp make tile-abstract
 step top_synth make top-synth
 step top_early signoff_step build/ci/top_early.verdict \
   run signoff/fce_top.toml --early "$top_netlist" --out build/ci/signoff_top_early
