@@ -256,7 +256,9 @@ set_false_path -hold                                -from [get_clocks core_clk] 
 # through lockup latches. The tester drives every clock pin in phase while the
 # chains shift, so these pairs are timed together there. In func the same
 # paths reach only scan data pins and are bounded like any other crossing.
-if {$mode eq "func"} {
+# The paths exist only once the flow has stitched chain 11, whose lockup
+# latches it names scan_lockup_*, so the bounds wait for those cells.
+if {$mode eq "func" && [llength [get_cells -quiet scan_lockup_*]] > 0} {
     set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks rx_clk0] -to [get_clocks rx_clk1]
     set_false_path -hold                                -from [get_clocks rx_clk0] -to [get_clocks rx_clk1]
     set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks rx_clk1] -to [get_clocks tx_ref]
