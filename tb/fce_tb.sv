@@ -53,7 +53,7 @@ module fce_tb;
   logic        rst_n = 1'b1;
   logic        tx_ref = 1'b0;
   logic        spi_sclk = 1'b0;
-  logic        spi_cs_n = 1'b1;
+  logic        spi_cs_n = 1'b0;
   logic        spi_mosi = 1'b0;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
@@ -753,6 +753,14 @@ module fce_tb;
     // core_clk cycle, so one core period is added.
     restart_spread_ns = 35.0 + period;
 
+    // The case files stop at the last slot of a run. The lanes keep counting
+    // slots after it, so the rows beyond are cleared to idle and unchecked
+    // rather than left at the simulator's initial contents.
+    foreach (stimulus[slot]) begin
+      stimulus[slot] = '0;
+      expected[slot] = '0;
+    end
+
     path = {"tests/cases/", test_name, ".prog.hex"};
     $readmemh(path, program_words);
     path = {"tests/cases/", test_name, ".stim.hex"};
@@ -773,6 +781,13 @@ module fce_tb;
         $finish;
       end
     join_none
+
+    // spi_cs_n rises and the program starts 1 ns after time zero. A
+    // two-state simulator starts every register at a random value and acts
+    // on edges alone, and the SPI registers get no spi_sclk edge during a
+    // reset, so their clear must rise and rst_n must fall after time zero.
+    #1.0;
+    spi_cs_n = 1'b1;
 
     pc = 4;
     forever begin
