@@ -47,7 +47,9 @@ LINE_PATTERNS = [
     ("flat_timing: ", re.compile(
         r"^flat_timing: (parasitics (absent|annotated)"
         r"|worst (setup|hold) path"
-        r"|unannotated drivers ([0-9]+) loaded ([0-9]+) partial ([0-9]+) unloaded"
+        r"|unannotated drivers ([0-9]+) loaded ([0-9]+) partial ([0-9]+) bonded ([0-9]+) unloaded"
+        r"|bonded pad net at (\S+)"
+        r"|(top|tile) antenna diodes ([0-9]+) in the SPEF ([0-9]+) added"
         r"|" + SINK +
         r"|" + SPREAD +
         r"|(\S+) sinks ([0-9]+)"
@@ -68,9 +70,6 @@ def parse_session(log_path, parasitics, mode):
     for line in lines:
         if re.match(r"^(Error|\[ERROR)", line) or "flat_timing: error" in line:
             raise CheckError(f"{log_path}: {line.strip()}")
-        # Antenna diodes are physical cells, in the SPEF but not the netlist
-        if re.match(r"^Warning 16(48|50): .*\b(instance|net) (ANTENNA|tile_antenna)_\d+(:A)? not found\.$", line):
-            continue
         if re.match(r"^Warning", line) and re.search(r"not found|no .*object|unannotated|not annotated", line):
             raise CheckError(f"{log_path}: {line.strip()}")
 
@@ -104,9 +103,17 @@ def parse_session(log_path, parasitics, mode):
                 elif spread:
                     figures[f"{spread.group(1)}_spread"] = float(spread.group(2))
                 elif text.startswith("unannotated drivers"):
-                    loaded, partial, unloaded = (int(value) for value in re.findall(r"[0-9]+", text))
+                    loaded, partial, bonded, unloaded = (int(value) for value in re.findall(r"[0-9]+", text))
                     figures["unannotated"] = loaded + partial
                     figures["unloaded"] = unloaded
+                    if bonded != len(figures.get("bonded", [])):
+                        raise CheckError(f"{log_path}: {bonded} bonded pad nets counted, "
+                                         f"{len(figures.get('bonded', []))} named")
+                elif text.startswith("bonded pad net at "):
+                    figures.setdefault("bonded", []).append(text.split()[-1])
+                elif diodes := re.match(r"(top|tile) antenna diodes ([0-9]+) in the SPEF ([0-9]+) added$", text):
+                    figures[f"{diodes.group(1)}_diodes"] = int(diodes.group(2))
+                    figures[f"{diodes.group(1)}_diodes_added"] = int(diodes.group(3))
                 elif text.startswith("parasitics"):
                     figures["parasitics"] = text.split()[1]
                 elif text == "done":
@@ -125,9 +132,82 @@ def parse_session(log_path, parasitics, mode):
     if parasitics == "annotated":
         if "unannotated" not in figures:
             raise CheckError(f"{log_path}: no parasitic annotation report")
+        for level in ("top", "tile"):
+            if f"{level}_diodes" not in figures:
+                raise CheckError(f"{log_path}: no {level} antenna diode count in the report")
         if figures["unannotated"] > 0:
             raise CheckError(f"{log_path}: {figures['unannotated']} drivers with loads lack parasitics")
     return figures
+
+
+# ----------------------------------------------------------------------------
+# Antenna diodes
+# ----------------------------------------------------------------------------
+
+# The final netlists leave out the antenna diodes, but the extractor treats
+# each diode pin as a node of its net and often routes through it. Without
+# the diode the RC tree splits there and the loads beyond it lose their
+# parasitics, so every diode in a SPEF is listed and added to the network.
+
+# SPEF escapes turned into OpenSTA names
+def spef_to_sta(name, divider):
+    result = []
+    index = 0
+    while index < len(name):
+        char = name[index]
+        if char == "\\" and index + 1 < len(name):
+            following = name[index + 1]
+            if following == divider:
+                result.append("\\/")
+            elif following in "[]\\":
+                result.append("\\" + following)
+            else:
+                result.append(following)
+            index += 2
+            continue
+        result.append("/" if char == divider else char)
+        index += 1
+    return "".join(result)
+
+
+def list_diodes(spef_path, list_path):
+    divider = "/"
+    names = {}
+    net = None
+    diodes = []
+    in_connections = False
+    with open(spef_path) as handle:
+        for line in handle:
+            if line.startswith("*DIVIDER"):
+                divider = line.split()[1]
+            elif line.startswith("*D_NET"):
+                net = line.split()[1]
+                in_connections = False
+            elif line.startswith("*CONN"):
+                in_connections = True
+            elif line.startswith(("*CAP", "*RES", "*END")):
+                in_connections = False
+            elif in_connections and line.startswith("*I"):
+                fields = line.split()
+                cell = fields[-1] if "*D" in fields else ""
+                if cell.startswith("sg13g2_antenna"):
+                    instance, pin = fields[1].rsplit(":", 1)
+                    diodes.append((instance, pin, cell, net))
+            elif net is None:
+                mapped = re.match(r"^(\*[0-9]+) (\S+)$", line)
+                if mapped:
+                    names[mapped.group(1)] = mapped.group(2)
+    if net is None:
+        raise CheckError(f"{spef_path}: no nets")
+
+    with open(list_path, "w") as handle:
+        for instance, pin, cell, net in diodes:
+            fields = [spef_to_sta(names.get(instance, instance), divider), pin, cell,
+                      spef_to_sta(names.get(net, net), divider)]
+            if any(re.search(r"[{}\s]", field) for field in fields):
+                raise CheckError(f"{spef_path}: diode name {' '.join(fields)} cannot be listed")
+            handle.write(" ".join("{" + field + "}" for field in fields) + "\n")
+    return len(diodes)
 
 
 # ----------------------------------------------------------------------------
@@ -145,6 +225,8 @@ def run_session(args, mode, corner):
         "FLAT_TOP_SPEF": os.path.abspath(args.top_spef) if args.top_spef else "none",
         "FLAT_TILE_SPEF": os.path.abspath(args.tile_spef) if args.tile_spef else "none",
         "FLAT_SDC": os.path.abspath(args.sdc),
+        "FLAT_TOP_DIODES": os.path.join(os.path.abspath(args.out), "diodes_top.txt"),
+        "FLAT_TILE_DIODES": os.path.join(os.path.abspath(args.out), "diodes_tile.txt"),
     })
     with open(log_path, "w") as log:
         try:
@@ -192,6 +274,9 @@ def main():
             if corner not in ("slow", "fast"):
                 raise CheckError(f"unknown corner {corner}")
         os.makedirs(args.out, exist_ok=True)
+        if not args.no_parasitics:
+            list_diodes(args.top_spef, os.path.join(args.out, "diodes_top.txt"))
+            list_diodes(args.tile_spef, os.path.join(args.out, "diodes_tile.txt"))
 
         # One corner per session
         with ThreadPoolExecutor(max_workers=args.threads) as pool:
@@ -227,6 +312,14 @@ def main():
             if figures[f"{kind}_wns"] < 0:
                 violated.append(f"{kind} {mode} {corner} {figures[f'{kind}_wns']:.3f} ns")
     lines.append("")
+    if not args.no_parasitics:
+        bonded = sorted({name for _, _, figures in results for name in figures.get("bonded", [])})
+        diodes = results[0][2]
+        lines.append(f"Antenna diodes added from the SPEF: {diodes['top_diodes_added']} in the chip, "
+                     f"{diodes['tile_diodes_added']} in the tiles.")
+        lines.append(f"Pad nets bonded by abutment, which have no wire to extract: {len(bonded)}"
+                     + (f" ({', '.join(bonded)})" if bonded else ""))
+        lines.append("")
     lines.append("core_clk insertion from the core_clk pin in ns (late rise arrival, pad included), "
                  "and skew as the spread of those arrivals:")
     lines.append(f"{'mode':6s} {'corner':6s} " + " ".join(f"{tile + ' max':>12s}" for tile in TILES)

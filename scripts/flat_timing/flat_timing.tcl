@@ -55,24 +55,45 @@ foreach tile $tiles {
 # A driver whose net has no load (an unused SRAM output, an unread port) has
 # no wire to extract. Such drivers are counted apart, and every other driver
 # must be annotated.
-proc has_load {name} {
+#
+# A port placed on its bond pad meets the pad cell by abutment, so their net
+# has no wire to extract either. Such a net joins exactly one port and the
+# pad pin of one pad cell, and its driver is named in the log.
+proc load_kind {name} {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     set port [get_ports -quiet $name]
     if {$port eq ""} {
-      return 1
+      return loaded
     }
     set pin [sta::get_port_pin $port]
   }
   set iterator [$pin connected_pin_iterator]
   set loads 0
+  set ports 0
+  set pads 0
+  set pins 0
   while {[$iterator has_next]} {
-    if {[[$iterator next] is_load]} {
+    set connected [$iterator next]
+    incr pins
+    if {[$connected is_load]} {
       incr loads
+    }
+    if {[$connected is_top_level_port]} {
+      incr ports
+    } elseif {[get_property $connected lib_pin_name] eq "pad"
+              && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $connected] ref_name]]} {
+      incr pads
     }
   }
   $iterator finish
-  return [expr {$loads > 0}]
+  if {$loads == 0} {
+    return unloaded
+  }
+  if {$pins == 2 && $ports == 1 && $pads == 1} {
+    return bonded
+  }
+  return loaded
 }
 
 proc report_unannotated {} {
@@ -80,7 +101,7 @@ proc report_unannotated {} {
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   puts $text
-  set counts [dict create loaded 0 unloaded 0 partial 0]
+  set counts [dict create loaded 0 partial 0 bonded 0 unloaded 0]
   set section ""
   foreach line [split $text "\n"] {
     if {[regexp {^Found [0-9]+ (partially )?unannotated drivers} $line -> partially]} {
@@ -88,20 +109,50 @@ proc report_unannotated {} {
     } elseif {[regexp {^ (\S.*)$} $line -> name]} {
       if {$section eq "partial"} {
         dict incr counts partial
-      } elseif {[has_load $name]} {
-        dict incr counts loaded
-      } else {
-        dict incr counts unloaded
+        continue
+      }
+      set kind [load_kind $name]
+      dict incr counts $kind
+      if {$kind eq "bonded"} {
+        puts "flat_timing: bonded pad net at $name"
       }
     }
   }
-  puts [format "flat_timing: unannotated drivers %d loaded %d partial %d unloaded" \
-    [dict get $counts loaded] [dict get $counts partial] [dict get $counts unloaded]]
+  puts [format "flat_timing: unannotated drivers %d loaded %d partial %d bonded %d unloaded" \
+    [dict get $counts loaded] [dict get $counts partial] [dict get $counts bonded] [dict get $counts unloaded]]
+}
+
+# Diodes listed from a SPEF are placed on their nets unless the netlist
+# already has them, so that the extracted RC trees stay whole.
+proc add_diodes {level list_path prefixes} {
+  set handle [open $list_path]
+  set diodes [split [string trim [read $handle]] "\n"]
+  close $handle
+  set added 0
+  foreach diode $diodes {
+    lassign $diode instance pin cell net
+    foreach prefix $prefixes {
+      if {[sta::find_instance $prefix$instance] ne "NULL"} {
+        continue
+      }
+      set net_object [sta::find_net $prefix$net]
+      if {$net_object eq "NULL"} {
+        puts "flat_timing: error no net $prefix$net for antenna diode $prefix$instance"
+        exit 1
+      }
+      make_instance $prefix$instance $cell
+      connect_pin $net_object $prefix$instance/$pin
+      incr added
+    }
+  }
+  puts [format "flat_timing: %s antenna diodes %d in the SPEF %d added" $level [llength $diodes] $added]
 }
 
 if {$::env(FLAT_TOP_SPEF) eq "none"} {
   puts "flat_timing: parasitics absent"
 } else {
+  add_diodes top $::env(FLAT_TOP_DIODES) {""}
+  add_diodes tile $::env(FLAT_TILE_DIODES) [lmap tile $tiles {string cat $tile /}]
   read_spef $::env(FLAT_TOP_SPEF)
   foreach tile $tiles {
     read_spef -path $tile $::env(FLAT_TILE_SPEF)

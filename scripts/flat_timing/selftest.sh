@@ -34,6 +34,30 @@ open(target, "w").write("".join(lines))
 EOF
 }
 
+# Routes the first resistor of divider_next through a diode pin, as the
+# extractor does where an antenna diode sits on a wire
+splice_diode() {
+  python3 - "$@" <<'EOF'
+import sys
+source, target, cell = sys.argv[1:4]
+lines = open(source).read().splitlines(keepends=True)
+starts = [index for index, line in enumerate(lines) if line.startswith("*D_NET divider_next ")]
+if len(starts) != 1:
+    sys.exit(f"splice_diode: net divider_next found {len(starts)} times in {source}")
+connections = lines.index("*CONN\n", starts[0])
+resistors = lines.index("*RES\n", starts[0])
+node_a, node_b, value = lines[resistors + 1].split()[1:4]
+half = float(value) / 2
+lines[resistors + 1] = f"1 {node_a} ANTENNA_9:A {half}\n"
+lines.insert(resistors + 2, f"2 ANTENNA_9:A {node_b} {half}\n")
+end = lines.index("*END\n", resistors)
+for number, index in enumerate(range(resistors + 1, end), start=1):
+    lines[index] = f"{number} " + lines[index].split(" ", 1)[1]
+lines.insert(connections + 1, f"*I ANTENNA_9:A I *D {cell}\n")
+open(target, "w").write("".join(lines))
+EOF
+}
+
 # ----------------------------------------------------------------------------
 # Small chip and faulty copies
 # ----------------------------------------------------------------------------
@@ -81,6 +105,11 @@ if cmp -s "$out/placed_top.spef" "$out/placed_top_cut.spef"; then
   exit 1
 fi
 
+# A diode on a wire is added to the network, and a cell that is no diode
+# is not
+splice_diode "$out/placed_top.spef" "$out/placed_top_diode.spef" sg13g2_antennanp || exit 1
+splice_diode "$out/placed_top.spef" "$out/placed_top_stray.spef" sg13g2_decap_4   || exit 1
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -120,6 +149,8 @@ missing      | 2 | --no-parasitics --top $out/missing.v --tile $tile      | miss
 slow_only    | 2 | --no-parasitics --corners slow --top $top --tile $tile  | not measured without a func session
 placed       | 1 | --modes func --top $out/placed_top.v --tile $out/placed_tile.v $parasitics | unannotated drivers 0 loaded 0 partial
 placed_cut   | 2 | --modes func --top $out/placed_top.v --tile $out/placed_tile.v --top-spef $out/placed_top_cut.spef --tile-spef $out/placed_tile.spef | drivers with loads lack parasitics
+placed_diode | 1 | --modes func --top $out/placed_top.v --tile $out/placed_tile.v --top-spef $out/placed_top_diode.spef --tile-spef $out/placed_tile.spef | top antenna diodes 1 in the SPEF 1 added
+placed_stray | 2 | --modes func --top $out/placed_top.v --tile $out/placed_tile.v --top-spef $out/placed_top_stray.spef --tile-spef $out/placed_tile.spef | instance ANTENNA_9:A not found
 EOF
 
 # A run without sta on the path must fail as well

@@ -51,7 +51,8 @@ sram_libs=(
   "$libs/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib"
   "$libs/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib"
 )
-for file in "${netlists[@]}" "$cell_lib" "$pad_lib" "${sram_libs[@]}" "$here/clock_gates.v" "$here/scan_trace.py"; do
+for file in "${netlists[@]}" "$cell_lib" "$pad_lib" "${sram_libs[@]}" "$here/clock_gates.v" "$here/latches.v" \
+            "$here/scan_trace.py"; do
   [[ -f "$file" ]] || fail "missing file $file"
 done
 
@@ -83,12 +84,17 @@ python3 "$here/scan_trace.py" "$out/trace.json" --top "$top" --chains "$chains" 
 # ----------------------------------------------------------------------------
 
 # Cells come from their Liberty functions. The clock gates carry only a
-# state table there, so they take models of their own.
+# state table there, so they take models of their own. The latches take
+# their own as well, because the Liberty ones open in the same time step as
+# the registers that capture on that edge and pass the new bit through.
+latch_models=$(awk '/^module /{print $2}' "$here/latches.v" | tr '\n' ' ')
+[[ -n "$latch_models" ]] || fail "no latch models in $here/latches.v"
 yosys -q -l "$out/models_yosys.log" -p "
   read_liberty -ignore_miss_func $cell_lib;
   read_liberty -ignore_miss_func $pad_lib;
   read_verilog -overwrite $here/clock_gates.v;
   proc;
+  delete $latch_models;
   write_verilog -noattr $out/cells.v;
   design -reset;
   read_liberty -lib ${sram_libs[*]};
@@ -101,7 +107,7 @@ yosys -q -l "$out/models_yosys.log" -p "
 rm -rf "$out/obj"
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module scan_flush_tb -Mdir "$out/obj" -o scan_flush_sim \
-  "$out/scan_flush_tb.sv" "$out/cells.v" "$out/macros.v" "${netlists[@]}" \
+  "$out/scan_flush_tb.sv" "$out/cells.v" "$here/latches.v" "$out/macros.v" "${netlists[@]}" \
   > "$out/verilator.log" 2>&1 || fail "verilator stopped, see $out/verilator.log"
 
 timeout 1800 "$out/obj/scan_flush_sim" > "$out/run.log" 2>&1

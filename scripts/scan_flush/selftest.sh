@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# selftest.sh : scan flush on a good and two faulty example chains
+# selftest.sh : scan flush on good and faulty example chains
 # ============================================================================
 
 set -uo pipefail
@@ -29,13 +29,14 @@ stitch=scripts/scan_flush/example/stitch.py
 python3 $stitch "$out/synth.v" "$out/stitched.v"                       || exit 1
 python3 $stitch "$out/synth.v" "$out/broken_link.v" --break-link 5     || exit 1
 python3 $stitch "$out/synth.v" "$out/no_enable.v"   --no-enable 5      || exit 1
+python3 $stitch "$out/synth.v" "$out/lockup_fall.v" --lockup-fall      || exit 1
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
 failed=0
-for case in stitched:0 broken_link:1 no_enable:1; do
+for case in stitched:0 lockup_fall:0 broken_link:1 no_enable:1; do
   name=${case%%:*}
   expected=${case##*:}
   echo "== $name"

@@ -14,6 +14,8 @@ parser.add_argument("--break-link", type=int, default=-1,
                     help="tie the scan data pin of this chain 0 flop low")
 parser.add_argument("--no-enable", type=int, default=-1,
                     help="tie the scan enable of this chain 0 flop low")
+parser.add_argument("--lockup-fall", action="store_true",
+                    help="open chain 0 on a rising flop and a lockup latch before its falling flops")
 args = parser.parse_args()
 
 text = open(args.netlist).read()
@@ -29,6 +31,17 @@ if len(flops) < 8:
 
 half = len(flops) // 2
 chains = [flops[:half], flops[half:]]
+
+# Opening like chip chain 11, where the latch opens on the very edge at
+# which the falling flop behind it captures
+if args.lockup_fall:
+    clocks = {match.group(2): re.search(r"\.CLK\((.*?)\)", match.group(3)).group(1)
+              for match in flop_pattern.finditer(text)}
+    rising = [name for name in chains[0] if clocks[name] in ("clk", "held_clk")]
+    if not rising or len(rising) == len(chains[0]):
+        sys.exit("stitch: chain 0 lacks a rising or a falling flop")
+    chains[0] = [rising[0]] + [name for name in chains[0] if name != rising[0]]
+
 scan_data = {}
 scan_enable = {name: "scan_en" for name in flops}
 extra = []
@@ -40,6 +53,10 @@ for chain, members in enumerate(chains):
     for position, name in enumerate(members):
         scan_data[name] = previous
         previous = f"{name}_scan_q"
+        if chain == 0 and position == 0 and args.lockup_fall:
+            extra.append(f"  sg13g2_dllrq_1 scan_lockup_fall (.D({previous}), .GATE_N(clk), .RESET_B(1'b1), "
+                         f".Q(scan_lockup_fall_q));")
+            previous = "scan_lockup_fall_q"
         if chain == 0 and position == 2:
             extra.append(f"  sg13g2_buf_1 scan_buffer (.A({previous}), .X(scan_buffered));")
             previous = "scan_buffered"
@@ -81,7 +98,7 @@ text = flop_pattern.sub(twin, text)
 # ----------------------------------------------------------------------------
 
 wires = [f"  wire {name}_scan_q;" for name in flops]
-wires += ["  wire scan_buffered;", "  wire scan_inverted;", "  wire scan_locked;"]
+wires += ["  wire scan_buffered;", "  wire scan_inverted;", "  wire scan_locked;", "  wire scan_lockup_fall_q;"]
 if "assign scan_out = 2'h0;" not in text:
     sys.exit("stitch: scan_out tie not found")
 text = text.replace("  assign scan_out = 2'h0;\n", "\n".join(extra) + "\n")
