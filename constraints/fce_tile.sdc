@@ -50,6 +50,9 @@ set_case_analysis $test_level [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.05 [all_outputs]
 
+# The library's default fanout limit of 8, stated for repair
+set_max_fanout 8 [current_design]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

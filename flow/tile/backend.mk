@@ -17,6 +17,7 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TILE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TILE_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.03
+export SETUP_SLACK_MARGIN     = 0.20
+export HOLD_SLACK_MARGIN      = 0.10
 
 include $(TILE_FLOW)/route.mk

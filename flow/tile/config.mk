@@ -73,8 +73,10 @@ TILE_GEOMETRY ?= $(WORK_HOME)/floorplan/geometry
 -include $(TILE_GEOMETRY).mk
 export TILE_GEOMETRY_TCL = $(TILE_GEOMETRY).tcl
 export TILE_COMMON_FLOW  = $(COMMON_FLOW)
+export TILE_FLOW_DIR     = $(TILE_FLOW)
 
 export REMOVE_ABC_BUFFERS  = 1
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/ihp_rc.tcl
 export MAKE_TRACKS         = $(COMMON_FLOW)/ihp_tracks.tcl
 export FASTROUTE_TCL       = $(COMMON_FLOW)/ihp_fastroute.tcl
 export MAX_ROUTING_LAYER   = Metal5
@@ -93,6 +95,12 @@ export POST_GLOBAL_PLACE_TCL         = $(TILE_FLOW)/post_global_place.tcl
 export PRE_IO_PLACEMENT_TCL          = $(TILE_FLOW)/pins.tcl
 export POST_RESIZE_TCL               = $(TILE_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL         = $(TILE_FLOW)/post_detail_place.tcl
-export SETUP_SLACK_MARGIN            = 0.05
+export SETUP_SLACK_MARGIN            = 0.10
 export HOLD_SLACK_MARGIN             = 0.05
+
+# Sign-off of run S2 found 28 pins over the slew limit and 28 over the
+# capacitance limit that the estimates had passed, so repair keeps a fifth
+# of each limit in hand.
+export CAP_MARGIN                    = 20
+export SLEW_MARGIN                   = 20
 export TNS_END_PERCENT               = 100

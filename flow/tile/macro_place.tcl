@@ -110,3 +110,19 @@ foreach inst [list $coef1 $bank0] {
   }
   tile_keep_out $block [expr {[ord::dbu_to_microns [$box xMax]] + $east_halo}] $y1 $core_x2 $y2
 }
+
+# -----------------------------------------------------------------------------
+# East end of the bank band
+# -----------------------------------------------------------------------------
+
+# Once repair sized the tile for extracted wires, placement put lane
+# registers in the east end of the bank band (run T10), where each lane path
+# to them crossed the wall by the long way round. A soft blockage there
+# admits only buffers, the wall crossings among them.
+set bank1 [lindex [dict get $::tile_macros bank] 1]
+set band [odb::dbBlockage_create $block \
+  [expr {[[$bank0 getBBox] xMax] + round($east_halo * $dbu)}] \
+  [expr {[[$bank0 getBBox] yMax] + round($pin_halo * $dbu)}] \
+  [$core xMax] \
+  [expr {[[$bank1 getBBox] yMin] - round($pin_halo * $dbu)}]]
+$band setSoft

@@ -16,6 +16,12 @@ set ::clock_tree_built 1
 source $::env(TILE_SDC)
 unset_case_analysis [get_ports $::env(TILE_SCAN_ENABLE)]
 unset_case_analysis [get_ports test_mode]
+
+# Sign-off holds both ports constant in each mode, so no path from them is
+# ever timed there. Left free for hold repair, they would otherwise draw
+# setup repair to scan enable trees at the func period (1.1 ns over in run
+# T11).
+set_false_path -setup -from [get_ports [list $::env(TILE_SCAN_ENABLE) test_mode]]
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
@@ -192,10 +198,23 @@ dict for {name entry} $buffers {
 }
 
 # -----------------------------------------------------------------------------
+# Clock nets across the wall and over the fanout limit
+# -----------------------------------------------------------------------------
+
+# Clock nets are buffered across the wall now rather than before routing,
+# so that hold repair sees the band's registers clocked as they will be.
+source $::env(TILE_FLOW_DIR)/wall_crossings.tcl
+tile_buffer_wall_crossings CLOCK
+
+source $::env(TILE_COMMON_FLOW)/clock_split.tcl
+clock_split_nets 0.17
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
 set before [llength [$block getInsts]]
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
@@ -243,6 +262,79 @@ utl::info FLW 984 "Cells added by repair after the tree: [expr {[llength [$block
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Late clocks for the last setup misses
+# -----------------------------------------------------------------------------
+
+# Legalizing the repair moved some cells by over 100 um, and the partial sum
+# paths lost 0.8 ns with them (run T11). Registers still short of time at D
+# and with time to spare after Q are then clocked later, one buffer at a
+# time on their own branch of the leaf. A port register keeps within
+# 0.35 ns of the mean register clock, inside sign-off's 500 ps for port
+# registers of a block with macros.
+report_worst_slack -max
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL"} {
+    set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set port_names {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    regsub {\[.*} [$bterm getName] {} base
+    lappend port_names $base
+  }
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} {
+    continue
+  }
+  set data_slack [get_property [sta::find_pin "[$inst getName]/D"] slack_max]
+  if {$data_slack eq "" || $data_slack > -0.02} {
+    continue
+  }
+  set output_slack [get_property [sta::find_pin "[$inst getName]/Q"] slack_max]
+  set room [expr {$output_slack eq "" ? 0.0 : $output_slack - 0.15}]
+  regsub {(\\?\[|\$).*} [$inst getName] {} base
+  if {$base in $port_names} {
+    set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+    set room [expr {min($room, $mean + 0.35 - $arrival)}]
+  }
+  set shift [expr {min(0.05 - $data_slack, $room)}]
+  if {$shift >= 0.08} {
+    dict lappend leaves [[$inst findITerm CLK] getNet] [list [$inst findITerm CLK] $shift]
+  }
+}
+set delays 0
+dict for {net members} $leaves {
+  set shift [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+  set iterms [lmap member $members {lindex $member 0}]
+  set pins [lmap iterm $iterms {sta::find_pin "[[$iterm getInst] getName]/CLK"}]
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  for {set stage 0} {$stage < min(6, round($shift / 0.11))} {incr stage} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name late_clock_$delays \
+      -net_name late_clock_${delays}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    [[lindex $iterms 0] getNet] setSigType CLOCK
+    incr delays
+  }
+}
+utl::info FLW 987 [format "Late clocks: %d buffers on %d branches, mean register clock %.3f ns (slow)" \
+  $delays [dict size $leaves] $mean]
+global_connect
+estimate_parasitics -placement
+repair_timing_helper -setup -skip_buffering
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

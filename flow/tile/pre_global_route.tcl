@@ -2,114 +2,21 @@
 # pre_global_route.tcl : wall crossings buffered beside the bank band
 # =============================================================================
 
-# Coefficient RAM 1 and bank 0 close every vertical layer across 794 um of
-# the tile, and the global router lays a few nets between the lane logic and
-# the bank band straight over them instead of through the channel beside
-# them. Each such net gets a buffer at the east end of the band, from which
-# both the route to the lane logic and the route along the band are as short
-# over the channel as over the wall. Clock nets that the tree laid across the
-# wall are buffered the same way, and a tie cell placed across the wall from
-# its loads is moved beside them instead.
-
+# The clock nets across the wall were buffered after the tree. Signal nets
+# are buffered here, once placement is final, and the drivers that now reach
+# the band's east end are repaired.
+source $::env(TILE_FLOW_DIR)/wall_crossings.tcl
 set block [ord::get_db_block]
+tile_buffer_wall_crossings {SIGNAL CLOCK}
+estimate_parasitics -placement
+repair_design_helper
 
-# -----------------------------------------------------------------------------
-# Wall and band
-# -----------------------------------------------------------------------------
-
-set wall_y1 ""
-set wall_y2 ""
-set band_y2 ""
-set wall_x2 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  if {$master eq $::env(TILE_COEF_RAM) && [string match g_lane1* [$inst getName]]} {
-    set wall_y1 [$box yMin]
-    set wall_x2 [expr {max($wall_x2, [$box xMax])}]
-  } elseif {$master eq $::env(TILE_BANK_RAM) && [string match u_bank0* [$inst getName]]} {
-    set wall_y2 [$box yMax]
-    set wall_x2 [expr {max($wall_x2, [$box xMax])}]
-  } elseif {$master eq $::env(TILE_BANK_RAM) && [string match u_bank1* [$inst getName]]} {
-    set band_y2 [$box yMin]
-  }
-}
-if {$wall_y1 eq "" || $wall_y2 eq "" || $band_y2 eq ""} {
-  utl::error FLW 990 "Coefficient RAM 1, bank 0 or bank 1 not found."
-}
-
-set core   [$block getCoreArea]
-set margin [ord::microns_to_dbu 14.0]
-set step   [ord::microns_to_dbu 5.0]
-set x1     [expr {$wall_x2 + $margin}]
-set x2     [expr {[$core xMax] - [ord::microns_to_dbu 5.0]}]
-set y1     [expr {$wall_y2 + $margin}]
-set y2     [expr {$band_y2 - $margin}]
-set columns [expr {max(1, ($x2 - $x1) / $step)}]
-
-# -----------------------------------------------------------------------------
-# Crossing nets
-# -----------------------------------------------------------------------------
-
-set crossings 0
-set ties 0
-set nudge [ord::microns_to_dbu 5.0]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set driver ""
-  set source NULL
-  set south {}
-  set north {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    set side [expr {$y < $wall_y1 ? "south" : ($y > $wall_y2 ? "north" : "")}]
-    if {[$iterm isOutputSignal]} {
-      set driver $side
-      set source [$iterm getInst]
-    } elseif {$side eq "south"} {
-      lappend south $iterm
-    } elseif {$side eq "north"} {
-      lappend north $iterm
-    }
-  }
-  if {$driver eq "south" && [llength $north] > 0} {
-    set far $north
-  } elseif {$driver eq "north" && [llength $south] > 0} {
-    set far $south
-  } else {
-    continue
-  }
-
-  if {[string match sg13g2_tie* [[$source getMaster] getName]]} {
-    if {[llength $far] == [llength $south] + [llength $north]} {
-      lassign [[lindex $far 0] getAvgXY] found x y
-      set y [expr {$driver eq "north" ? $y - $nudge : $y + $nudge}]
-      $source setLocation $x $y
-      incr ties
-      continue
-    }
-  }
-
-  set pins {}
-  foreach iterm $far {
-    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-  set x [expr {$x1 + ($crossings % $columns) * $step}]
-  set y [expr {$y1 + ($crossings / $columns) * $step}]
-  if {$y > $y2} {
-    utl::error FLW 991 "The bank band has no room for crossing buffer $crossings."
-  }
-  set name [format "wall_crossing_%d" $crossings]
-  set cell [expr {[$net getSigType] eq "CLOCK" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_net \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  incr crossings
-}
-utl::info FLW 992 "Nets across the wall buffered at the east end of the bank band: $crossings."
-
-utl::info FLW 993 "Tie cells moved beside their loads across the wall: $ties."
+# Repair after global routing stopped on tool faults (GRT-0232), so the
+# last timing repair runs here, on placement estimates with the crossings
+# in place. It only sizes, because buffering strung 20 rebuffer cells on
+# one partial sum path (run T11).
+repair_timing_helper -setup -skip_buffering
+repair_timing_helper -hold
 
 # Cells that share their name with a net (the early SRAM clock buffers) break
 # the netlist's readers and the parasitics' names.
@@ -133,5 +40,9 @@ estimate_parasitics -placement
 
 # The coefficient write bus and its request pins crowd Metal3 and Metal5 at
 # the east edge, 24 gcells over with half of Metal3 held back for pin access.
-# A reserve of 0.4 leaves the router enough there.
-set_global_routing_layer_adjustment Metal3 0.40
+# The repair buffers of the scaled estimates added a few more there (51
+# gcells over, 38 of them on Metal5, in run T10), so the reserves above
+# Metal2 are cut.
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.05

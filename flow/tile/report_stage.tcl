@@ -10,6 +10,9 @@ if {![string match 3* $stage]} {
 }
 set block [ord::get_db_block]
 
+# The figures are the func mode's, as at sign-off.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------

@@ -52,6 +52,7 @@ TILE_FLOORPLAN_INPUTS = $(TILE_ROOT)/flow/tile/floorplan.py \
                         $(TILE_ROOT)/flow/tile/post_pdn.tcl \
                         $(TILE_ROOT)/flow/common/ihp_tracks.tcl \
                         $(TILE_ROOT)/flow/common/ihp_fastroute.tcl \
+                        $(TILE_ROOT)/flow/common/ihp_rc.tcl \
                         $(TILE_ROOT)/flow/common/scan_swap.tcl \
                         $(TILE_ROOT)/flow/common/checks.tcl \
                         $(TILE_ROOT)/flow/common/scan_chains.tcl
@@ -67,7 +68,9 @@ TILE_ROUTE_INPUTS = $(TILE_ROOT)/flow/tile/route.mk \
 
 TILE_CTS_INPUTS = $(TILE_ROOT)/flow/tile/backend.mk \
                   $(TILE_ROOT)/flow/tile/pre_cts.tcl \
-                  $(TILE_ROOT)/flow/tile/post_cts.tcl
+                  $(TILE_ROOT)/flow/tile/post_cts.tcl \
+                  $(TILE_ROOT)/flow/tile/wall_crossings.tcl \
+                  $(TILE_ROOT)/flow/common/clock_split.tcl
 
 $(TILE_STAMPS)/synth.inputs: FORCE
 	$(call tile-fingerprint,$@,$(TILE_SYNTH_INPUTS),)
