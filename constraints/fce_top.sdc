@@ -101,6 +101,9 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 8.0 [all_outputs]
 
+# The library's default fanout limit of 8, stated for repair
+set_max_fanout 8 [current_design]
+
 # ============================================================================
 # Pin timing
 # ============================================================================

@@ -8,7 +8,7 @@ design  = "design.json"
 [files]
 synth = "build/top/results/ihp-sg13g2/fce_top/base/1_2_yosys.v"
 odb   = "build/top/results/ihp-sg13g2/fce_top/base/6_final.odb"
-gds   = "build/top/results/ihp-sg13g2/fce_top/base/6_final.gds"
+gds   = "build/top/results/ihp-sg13g2/fce_top/base/6_finished.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

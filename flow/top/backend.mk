@@ -25,7 +25,8 @@ export CTS_SNAPSHOTS          = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export TOP_CLOCK_REPORT       = $(TOP_FLOW)/clock_report.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.20
+export HOLD_SLACK_MARGIN      = 0.10
 
 # Clock insertion inside the tile, from its pin to its registers, in ns at
 # the slow and the fast corner, or auto to take it from the views. The top's

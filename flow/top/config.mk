@@ -58,6 +58,7 @@ export DONT_USE_CELLS        += sg13g2_IOPad*
 export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 export REMOVE_ABC_BUFFERS     = 1
+export LAYER_PARASITICS_FILE  = $(COMMON_FLOW)/ihp_rc.tcl
 export SYNTH_REPEATABLE_BUILD = 1
 
 # -----------------------------------------------------------------------------
@@ -102,9 +103,15 @@ export POST_RESIZE_TCL       = $(TOP_FLOW)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 export TOP_REPORT_PLACE      = $(TOP_FLOW)/report_place.tcl
 export TOP_PICTURE           = $(TOP_FLOW)/picture.py
-export SETUP_SLACK_MARGIN    = 0.05
-export TOP_SETUP_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN    = 0.10
+export TOP_SETUP_MARGIN      = 0.10
 export HOLD_SLACK_MARGIN     = 0.05
+
+# Sign-off of run S3 found 358 pins over the slew limit and 31 over the
+# capacitance limit that the estimates had passed, so repair keeps a fifth
+# of each limit in hand.
+export CAP_MARGIN            = 20
+export SLEW_MARGIN           = 20
 export TNS_END_PERCENT       = 100
 # Long-wire buffers can land inside a tile column, up to 400 um from a row
 # that is open to cells.

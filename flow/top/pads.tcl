@@ -167,8 +167,20 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 
 connect_by_abutment
 
-set pad_names [lmap inst [dict values $pads] {$inst getName}]
+# Names of the bus pads hold escaped brackets, which the pattern match of
+# place_bondpad never meets (40 bus pads had no bond pad in run C3), so the
+# escapes are dropped.
+set pad_names [lmap inst [dict values $pads] {string map {\\ {}} [$inst getName]}]
 place_bondpad -bond $::env(IO_BONDPAD_NAME) $pad_names \
   -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
+set bonds 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(IO_BONDPAD_NAME)} {
+    incr bonds
+  }
+}
+if {$bonds != [llength $pad_names]} {
+  utl::error FLW 934 "Bond pads: $bonds for [llength $pad_names] pads."
+}
 
 remove_io_rows

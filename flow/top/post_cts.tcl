@@ -3,6 +3,8 @@
 # =============================================================================
 
 source $::env(TOP_CLOCK_REPORT)
+source $::env(LAYER_PARASITICS_FILE)
+set_wire_rc -clock -layer Metal4
 
 set block [ord::get_db_block]
 
@@ -11,7 +13,8 @@ set block [ord::get_db_block]
 # -----------------------------------------------------------------------------
 
 # scan_en and test_mode are left free in the flow, so that the scan paths
-# get their hold repair as well.
+# get their hold repair as well. Sign-off holds both constant in each mode,
+# so their own paths are left out of setup repair.
 #
 # Reading the other mode's SDC on top of one keeps what the second does not
 # overwrite. Going to shift, the func bounds between the clocks of chain 11
@@ -28,6 +31,7 @@ proc top_read_constraints {mode} {
   set_propagated_clock [all_clocks]
   if {$mode eq "func"} {
     unset_case_analysis [get_ports {scan_en test_mode rst_n spi_cs_n}]
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
   }
   estimate_parasitics -placement
 }
@@ -44,6 +48,13 @@ proc top_hold_lanes {} {
 }
 top_hold_lanes
 report_worst_slack -max -digits 3
+
+# -----------------------------------------------------------------------------
+# Clock nets over the fanout or slew limit
+# -----------------------------------------------------------------------------
+
+source $::env(TOP_COMMON_FLOW)/clock_split.tcl
+clock_split_nets 0.17
 
 # -----------------------------------------------------------------------------
 # Taps
@@ -106,7 +117,8 @@ proc top_tap_of {taps net} {
 
 # Moves the pins to the tap whose arrival brings what measure reports to the
 # target, in three passes: each corrects the estimate of the delay behind
-# the tap (wire at 0.2 ps/um) by what the last move gave.
+# the tap (wire at 0.2 ps/um) by what the last move gave. Taps without room
+# for the pins under the fanout limit of 8 are passed over.
 proc top_retap {label pins measure target taps} {
   set inst [[lindex $pins 0] getInst]
   lassign [$inst getLocation] x y
@@ -117,12 +129,16 @@ proc top_retap {label pins measure target taps} {
     utl::warn FLW 1012 "$label: its net is no tap of the tree, left as it is."
     return
   }
+  set kept [list [expr {abs($value - $target)}] $tap $value]
   foreach pass {1 2 3} {
     lassign $tap net arrival tap_x tap_y
     set offset [expr {$value - $arrival - 0.0002 * [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]}]
     set best ""
     foreach candidate $taps {
       lassign $candidate net arrival tap_x tap_y
+      if {$net ne [[lindex $pins 0] getNet] && [llength [$net getITerms]] - 1 + [llength $pins] > 8} {
+        continue
+      }
       set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
       set cost [expr {abs($arrival + $offset + 0.0002 * $distance - $target)}]
       if {$best eq "" || $cost < [lindex $best 0]} {
@@ -136,9 +152,24 @@ proc top_retap {label pins measure target taps} {
     }
     estimate_parasitics -placement
     set value [uplevel #0 $measure]
+    if {abs($value - $target) < [lindex $kept 0]} {
+      set kept [list [expr {abs($value - $target)}] $tap $value]
+    }
     if {abs($value - $target) < 0.05} {
       break
     }
+  }
+
+  # A long wire from a distant tap can read far worse than the linear
+  # estimate, so the pins end on the best tap that any pass measured.
+  lassign $kept cost tap value
+  if {[[lindex $pins 0] getNet] ne [lindex $tap 0]} {
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect [lindex $tap 0]
+    }
+    estimate_parasitics -placement
+    set value [uplevel #0 $measure]
   }
   utl::info FLW 1013 [format "%s: %.3f ns to %.3f ns against %.3f ns (slow), on %s" \
     $label $start $value $target [[lindex $tap 0] getName]]
@@ -285,10 +316,71 @@ dict for {gate sinks} $gate_sinks {
 # Forwarded transmit clock
 # -----------------------------------------------------------------------------
 
+# Port budgets count from the mean arrival of the whole tx_ref tree, and
+# the leaves of the nine data and frame registers came 0.7 ns after it (run
+# S3). Each lane's inverters get a buffer of their own, which moves to the
+# tap that brings the lane's registers to that mean. Only taps with room
+# under the fanout limit take it.
+set tx_root [[[$block findInst u_pad_tx_ref] findITerm p2c] getNet]
+set half [expr {16.666 / 2.0}]
+set tx_sinks [top_clock_sinks u_pad_tx_ref]
+set tx_target [top_mean [top_sink_arrivals $tx_sinks max $half]]
+set ::tx_port_registers [dict create 0 {} 1 {}]
+foreach sink $tx_sinks {
+  if {[regexp {^u_tx\.tx([01])_(data|frame)} [[lindex $sink 0] getName] -> lane]} {
+    dict lappend ::tx_port_registers $lane $sink
+  }
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set tx_buffers {}
+foreach lane {0 1} {
+  set inverters {}
+  set sum_x 0
+  set sum_y 0
+  foreach sink [dict get $::tx_port_registers $lane] {
+    set driver [top_driver [[[lindex $sink 0] findITerm CLK] getNet]]
+    lappend inverters [[$driver getInst] findITerm A]
+    lassign [[$driver getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set feed [[lindex $inverters 0] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master tx${lane}_port_clock]
+  set net [odb::dbNet_create $block tx${lane}_port_clock_net]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {$sum_x / [llength $inverters]}] [expr {$sum_y / [llength $inverters]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm X] connect $net
+  [$buffer findITerm A] connect $feed
+  foreach pin $inverters {
+    $pin disconnect
+    $pin connect $net
+  }
+  lappend tx_buffers $lane $buffer
+}
+global_connect
+estimate_parasitics -placement
+
+foreach {lane buffer} $tx_buffers {
+  set feed [[$buffer findITerm A] getNet]
+  set open_taps {}
+  foreach tap [top_taps $tx_root] {
+    set net [lindex $tap 0]
+    if {[string match tx?_port_clock_net [$net getName]]} {
+      continue
+    }
+    if {[llength [$net getITerms]] <= 8 || $net eq $feed} {
+      lappend open_taps $tap
+    }
+  }
+  top_retap tx${lane}_port_registers [list [$buffer findITerm A]] \
+    [list apply {{lane half} {top_mean [top_sink_arrivals [dict get $::tx_port_registers $lane] max $half]}} $lane $half] \
+    $tx_target $open_taps
+}
+
 # The divider that launches the forwarded clock is tried on every tap of
 # the tx_ref tree and stays on the one that gives the smallest pad-time
-# spread of both lanes at both corners. Data and frame keep their leaves.
-set tx_root [[[$block findInst u_pad_tx_ref] findITerm p2c] getNet]
+# spread of both lanes at both corners.
 set divider [[$block findInst u_tx.divider\$_DFF_PN0_] findITerm CLK]
 set best [list [top_lane_spread] [$divider getNet]]
 foreach tap [top_taps $tx_root] {

@@ -163,3 +163,10 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [concat [list -clk_nets [join $names " "]] $::env(TOP_CTS_FLAGS)]
 utl::info FLW 1003 "Tree builder nets: [llength $names]."
+
+# The tree builder sizes its wire repair by the platform's estimates. With
+# the scaled ones of the other stages it reads the hand-placed trunk over
+# its limits and stops on the dont_touch arm buffers (RSZ-3006), so the
+# scaled estimates return after the tree.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer Metal4

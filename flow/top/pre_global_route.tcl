@@ -59,6 +59,11 @@ utl::info FLW 1020 "Antenna diodes at tile inputs: $inputs, at gates driven by t
 set ::top_legalize_args {-max_displacement {1000 100}}
 
 global_connect
+
+# The diodes load nets that repair had finished with, and some of those
+# nets were over the slew limit once routed (run S3), so repair runs again.
+estimate_parasitics -placement
+repair_design_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

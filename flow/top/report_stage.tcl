@@ -9,6 +9,9 @@ load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# The figures are the func mode's, as at sign-off.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------

@@ -66,6 +66,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_TILE_LEF) \
                        $(TOP_ROOT)/flow/top/pdn.tcl \
                        $(TOP_ROOT)/flow/common/ihp_tracks.tcl \
                        $(TOP_ROOT)/flow/common/ihp_fastroute.tcl \
+                       $(TOP_ROOT)/flow/common/ihp_rc.tcl \
                        $(TOP_ROOT)/flow/common/scan_swap.tcl
 
 # The tile's timing views first steer placement repair. Synthesis reads
@@ -85,6 +86,7 @@ TOP_CTS_INPUTS = $(TOP_ROOT)/flow/top/backend.mk \
                  $(TOP_ROOT)/flow/top/pre_cts.tcl \
                  $(TOP_ROOT)/flow/top/post_cts.tcl \
                  $(TOP_ROOT)/flow/top/clock_report.tcl \
+                 $(TOP_ROOT)/flow/common/clock_split.tcl \
                  $(TOP_ROOT)/flow/top/report_stage.tcl
 
 TOP_GRT_INPUTS = $(TOP_ROOT)/flow/top/pre_global_route.tcl
@@ -93,6 +95,8 @@ TOP_GRT_INPUTS = $(TOP_ROOT)/flow/top/pre_global_route.tcl
 # empty tile cell, by naming fce_tile in GDS_ALLOW_EMPTY.
 TOP_FINAL_INPUTS = $(TOP_ROOT)/flow/top/backend.mk \
                    $(TOP_ROOT)/flow/top/pre_final_report.tcl \
+                   $(TOP_ROOT)/flow/top/finish.mk \
+                   $(TOP_ROOT)/flow/top/finish.py \
                    $(wildcard $(TOP_TILE_GDS))
 
 $(TOP_STAMPS)/synth.inputs: FORCE
@@ -159,8 +163,10 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs $(TOP_STAMPS)/route.done
+	rm -f $(TOP_RESULTS)/6_finished.gds
 	$(TOP_ORFS_BACKEND) do-finish do-gds PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl
 	$(call top-stage-report,6_final)
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top/finish.mk top-finish
 	touch $@
 
 top-synth: $(TOP_STAMPS)/synth.done

@@ -1,0 +1,259 @@
+# =============================================================================
+# finish.py : seal ring and density fill for the chip GDS
+# =============================================================================
+
+import re
+import sys
+import time
+
+import pya
+
+TOP = globals().get("top_cell", "fce_top")
+SEAL_RING = globals().get("seal_ring", "1") != "0"
+GRID = 5
+
+# Fill classes of the top's instances
+PAD_CELLS   = re.compile(r"sg13g2_(IOPad|Corner|Filler\d)|bondpad")
+VIA_CELLS   = re.compile(r"VIA_|via\d", re.IGNORECASE)
+BLOCK_CELLS = re.compile(r"fce_tile|RM_IHPSG13")
+
+# Device fill keeps this far from every cell outline and from the die edge.
+# Cell outlines are boxes around every shape of the cell, so the margin
+# covers AFil.c, AFil.d, GFil.d and GFil.e (1.1 um at most) for whatever
+# the cell holds.
+DEVICE_MARGIN = 1.2
+EDGE_MARGIN   = 2.0
+
+# Metal fill: clearance to pads, blocks and TRANS (TM1Fil.d)
+OUTLINE_SPACE = 3.2
+TRANS_SPACE   = 5.0
+
+# Patterns in um: (layer, datatype, x1, y1, x2, y2), pitch in x and y.
+# GatPoly fill crosses the Activ squares with 0.2 um end caps (GFil.j), as
+# in the kit's own fill, because the spaces between cells leave too little
+# room for both layers side by side.
+DEVICE_PATTERNS = [
+    {"pitch": (5.4, 5.9),
+     "shapes": [(1, 22, 0.0, 0.0, 4.6, 4.6),
+                (5, 22, 1.0, -0.2, 1.8, 4.8),
+                (5, 22, 2.8, -0.2, 3.6, 4.8)]},
+    {"pitch": (3.0, 3.2),
+     "shapes": [(1, 22, 0.0, 0.0, 2.0, 2.0),
+                (5, 22, 0.6, -0.2, 1.4, 2.2)]},
+]
+DEVICE_GAP = 0.8
+
+# Metal patterns: big squares, then small ones in what is left, (side, pitch)
+METALS = {
+    "Metal1":    {"layer": 8,   "space": 0.5, "big": (4.4, 5.0),  "small": (1.2, 1.7)},
+    "Metal2":    {"layer": 10,  "space": 0.6, "big": (4.4, 5.0),  "small": (1.2, 1.8)},
+    "Metal3":    {"layer": 30,  "space": 0.6, "big": (3.8, 5.0),  "small": (1.2, 1.8)},
+    "Metal4":    {"layer": 50,  "space": 0.6, "big": (3.8, 5.0),  "small": (1.2, 1.8)},
+    "Metal5":    {"layer": 67,  "space": 0.6, "big": (3.8, 5.0),  "small": (1.2, 1.8)},
+    "TopMetal1": {"layer": 126, "space": 3.2, "big": (8.0, 11.2), "small": (5.0, 8.2)},
+    "TopMetal2": {"layer": 134, "space": 3.2, "big": (8.0, 11.2), "small": (5.0, 8.2)},
+}
+
+# Layers that device fill must clear, and metal fill's keep-out datatypes
+DEVICE_KEEPOUT_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0),
+                         (28, 0), (31, 0), (32, 0), (46, 21)]
+METAL_KEEPOUT_TYPES = [0, 2, 22, 23, 24]
+
+
+def log(message):
+    print("[finish %6.1fs] %s" % (time.time() - START, message), flush=True)
+
+
+def um(value):
+    return int(round(value / layout.dbu))
+
+
+def region_of(cell, layer, datatype, recursive=True, within=None):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return pya.Region()
+    if not recursive:
+        return pya.Region(cell.shapes(index))
+    if within is None:
+        return pya.Region(cell.begin_shapes_rec(index))
+    return pya.Region(pya.RecursiveShapeIterator(layout, cell, index, within))
+
+
+def sized(region, value):
+    return region.sized(um(value), um(value), 2)
+
+
+# -----------------------------------------------------------------------------
+# Read the chip
+# -----------------------------------------------------------------------------
+
+START = time.time()
+for name in ("input", "output"):
+    if name not in globals():
+        sys.exit("finish.py: give -rd %s=FILE" % name)
+
+layout = pya.Layout()
+layout.read(input)
+top = layout.cell(TOP)
+if top is None:
+    sys.exit("finish.py: no cell %s in %s" % (TOP, input))
+
+die = region_of(top, 189, 4, recursive=False).bbox()
+if die.empty():
+    die = top.bbox()
+log("read %s, die %s um" % (input, die.to_dtype(layout.dbu)))
+
+# -----------------------------------------------------------------------------
+# Cell outlines
+# -----------------------------------------------------------------------------
+
+outlines = pya.Region()
+hard_outlines = pya.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if VIA_CELLS.match(name):
+        continue
+    outlines.insert(instance.bbox())
+    if PAD_CELLS.search(name) or BLOCK_CELLS.search(name):
+        hard_outlines.insert(instance.bbox())
+outlines.merge()
+hard_outlines.merge()
+log("outlines %.3f mm2, pads and blocks %.3f mm2"
+    % (outlines.area() * 1e-12, hard_outlines.area() * 1e-12))
+
+# -----------------------------------------------------------------------------
+# Seal ring
+# -----------------------------------------------------------------------------
+
+# The kit's sealring PCell, sized as sealring.py does, is drawn only where
+# no shape of the chip comes within 5 um of it (Seal.b asks 4.9 um of
+# Activ). Ports that are wired out to the die edge would be shorted to the
+# ring, so they leave it out.
+fill_area = pya.Region(die.enlarged(-um(EDGE_MARGIN), -um(EDGE_MARGIN)))
+library = pya.Library.library_by_name("SG13_dev")
+if not SEAL_RING:
+    log("seal ring not asked for")
+elif library is None:
+    log("seal ring left out: no SG13_dev library (run with klayout -n sg13g2)")
+else:
+    declaration = library.layout().pcell_declaration("sealring")
+    defaults = declaration.params_as_hash(declaration.get_parameters())
+    edge_box = float(re.sub("[a-zA-Z]+", "", defaults["edgeBox"].default))
+    width = die.width() * layout.dbu - 2 * edge_box
+    height = die.height() * layout.dbu - 2 * edge_box
+    variant = layout.add_pcell_variant(library, declaration.id(),
+                                       {"w": "%gu" % width, "l": "%gu" % height})
+    seal = layout.cell(variant)
+    seal_trans = pya.Trans(die.left - seal.bbox().left, die.bottom - seal.bbox().bottom)
+
+    seal_shapes = pya.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        ring = pya.Region(seal.begin_shapes_rec(index)).transformed(seal_trans)
+        if ring.is_empty() or info.layer in (39, 189):
+            continue
+        seal_shapes += ring
+    crossings = pya.Region()
+    band = sized(seal_shapes.merged(), 5.0)
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer in (39, 189):
+            continue
+        chip = pya.Region(pya.RecursiveShapeIterator(layout, top, index, band))
+        crossings += chip & band
+
+    if crossings.is_empty():
+        top.insert(pya.CellInstArray(variant, seal_trans)).flatten(-1)
+        fill_area &= sized(seal_shapes.merged().holes(), -5.0)
+        log("seal ring drawn, %g x %g um inside its edge box" % (width, height))
+    else:
+        log("seal ring left out: %d chip shapes cross its band, within %s"
+            % (crossings.count(), crossings.bbox().to_dtype(layout.dbu)))
+    layout.delete_cell(variant)
+
+# -----------------------------------------------------------------------------
+# Fill patterns
+# -----------------------------------------------------------------------------
+
+scratch = layout.create_cell("finish_scratch")
+
+
+def pattern_cell(name, shapes):
+    cell = layout.create_cell(name)
+    for layer, datatype, x1, y1, x2, y2 in shapes:
+        cell.shapes(layout.layer(layer, datatype)).insert(
+            pya.Box(um(x1), um(y1), um(x2), um(y2)))
+    return cell
+
+
+def fill(region, cell, pitch, margin=0.0):
+    step_x, step_y = pitch
+    left = pya.Region()
+    scratch.fill_region(region, cell.cell_index(), cell.bbox(),
+                        pya.Vector(um(step_x), 0), pya.Vector(0, um(step_y)),
+                        pya.Point(die.left, die.bottom),
+                        left, pya.Vector(um(margin), um(margin)), None)
+    return left
+
+
+# -----------------------------------------------------------------------------
+# Activ and GatPoly
+# -----------------------------------------------------------------------------
+
+device_keepout = sized(outlines, DEVICE_MARGIN)
+for layer, datatype in DEVICE_KEEPOUT_LAYERS:
+    device_keepout += sized(region_of(top, layer, datatype, recursive=False), DEVICE_MARGIN)
+near = sized(fill_area, DEVICE_MARGIN)
+for datatype in (22, 23):
+    device_keepout += sized(region_of(top, 1, datatype, within=near), DEVICE_MARGIN)
+    device_keepout += sized(region_of(top, 5, datatype, within=near), DEVICE_MARGIN)
+device_area = fill_area - device_keepout
+log("device fill over %.3f mm2" % (device_area.area() * 1e-12))
+left = device_area
+for number, pattern in enumerate(DEVICE_PATTERNS):
+    cell = pattern_cell("finish_device%d" % number, pattern["shapes"])
+    left = fill(left, cell, pattern["pitch"], DEVICE_GAP)
+
+# -----------------------------------------------------------------------------
+# Metal1 to TopMetal2
+# -----------------------------------------------------------------------------
+
+# Metal fill may cross the rows of standard and filler cells, spaced from
+# their metal, since only device layers are barred over a cell. Pads and
+# the tiles stay clear.
+metal_area = fill_area - sized(hard_outlines, OUTLINE_SPACE)
+near = sized(metal_area, TRANS_SPACE)
+metal_area -= sized(region_of(top, 26, 0, within=near), TRANS_SPACE)
+metal_area -= region_of(top, 160, 0, within=near)
+for name, metal in METALS.items():
+    keepout = pya.Region()
+    for datatype in METAL_KEEPOUT_TYPES:
+        keepout += region_of(top, metal["layer"], datatype, within=near)
+    area = metal_area - sized(keepout, metal["space"])
+
+    big_side, big_pitch = metal["big"]
+    small_side, small_pitch = metal["small"]
+    big = pattern_cell("finish_%s_big" % name, [(metal["layer"], 22, 0, 0, big_side, big_side)])
+    small = pattern_cell("finish_%s_small" % name, [(metal["layer"], 22, 0, 0, small_side, small_side)])
+    left = fill(area, big, (big_pitch, big_pitch), big_pitch - big_side)
+    fill(left, small, (small_pitch, small_pitch))
+    log("%s fill over %.3f mm2" % (name, area.area() * 1e-12))
+
+# -----------------------------------------------------------------------------
+# Flatten into the top cell
+# -----------------------------------------------------------------------------
+
+count = 0
+for index in layout.layer_indexes():
+    shapes = pya.Region(scratch.begin_shapes_rec(index))
+    if shapes.is_empty():
+        continue
+    shapes = shapes.snapped(GRID, GRID)
+    top.shapes(index).insert(shapes)
+    count += shapes.count()
+    log("%s: %d fill shapes" % (layout.get_info(index), shapes.count()))
+layout.delete_cell_rec(scratch.cell_index())
+
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(output, options)
+log("wrote %s with %d fill shapes" % (output, count))
