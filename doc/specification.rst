@@ -457,9 +457,12 @@ vertical signal layers (Metal2 below its pins, Metal4 under its own supply
 pins), so every net between the lanes and the banks passes the channel of
 about 150 um beside the wall, which holds no cells. These are the bank reads
 of both lanes, the write path and the bank addresses, about 110 nets of the
-RTL and 293 after synthesis and the clock tree. Each of them gets a buffer at
-the east end of the bank band before global routing, from which the route
-through the channel is no longer than one over the wall. Both
+RTL and about 220 after synthesis and the clock tree (run T11). Each of them
+gets buffers at the east end of the bank band, at most eight loads each,
+from which the route through the channel is no longer than one over the
+wall. Clock nets are buffered so after the tree, and signal nets before
+global routing. That corner of the band is closed to every cell but buffers,
+so that no lane register is placed across the wall from its lane. Both
 banks face the band between them, which holds their output registers. Their
 addresses, write data and enables come from the lane and issue registers
 without a further stage. The interface pins lie on the inner long edge in a band centred on

@@ -74,7 +74,33 @@ foreach inst [$block getInsts] {
   dict set dout_latency [$inst getName] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Taps: the root and every buffer output of the tree
+# Nets behind a clock gate, which can never clock an SRAM. Run T11 hung the
+# banks on one, and the final netlist failed every gate-level test.
+set gated [dict create]
+set front {}
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend front [[$inst findITerm GCLK] getNet]
+  }
+}
+while {[llength $front] > 0} {
+  set front [lassign $front net]
+  if {[dict exists $gated [$net getName]]} {
+    continue
+  }
+  dict set gated [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend front $output
+      }
+    }
+  }
+}
+
+# Taps: the root and every buffer output of the ungated tree
 set taps {}
 set root [$block findBTerm core_clk]
 lassign [$root getFirstPinLocation] found x y
@@ -84,7 +110,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [dict exists $gated [[$output getNet] getName]]} {
     continue
   }
   set arrival [tile_arrival [sta::find_pin "[$inst getName]/X"]]
@@ -202,12 +228,13 @@ dict for {name entry} $buffers {
 # -----------------------------------------------------------------------------
 
 # Clock nets are buffered across the wall now rather than before routing,
-# so that hold repair sees the band's registers clocked as they will be.
-source $::env(TILE_FLOW_DIR)/wall_crossings.tcl
-tile_buffer_wall_crossings CLOCK
-
+# so that hold repair sees the band's registers clocked as they will be. The
+# split comes first, because it groups sinks by position alone.
 source $::env(TILE_COMMON_FLOW)/clock_split.tcl
 clock_split_nets 0.17
+
+source $::env(TILE_FLOW_DIR)/wall_crossings.tcl
+tile_buffer_wall_crossings CLOCK
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -26,7 +26,7 @@ TARGETS_PY  := $(TARGETS_PYTHON) $(TARGETS_ROOT)/scripts/targets/targets.py
 targets:
 	@mkdir -p $(TARGETS_OUT)
 	@cd $(TARGETS_ROOT) && failed=0; \
-	$(FLAT_TIMING) --modes func --threads $(TARGETS_THREADS) \
+	$(FLAT_TIMING) --modes func,shift --threads $(TARGETS_THREADS) \
 	    --top $(TARGETS_TOP)/6_final.v --tile $(TARGETS_TILE)/6_final.v \
 	    --top-spef $(TARGETS_TOP)/6_final.spef --tile-spef $(TARGETS_TILE)/6_final.spef \
 	    --out $(TARGETS_OUT)/flat_timing || failed=1; \
@@ -58,7 +58,7 @@ targets-stage:
 	TARGETS_DB=$(TARGETS_TOP)/$(TARGETS_STAGE).odb TARGETS_OUT=$(TARGETS_OUT)/$(TARGETS_STAGE)/fce_top \
 	    openroad -exit -no_splash -threads 1 scripts/targets/estimate.tcl \
 	    > $(TARGETS_OUT)/$(TARGETS_STAGE)/estimate_top.log 2>&1 || failed=1; \
-	$(FLAT_TIMING) --modes func --threads $(TARGETS_THREADS) \
+	$(FLAT_TIMING) --modes func,shift --threads $(TARGETS_THREADS) \
 	    --top $(TARGETS_OUT)/$(TARGETS_STAGE)/fce_top.v --tile $(TARGETS_OUT)/$(TARGETS_STAGE)/fce_tile.v \
 	    --top-spef $(TARGETS_OUT)/$(TARGETS_STAGE)/fce_top.spef \
 	    --tile-spef $(TARGETS_OUT)/$(TARGETS_STAGE)/fce_tile.spef \
