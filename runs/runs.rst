@@ -38,6 +38,13 @@ record, where it has one, is the file of the same name.
    S2     fce_tile     a3f0207   signoff   -1.556     n/a       -0.085     0      759,571       Timing, electrical, clocks fail
    C3     fce_top      50e9a72   route     see S3     n/a       n/a        0      n/a           Scan, trees, antenna cells, GDS
    S3     fce_top      50e9a72   signoff   -1.708     n/a       -0.029     n/a    n/a           Stopped in DRC after 50 minutes
+   T10    fce_tile     none      grt       -2.253     -61.32    -0.497     n/a    787,584       Scaled estimates, see T10.rst
+   T11    fce_tile     d4cd424   grt       -0.050     -0.07     +0.101     n/a    782,146       Band blockage, late clocks
+   T11    fce_tile     d4cd424   route     -0.762     -12.96    +0.028     0      782,244       SPEF of the finish stage
+   S4     fce_tile     d4cd424   signoff   -1.241     n/a       n/a        0      782,244       Banks on a gated clock
+   C4     fce_top      b261fdd   route     -0.213     -1.42     -0.030     0      n/a           Tile views of T9, bond pads
+   T12    fce_tile     fb69325   route     -0.308     -1.84     +0.002     0      778,296       Ungated SRAM taps
+   C5     fce_top      fb69325   route     -1.670     -50.55    +0.070     0      n/a           Tile views of T11
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
