@@ -45,6 +45,9 @@ record, where it has one, is the file of the same name.
    C4     fce_top      b261fdd   route     -0.213     -1.42     -0.030     0      n/a           Tile views of T9, bond pads
    T12    fce_tile     fb69325   route     -0.308     -1.84     +0.002     0      778,296       Ungated SRAM taps
    C5     fce_top      fb69325   route     -1.670     -50.55    +0.070     0      n/a           Tile views of T11
+   S5     fce_tile     fb69325   signoff   -0.814     n/a       -0.001     0      778,296       25 pass, DRC and LVS too
+   C6     fce_top      fb69325   final     -0.488     -4.20     +0.018     0      n/a           Tile views of T12, fill
+   S6     fce_top      fb69325   signoff   -0.564     n/a       met        n/a    n/a           Stopped, T9 tile LEF in the database
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired

@@ -5,6 +5,9 @@
 include = "signoff/fce_top.limits.toml"
 design  = "design.json"
 
+# The kit's density deck alone ran over 40 minutes on the filled chip.
+patience = 3
+
 [files]
 synth = "build/top/results/ihp-sg13g2/fce_top/base/1_2_yosys.v"
 odb   = "build/top/results/ihp-sg13g2/fce_top/base/6_final.odb"

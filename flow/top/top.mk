@@ -51,8 +51,12 @@ define top-fingerprint
 	@cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
 endef
 
+# The synthesis stage writes the first database with the tile's LEF in it,
+# and later stages keep that copy, so the LEF is an input here. Without it
+# runs C5 and C6 kept the pins of the T9 tile.
 TOP_SYNTH_INPUTS = $(shell $(TOP_PYTHON) $(TOP_ROOT)/flow/common/design_files.py fce_top) \
                    $(TOP_SDC) \
+                   $(TOP_TILE_LEF) \
                    $(TOP_ROOT)/flow/top/config.mk \
                    $(TOP_ROOT)/flow/common/design_files.py
 
