@@ -34,6 +34,8 @@ the flow changes of the tile (runs/T10.rst) and four of its own:
    C5     T11        route        -1.670      -50.55      +0.070
    C6     T12        route        -0.488      -4.20       +0.018
    S6     T12        sign-off     -0.564      n/a         met
+   C7     T12        final        -0.572      -5.00       -0.031
+   S7     T12        sign-off     -0.708      n/a         -0.031
    =====  =========  ===========  ==========  ==========  ==========
 
 The chip's worst paths run from the tiles' part_data outputs through the
@@ -54,10 +56,17 @@ The first came from the flow. The chip's synthesis stage writes the first
 database with the tile's LEF in it, and every later stage keeps that copy,
 so runs C5 and C6 still carried the pins of the T9 tile (part_data[100] 16
 um from where T12 has it). The tile LEF is now an input of the chip's
-synthesis stage, and run C7 rebuilds the chip from it. The second counts
+synthesis stage, and run C7 (commit 6271515) rebuilt the chip from it. The second counts
 the bond pads' TopMetal2 ports as signal nets above Metal5. A padded chip
 cannot meet that limit, and the item is listed in signoff/pending. DRC, the
 density rules and LVS of S6 were not run to the end, and S6 wrote no record.
 
 The project's own checks on the final netlists of T12 and C6 (``make
 targets``, scan flush, four-state check) are in the README, Table 1.
+
+Sign-off run S7 of C7 (``--record``) passed the macros check and LVS (24
+items, 25 minutes), with equivalence, the gate-level runs, electrical
+limits, crossings, power and IR drop as in S6. It reads setup -0.708 ns on
+23 combiner endpoints and hold -0.031 ns on two transmit FIFO scan inputs,
+and one transmit shift register clock pin sees 329 ps of slew at typ. Its
+DRC and density decks were still running when this record was written.

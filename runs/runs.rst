@@ -48,6 +48,8 @@ record, where it has one, is the file of the same name.
    S5     fce_tile     fb69325   signoff   -0.814     n/a       -0.001     0      778,296       25 pass, DRC and LVS too
    C6     fce_top      fb69325   final     -0.488     -4.20     +0.018     0      n/a           Tile views of T12, fill
    S6     fce_top      fb69325   signoff   -0.564     n/a       met        n/a    n/a           Stopped, T9 tile LEF in the database
+   C7     fce_top      6271515   final     -0.572     -5.00     -0.031     0      n/a           Current tile LEF from synthesis
+   S7     fce_top      6271515   signoff   -0.708     n/a       -0.031     n/a    n/a           LVS and macros pass
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
