@@ -311,10 +311,12 @@ module fce_tile #(
     logic [34:0] lane1_i;
     logic [34:0] lane1_q;
 
-    assign lane0_i = lane_loaded[0][link] ? 35'($signed(lane_sum_i[0][link])) : 35'd0;
-    assign lane0_q = lane_loaded[0][link] ? 35'($signed(lane_sum_q[0][link])) : 35'd0;
-    assign lane1_i = (LANES == 2 && lane_loaded[LANES-1][link]) ? 35'($signed(lane_sum_i[LANES-1][link])) : 35'd0;
-    assign lane1_q = (LANES == 2 && lane_loaded[LANES-1][link]) ? 35'($signed(lane_sum_q[LANES-1][link])) : 35'd0;
+    // A lane's sum of a link that no tap loaded is zero (the lane clears
+    // sums with their loaded flags), so no mask stands in this path.
+    assign lane0_i = 35'($signed(lane_sum_i[0][link]));
+    assign lane0_q = 35'($signed(lane_sum_q[0][link]));
+    assign lane1_i = (LANES == 2) ? 35'($signed(lane_sum_i[LANES-1][link])) : 35'd0;
+    assign lane1_q = (LANES == 2) ? 35'($signed(lane_sum_q[LANES-1][link])) : 35'd0;
 
     assign total_i[link] = lane0_i + lane1_i + 35'd512;
     assign total_q[link] = lane0_q + lane1_q + 35'd512;

@@ -268,8 +268,19 @@ module fce_tile_lane (
     else if (tap_c7)
       loaded[link_c7] <= 1'b1;
 
-  always_ff @(posedge clk)
-    if (tap_c7) begin
+  // A link's sum is reset and cleared together with its loaded flag, so it
+  // reads as zero whenever its link is not loaded (by induction over the
+  // three cases below), and the tile adds the sums without a mask. The
+  // addend reads a sum only while its link is loaded, so the accumulation is
+  // the same as with sums that keep their value.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sum_i <= '0;
+      sum_q <= '0;
+    end else if (sample_end) begin
+      sum_i <= '0;
+      sum_q <= '0;
+    end else if (tap_c7) begin
       sum_i[link_c7] <= total_i;
       sum_q[link_c7] <= total_q;
     end
