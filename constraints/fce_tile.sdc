@@ -48,7 +48,11 @@ set_case_analysis $test_level [get_ports test_mode]
 # ----------------------------------------------------------------------------
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.05 [all_outputs]
+# Each output drives a wire of the top. In chip run C7 the extracted loads
+# on the tiles' outputs reached 0.27 pF (part_data into the combiner), where
+# the tile's output buffers, sized for 0.05 pF, gave 1.7 ns of slew at the
+# pin; the load is set to that figure so that repair sizes them for it.
+set_load 0.3 [all_outputs]
 
 # The library's default fanout limit of 8, stated for repair
 set_max_fanout 8 [current_design]

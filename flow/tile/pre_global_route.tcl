@@ -42,7 +42,10 @@ estimate_parasitics -placement
 # the east edge, 24 gcells over with half of Metal3 held back for pin access.
 # The repair buffers of the scaled estimates added a few more there (51
 # gcells over, 38 of them on Metal5, in run T10), so the reserves above
-# Metal2 are cut.
-set_global_routing_layer_adjustment Metal3 0.35
+# Metal2 are cut. Run T13, whose stronger output buffers stand by the same
+# edge, ended 44 gcells over (38 on Metal5, 6 on Metal3), each by one track
+# of 24, all in the strip from x = 864 to 885 um: Metal5 keeps no reserve
+# and Metal3 0.30.
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.10
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.0
