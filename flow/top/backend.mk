@@ -26,7 +26,10 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export TOP_CLOCK_REPORT       = $(TOP_FLOW)/clock_report.tcl
 export SETUP_SLACK_MARGIN     = 0.20
-export HOLD_SLACK_MARGIN      = 0.10
+# Chip run C7 ended its repair at global route with hold met by 0.100 ns,
+# and sign-off read -0.031 ns at fast on the extracted layout (run S7), on
+# scan paths between register branches: the margin covers that 0.131 ns.
+export HOLD_SLACK_MARGIN      = 0.20
 
 # Clock insertion inside the tile, from its pin to its registers, in ns at
 # the slow and the fast corner, or auto to take it from the views. The top's
