@@ -8,7 +8,7 @@ design  = "designs/fce_tile.json"
 [files]
 synth = "build/tile/results/ihp-sg13g2/fce_tile/base/1_2_yosys.v"
 odb   = "build/tile/results/ihp-sg13g2/fce_tile/base/6_final.odb"
-gds   = "build/tile/results/ihp-sg13g2/fce_tile/base/6_final.gds"
+gds   = "build/tile/results/ihp-sg13g2/fce_tile/base/6_finished.gds"
 
 # ----------------------------------------------------------------------------
 # Corners

@@ -50,7 +50,7 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 [[macro]]
 name = "fce_tile"
 lef  = "build/tile/abstract/fce_tile.lef"
-gds  = "build/tile/results/ihp-sg13g2/fce_tile/base/6_final.gds"
+gds  = "build/tile/results/ihp-sg13g2/fce_tile/base/6_finished.gds"
 lib  = { slow = "build/tile/abstract/fce_tile_slow.lib", typical = "build/tile/abstract/fce_tile_typ.lib", fast = "build/tile/abstract/fce_tile_fast.lib" }
 
 [[macro]]

@@ -147,7 +147,21 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/route.done
 tile-cts: $(TILE_STAMPS)/cts.done
 tile-grt: $(TILE_STAMPS)/grt.done
 tile-route: $(TILE_STAMPS)/route.done
-tile-final: $(TILE_STAMPS)/final.done
+tile-final: $(TILE_RESULTS)/6_finished.gds
+
+# Density fill on Metal1 to Metal5 and device fill in the tile's own GDS, so
+# that the chip's windows over the tiles reach the kit's densities; the
+# tile's sign-off and the chip read this GDS. Written under a temporary name,
+# so that a failed run leaves no half-written file.
+TILE_FINISH_SCRIPT := $(TILE_ROOT)/flow/top/finish.py
+$(TILE_RESULTS)/6_finished.gds: $(TILE_STAMPS)/final.done $(TILE_FINISH_SCRIPT)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	    taskset -c $(TILE_CPUS) klayout -n sg13g2 -zz -r $(TILE_FINISH_SCRIPT) \
+	    -rd input=$(TILE_RESULTS)/6_final.gds -rd output=$(@:.gds=.partial.gds) \
+	    -rd top_cell=fce_tile -rd seal_ring=0 -rd edge_margin=6.0 \
+	    -rd metals=Metal1,Metal2,Metal3,Metal4,Metal5 \
+	    > $(TILE_WORK)/logs/ihp-sg13g2/fce_tile/base/6_finish.log 2>&1
+	mv $(@:.gds=.partial.gds) $@
 
 tile-synth: $(TILE_STAMPS)/synth.done
 tile-floorplan: $(TILE_STAMPS)/floorplan.done

@@ -35,7 +35,7 @@ export TOP_SDC
 TOP_TILE_LEF      ?= $(PROJECT)/build/tile/abstract/fce_tile.lef
 TOP_TILE_SLOW_LIB ?= $(PROJECT)/build/tile/abstract/fce_tile_slow.lib
 TOP_TILE_FAST_LIB ?= $(PROJECT)/build/tile/abstract/fce_tile_fast.lib
-TOP_TILE_GDS      ?= $(PROJECT)/build/tile/results/ihp-sg13g2/fce_tile/base/6_final.gds
+TOP_TILE_GDS      ?= $(PROJECT)/build/tile/results/ihp-sg13g2/fce_tile/base/6_finished.gds
 
 export ADDITIONAL_LEFS      = $(TOP_TILE_LEF)
 export ADDITIONAL_GDS       = $(TOP_TILE_GDS)

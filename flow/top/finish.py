@@ -1,5 +1,5 @@
 # =============================================================================
-# finish.py : seal ring and density fill for the chip GDS
+# finish.py : seal ring and density fill for the chip GDS, fill for the tile
 # =============================================================================
 
 import re
@@ -12,6 +12,11 @@ TOP = globals().get("top_cell", "fce_top")
 SEAL_RING = globals().get("seal_ring", "1") != "0"
 GRID = 5
 
+# A tile is filled on its own, on Metal1 to Metal5 only (the chip's supply
+# joins it from TopMetal2, onto its TopMetal1), and further from its edge,
+# where the chip's wires meet its pins.
+ONLY_METALS = [name for name in globals().get("metals", "").split(",") if name]
+
 # Fill classes of the top's instances
 PAD_CELLS   = re.compile(r"sg13g2_(IOPad|Corner|Filler\d)|bondpad")
 VIA_CELLS   = re.compile(r"VIA_|via\d", re.IGNORECASE)
@@ -22,7 +27,7 @@ BLOCK_CELLS = re.compile(r"fce_tile|RM_IHPSG13")
 # covers AFil.c, AFil.d, GFil.d and GFil.e (1.1 um at most) for whatever
 # the cell holds.
 DEVICE_MARGIN = 1.2
-EDGE_MARGIN   = 2.0
+EDGE_MARGIN   = float(globals().get("edge_margin", "2.0"))
 
 # Metal fill: clearance to pads, blocks and TRANS (TM1Fil.d)
 OUTLINE_SPACE = 3.2
@@ -97,6 +102,10 @@ layout.read(input)
 top = layout.cell(TOP)
 if top is None:
     sys.exit("finish.py: no cell %s in %s" % (TOP, input))
+
+unknown = [name for name in ONLY_METALS if name not in METALS]
+if unknown:
+    sys.exit("finish.py: no metal named %s" % ", ".join(unknown))
 
 die = region_of(top, 189, 4, recursive=False).bbox()
 if die.empty():
@@ -185,14 +194,18 @@ def pattern_cell(name, shapes):
     return cell
 
 
+# What is left for the next pattern: the parts of polygons that took some
+# fill, and the polygons that took none (fill_region reports these apart,
+# and without them a pattern too big for every gap left nothing to the next).
 def fill(region, cell, pitch, margin=0.0):
     step_x, step_y = pitch
     left = pya.Region()
+    untouched = pya.Region()
     scratch.fill_region(region, cell.cell_index(), cell.bbox(),
                         pya.Vector(um(step_x), 0), pya.Vector(0, um(step_y)),
                         pya.Point(die.left, die.bottom),
-                        left, pya.Vector(um(margin), um(margin)), None)
-    return left
+                        left, pya.Vector(um(margin), um(margin)), untouched)
+    return left + untouched
 
 
 # -----------------------------------------------------------------------------
@@ -225,6 +238,8 @@ near = sized(metal_area, TRANS_SPACE)
 metal_area -= sized(region_of(top, 26, 0, within=near), TRANS_SPACE)
 metal_area -= region_of(top, 160, 0, within=near)
 for name, metal in METALS.items():
+    if ONLY_METALS and name not in ONLY_METALS:
+        continue
     keepout = pya.Region()
     for datatype in METAL_KEEPOUT_TYPES:
         keepout += region_of(top, metal["layer"], datatype, within=near)
