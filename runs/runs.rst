@@ -50,6 +50,8 @@ record, where it has one, is the file of the same name.
    S6     fce_top      fb69325   signoff   -0.564     n/a       met        n/a    n/a           Stopped, T9 tile LEF in the database
    C7     fce_top      6271515   final     -0.572     -5.00     -0.031     0      n/a           Current tile LEF from synthesis
    S7     fce_top      6271515   signoff   -0.708     n/a       -0.031     n/a    n/a           LVS and macros pass
+   T13    fce_tile     1deb5c8   route     -0.444     -2.26     -0.080     0      763,804       Unmasked sums, 0.3 pF outputs
+   S8     fce_tile     1deb5c8   signoff   -0.898     n/a       -0.047     0      763,804       27 pass, tile fill, see T13.rst
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
