@@ -261,7 +261,11 @@ utl::info FLW 1010 [format "core_clk before balance: tile registers %.3f ns, ung
   $tile_mean $direct_mean]
 
 # One delay cell at a time on the earlier side, while that brings the two
-# closer
+# closer. The tiles' arms take a cell only if the tile registers stay at or
+# before the top's: the combiner's adders follow the tiles' outputs, and in
+# run C8 a 0.756 ns cell on each arm moved the tile registers from 0.391 ns
+# before the top's to 0.345 ns after them, and the worst path at global
+# route (-0.820 ns) ran from a tile output through the combiner.
 set added 0
 while {$added < 8} {
   set gap [expr {[top_direct_mean] - [top_tile_mean]}]
@@ -272,7 +276,8 @@ while {$added < 8} {
       top_delay arm_${column}_$added [list [[$block findInst clock_arm_$column] findITerm A]] 1
     }
   }
-  if {abs([top_direct_mean] - [top_tile_mean]) < abs($gap)} {
+  set new_gap [expr {[top_direct_mean] - [top_tile_mean]}]
+  if {abs($new_gap) < abs($gap) && !($gap >= 0 && $new_gap < 0)} {
     incr added
     continue
   }
@@ -501,7 +506,10 @@ utl::info FLW 1011 "Cells added by repair after the tree: [expr {[llength [$bloc
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+# The flow drops DETAIL_PLACEMENT_ARGS after placement, and the default
+# reach (500 sites) left one long-wire buffer of the repair unplaced in run
+# C8 (DPL-0036, wire3517), so this step states the placement stage's reach.
+detailed_placement -max_displacement {1000 100}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
