@@ -378,7 +378,7 @@ def lanes():
     return case
 
 def resets_soft():
-    case = Case("resets_soft", seed=505, watchdog_us=1400)
+    case = Case("resets_soft", seed=505, watchdog_us=2600)
     begin(case, skew_ns=25.0)
     case.load(0, 1, [Tap(0, 0, UNITY, 0), Tap(0, 1, 6000, -3000)])
     case.load(1, 1, [Tap(0, 1, UNITY, 0)])
@@ -445,6 +445,45 @@ def resets_soft():
     case.read(REG_PAGE, 0x0000)
     case.read(REG_TILE + 8, 0x0000)
     wait_slots(case, 8)
+
+    # A core reset while both lanes of every tile hold live link sums. The
+    # reset empties the pages, and the first partial after it shows whether
+    # it cleared the lanes' sums. Each restart comes with the input stopped
+    # and the same pages loaded again, and eight taps a lane keep the marker
+    # at slot 7, so each restart has the first latency.
+    pages = [[Tap(0, tile, UNITY // 2, 0)]
+             + random_taps(case, 8, parity=1, gain=300, slope=False, offsets=range(1, 17, 2))
+             for tile in range(4)]
+
+    def restart():
+        hold = case.slot_at(case.time) + 1
+        pause(case, hold, SLOTS - 8)
+        case.wait_slot(hold + 10)
+        case.write(REG_RESET, 1)
+        case.wait_ns(400.0)
+        case.read(REG_INDEX, 0xFFFF)
+        for tile in range(4):
+            case.load(tile, 1, pages[tile])
+        case.arm(0x0001)
+        resume = case.slot_at(case.time) + 3
+        case.stream(resume, SLOTS - 8)
+        case.wait_slot(resume + 30)
+
+    # 16 core cycles into a transmit word the reset falls while the sums are
+    # live; in simulation, resets at 0, 4, 8, 12 and 24 cycles fell outside
+    # that window, and at 20 a sample passed before the pause.
+    restart()
+    case.align_tx(16 * CORE_NS)
+    reset_slot = core_reset(case, 1)
+    pause(case, reset_slot + 1, SLOTS - 8)
+    case.wait_slot(reset_slot + 12)
+    case.read(REG_INDEX, 0xFFFF)
+    for tile in range(4):
+        case.load(tile, 1, pages[tile])
+    case.arm(0x0001)
+    resume = case.slot_at(case.time) + 3
+    case.stream(resume, SLOTS - 8)
+    case.wait_slot(resume + 30)
     finish(case)
     return case
 
