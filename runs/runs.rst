@@ -52,6 +52,9 @@ record, where it has one, is the file of the same name.
    S7     fce_top      6271515   signoff   -0.708     n/a       -0.031     n/a    n/a           LVS and macros pass
    T13    fce_tile     1deb5c8   route     -0.444     -2.26     -0.080     0      763,804       Unmasked sums, 0.3 pF outputs
    S8     fce_tile     1deb5c8   signoff   -0.898     n/a       -0.047     0      763,804       27 pass, tile fill, see T13.rst
+   C8     fce_top      1deb5c8   grt       -0.820     -64.89    +0.190     n/a    n/a           Tile views of T13, stopped
+   C9     fce_top      cefc4e3   final     +0.267     0.000     +0.080     0      n/a           Tiles kept early, see C9.rst
+   S10    fce_top      cefc4e3   signoff   met        n/a       met        n/a    n/a           Stopped in DRC, mutants 25/30
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
