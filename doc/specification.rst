@@ -138,9 +138,10 @@ Each lane has ten stages. Table 2 gives the work of each stage.
    =======  ===================================================================
 
 The add at C8 stays a single-cycle loop, because consecutive taps may feed the
-same link. Each link register has a loaded flag that clears with every marker.
-The first tap of a link in a sample loads instead of adding, and a link that no
-tap loaded adds zero at C9, so no sum from an earlier sample or page survives.
+same link. Each link register has a loaded flag, and both clear with every
+marker and with reset. The first tap of a link in a sample loads instead of
+adding, and a link that no tap loaded holds zero, which C9 adds without a mask,
+so no sum from an earlier sample or page survives.
 
 3.5 Partials and monitor
 ------------------------
