@@ -15,7 +15,7 @@ TOP_TILE_VIEWS    ?= $(TOP_ROOT)/build/tile/abstract
 TOP_TILE_LEF      ?= $(TOP_TILE_VIEWS)/fce_tile.lef
 TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/fce_tile_slow.lib
 TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/fce_tile_fast.lib
-TOP_TILE_GDS      ?= $(TOP_ROOT)/build/tile/results/ihp-sg13g2/fce_tile/base/6_final.gds
+TOP_TILE_GDS      ?= $(TOP_ROOT)/build/tile/results/ihp-sg13g2/fce_tile/base/6_finished.gds
 TOP_SDC           ?= $(TOP_ROOT)/constraints/fce_top.sdc
 
 # OpenROAD runs pinned to the last cores of the machine, away from the tile
