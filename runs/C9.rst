@@ -94,3 +94,23 @@ scan flush):
 - Utilization: tile 57.40% (53%), chip 51.25% (50%, within the tolerance
   of 2 points); channels 45.36 um.
 - Static IR drop summed over both levels: VDD 1.256%, VSS 1.192% (3%).
+
+Sign-off run S11 (``--record``, commit 6c19fb7's checks on C9's layout)
+passed every check that had ended when this record was written: lock,
+design, size, bench, coverage, structure, equivalence, rtl, gate-level
+runs, crossings, placement, antenna, parasitics, electrical, slack,
+corners, mutants, constrained, clocks, sdc, exceptions, grid, macros,
+power, IR drop and LVS (24 of 24); routing is open under fce_top:routing.
+Its DRC decks were still running. The density deck had ended on C9's
+GDS::
+
+    Metal1  35.55%   Metal2  34.87% (at least 35)   Metal3  41.12%
+    109 markers: M3Fil.h 27, M4Fil.h 27, M2Fil.h 25, M5Fil.h 22,
+                 M1Fil.h 4, AFil.g2 3, M2.j 1
+
+and extra5 one M4.d marker. The Metal1 windows fell from 28 (S7) to 4
+with the small pattern in narrow gaps. The windows over the tiles did not
+improve, because C9 merged the tile's unfilled GDS (fixed in commit
+6c19fb7, after S11 had started); run C10 rebuilds the chip with the
+filled tile, from the same inputs otherwise, and repeated C9's placement
+and tree figures exactly (-1.206 ns placed, -1.612 ns after the tree).
