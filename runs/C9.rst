@@ -114,3 +114,15 @@ improve, because C9 merged the tile's unfilled GDS (fixed in commit
 6c19fb7, after S11 had started); run C10 rebuilds the chip with the
 filled tile, from the same inputs otherwise, and repeated C9's placement
 and tree figures exactly (-1.206 ns placed, -1.612 ns after the tree).
+
+Run C10 (commit 6c19fb7) ended with C9's figures at every stage (+0.267 ns
+setup, +0.080 ns hold on the flow's extraction) and a GDS with the filled
+tiles. Its density deck (``signoff run --only drc``, out folder drc_c10),
+read while the other DRC decks of that run were still going::
+
+    Activ 36.55%  Metal1 37.36%  Metal2 38.42%  Metal3 44.75%
+    Metal4 46.43%  Metal5 49.91%  TopMetal1 35.62%  TopMetal2 30.71%
+    17 markers: M2Fil.h 8, M3Fil.h 6, M4Fil.h 2, AFil.g2 1
+
+Every global density now passes. The 800 um windows left under 25% lie
+over the tiles' RAM macros, which take no fill.

@@ -56,6 +56,7 @@ record, where it has one, is the file of the same name.
    C9     fce_top      cefc4e3   final     +0.267     0.000     +0.080     0      n/a           Tiles kept early, see C9.rst
    S10    fce_top      cefc4e3   signoff   met        n/a       met        n/a    n/a           Stopped in DRC, mutants 25/30
    S11    fce_top      6c19fb7   signoff   met        n/a       met        n/a    n/a           DRC running at record, see C9.rst
+   C10    fce_top      6c19fb7   final     +0.267     0.000     +0.080     0      n/a           Filled tiles, 17 density markers
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
