@@ -49,11 +49,15 @@ DEVICE_PATTERNS = [
 DEVICE_GAP = 0.8
 
 # Metal patterns: big squares, then small ones in what is left, (side, pitch)
+# Metal2 to Metal4 fill the gaps between the tiles' wires as closely as the
+# kit allows (filler 0.42 um from metal and from other filler, at least
+# 1 um wide), since their 800 um windows over the tiles fell short of 25%
+# with 0.6 um spaces and 1.2 um squares (chip run C10: 18.3 to 24.9%).
 METALS = {
     "Metal1":    {"layer": 8,   "space": 0.5, "big": (4.4, 5.0),  "small": (1.2, 1.7)},
-    "Metal2":    {"layer": 10,  "space": 0.6, "big": (4.4, 5.0),  "small": (1.2, 1.8)},
-    "Metal3":    {"layer": 30,  "space": 0.6, "big": (3.8, 5.0),  "small": (1.2, 1.8)},
-    "Metal4":    {"layer": 50,  "space": 0.6, "big": (3.8, 5.0),  "small": (1.2, 1.8)},
+    "Metal2":    {"layer": 10,  "space": 0.45, "big": (4.55, 5.0), "small": (1.0, 1.45)},
+    "Metal3":    {"layer": 30,  "space": 0.45, "big": (4.55, 5.0), "small": (1.0, 1.45)},
+    "Metal4":    {"layer": 50,  "space": 0.45, "big": (4.55, 5.0), "small": (1.0, 1.45)},
     "Metal5":    {"layer": 67,  "space": 0.6, "big": (3.8, 5.0),  "small": (1.2, 1.8)},
     "TopMetal1": {"layer": 126, "space": 3.2, "big": (8.0, 11.2), "small": (5.0, 8.2)},
     "TopMetal2": {"layer": 134, "space": 3.2, "big": (8.0, 11.2), "small": (5.0, 8.2)},
