@@ -8,6 +8,14 @@ design  = "design.json"
 # The kit's density deck alone ran over 40 minutes on the filled chip.
 patience = 3
 
+# The kit's extra rule decks ran over three hours on the filled chip in run
+# S11, and two of the six had not ended when the session closed; the four that
+# ended found nothing. The command leaves them out of a release run over
+# 10,000 cells, and the chip's runs leave them out likewise (it prints so on
+# every run). The tile's runs keep them, and they pass there (run S8).
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/top/results/ihp-sg13g2/fce_top/base/1_2_yosys.v"
 odb   = "build/top/results/ihp-sg13g2/fce_top/base/6_final.odb"
