@@ -37,8 +37,27 @@ puts "Abstract of $stem.odb at the $view_corner corner"
 # Parasitics and constraints
 # -----------------------------------------------------------------------------
 
+# The nominal extraction is read with its capacitance scaled as sign-off
+# scales it at this corner: x1.12 at slow, x0.88 at fast, x1 at typ.
 if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/$stem.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stem.spef
+  set unit [dict get {slow 1.12 typ 1 fast 0.88} $view_corner]
+  set scaled $::env(RESULTS_DIR)/${stem}_view_$view_corner.spef
+  set in [open $::env(RESULTS_DIR)/$stem.spef r]
+  set spef_out [open $scaled w]
+  set replaced 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT 1 PF} $line]} {
+      set line "*C_UNIT $unit PF"
+      incr replaced
+    }
+    puts $spef_out $line
+  }
+  close $in
+  close $spef_out
+  if {$replaced != 1} {
+    utl::error FLW 972 "$stem.spef has $replaced capacitance unit lines, not one."
+  }
+  read_spef $scaled
 } else {
   estimate_parasitics -placement
 }

@@ -4,6 +4,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(TILE_STAGE)
+# The ECO stage reports its database, 5_route, under its own label.
+set label [expr {[info exists ::env(TILE_STAGE_LABEL)] ? $::env(TILE_STAGE_LABEL) : $stage}]
 load_design $stage.odb $stage.sdc
 if {![string match 3* $stage]} {
   set_propagated_clock [all_clocks]
@@ -19,18 +21,44 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Before detailed routing the placement estimate serves, since the global
 # route is not kept in the database.
+# After routing, the nominal extraction is read at each corner with its
+# capacitance scaled as sign-off scales it: x1.12 at slow, x0.88 at fast.
+proc tile_read_scaled {spef} {
+  foreach {corner unit} {slow 1.12 fast 0.88} {
+    set scaled [file rootname $spef]_$corner.spef
+    set in [open $spef r]
+    set out [open $scaled w]
+    set replaced 0
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF} $line]} {
+        set line "*C_UNIT $unit PF"
+        incr replaced
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {$replaced != 1} {
+      error "$spef has $replaced capacitance unit lines, not one"
+    }
+    read_spef -corner $corner $scaled
+  }
+}
+
+# Before detailed routing the placement estimate serves, since the global
+# route is not kept in the database.
 if {[string match {[34]*} $stage] || [string match 5_1* $stage]} {
   estimate_parasitics -placement
   set parasitics estimated
 } elseif {[string match 6* $stage] && [file exists $::env(RESULTS_DIR)/$stage.spef]} {
-  read_spef $::env(RESULTS_DIR)/$stage.spef
-  set parasitics spef
+  tile_read_scaled $::env(RESULTS_DIR)/$stage.spef
+  set parasitics spef_scaled
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$stage.spef
-  read_spef $::env(RESULTS_DIR)/$stage.spef
-  set parasitics extracted
+  tile_read_scaled $::env(RESULTS_DIR)/$stage.spef
+  set parasitics extracted_scaled
 }
 
 # -----------------------------------------------------------------------------
@@ -98,7 +126,7 @@ if {[string match {[34]*} $stage]} {
 
 set drc -
 if {![string match {[34]*} $stage] && ![string match 5_1* $stage]} {
-  set report $::env(REPORTS_DIR)/5_route_drc.rpt
+  set report $::env(REPORTS_DIR)/[expr {$label eq "5_4_eco" ? "5_4_eco_drc.rpt" : "5_route_drc.rpt"}]
   set drc 0
   if {[file exists $report]} {
     set file [open $report]
@@ -107,9 +135,9 @@ if {![string match {[34]*} $stage] && ![string match 5_1* $stage]} {
   }
 }
 
-array set step_logs {3_place 3_*_place*.log 4_cts 4_1_cts.log 5_1_grt 5_1_grt.log 5_route {5_2_route.log 5_3_fillcell.log} 6_final 6_*.log}
+array set step_logs {3_place 3_*_place*.log 4_cts 4_1_cts.log 5_1_grt 5_1_grt.log 5_route {5_2_route.log 5_3_fillcell.log} 5_4_eco 5_4_eco.log 6_final 6_*.log}
 set seconds 0
-foreach pattern $step_logs($stage) {
+foreach pattern $step_logs($label) {
   foreach line [tile_log_lines $pattern] {
     if {[regexp {Elapsed time: (?:(\d+):)?(\d+):([\d.]+)} $line -> hours minutes secs]} {
       if {$hours eq ""} {
@@ -121,7 +149,7 @@ foreach pattern $step_logs($stage) {
 }
 
 set row [format "%-8s %9.3f %10.3f %9.3f %9.3f %9.3f %8s %6s %8d %10.0f %6.1f %7.1f  %s" \
-  $stage $setup_wns $setup_tns $hold_wns $hold_tns $slow_hold_wns $overflow $drc $cells $cell_area \
+  $label $setup_wns $setup_tns $hold_wns $hold_tns $slow_hold_wns $overflow $drc $cells $cell_area \
   $utilization [expr {$seconds / 60.0}] $parasitics]
 set figures $::env(TILE_FIGURES)
 if {![file exists $figures]} {

@@ -21,7 +21,7 @@ tile-orfs  = TMPDIR=/tmp taskset -c $(TILE_CPUS) $(MAKE) --no-print-directory -C
 TILE_ORFS         = $(call tile-orfs,config.mk)
 TILE_ORFS_BACKEND = $(call tile-orfs,backend.mk)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-ci tile-check-floorplan FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-abstract tile-ci tile-check-floorplan FORCE
 
 # -----------------------------------------------------------------------------
 # Input fingerprints
@@ -66,6 +66,9 @@ TILE_PLACE_INPUTS = $(TILE_ROOT)/flow/tile/scan_stitch.tcl \
 TILE_ROUTE_INPUTS = $(TILE_ROOT)/flow/tile/route.mk \
                     $(TILE_ROOT)/flow/tile/pre_global_route.tcl
 
+TILE_ECO_INPUTS = $(TILE_ROOT)/flow/tile/eco_extract.tcl \
+                  $(TILE_ROOT)/flow/tile/eco.tcl
+
 TILE_CTS_INPUTS = $(TILE_ROOT)/flow/tile/backend.mk \
                   $(TILE_ROOT)/flow/tile/pre_cts.tcl \
                   $(TILE_ROOT)/flow/tile/post_cts.tcl \
@@ -86,6 +89,9 @@ $(TILE_STAMPS)/cts.inputs: $(TILE_STAMPS)/place.inputs FORCE
 
 $(TILE_STAMPS)/route.inputs: $(TILE_STAMPS)/cts.inputs FORCE
 	$(call tile-fingerprint,$@,$(TILE_ROUTE_INPUTS),$<)
+
+$(TILE_STAMPS)/eco.inputs: $(TILE_STAMPS)/route.inputs FORCE
+	$(call tile-fingerprint,$@,$(TILE_ECO_INPUTS),$<)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -118,8 +124,8 @@ $(TILE_STAMPS)/place_report.done: $(TILE_STAMPS)/place.done $(TILE_ROOT)/flow/ti
 
 # Each later stage saves its database, a picture and its figures.
 define tile-stage-report
-	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_tile_report \
-	    TILE_STAGE=$(1) TILE_FIGURES=$(TILE_WORK)/figures.txt
+	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/report_stage.tcl RUN_LOG_NAME_STEM=$(or $(3),$(1))_tile_report \
+	    TILE_STAGE=$(1) TILE_STAGE_LABEL=$(or $(3),$(1)) TILE_FIGURES=$(TILE_WORK)/figures.txt
 	TILE_IMAGE_DB=$(TILE_RESULTS)/$(1).odb TILE_IMAGE_PNG=$(TILE_WORK)/tile_$(2).png \
 	    QT_QPA_PLATFORM=offscreen taskset -c $(TILE_CPUS) openroad -gui -no_splash $(TILE_ROOT)/flow/tile/image.tcl
 endef
@@ -134,12 +140,21 @@ $(TILE_STAMPS)/grt.done: $(TILE_STAMPS)/route.inputs $(TILE_STAMPS)/cts.done
 	$(call tile-stage-report,5_1_grt,grt)
 	touch $@
 
+# The detailed router's database is kept as 5_route_pre_eco.odb; the ECO
+# stage reads it and writes 5_route.odb.
 $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/grt.done
 	$(TILE_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call tile-stage-report,5_route,route)
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/route.done
+$(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.inputs $(TILE_STAMPS)/route.done
+	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call tile-stage-report,5_route,eco,5_4_eco)
+	touch $@
+
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco.done
 	$(TILE_ORFS_BACKEND) do-finish do-gds
 	$(call tile-stage-report,6_final,final)
 	touch $@
@@ -147,6 +162,7 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/route.done
 tile-cts: $(TILE_STAMPS)/cts.done
 tile-grt: $(TILE_STAMPS)/grt.done
 tile-route: $(TILE_STAMPS)/route.done
+tile-eco: $(TILE_STAMPS)/eco.done
 tile-final: $(TILE_RESULTS)/6_finished.gds
 
 # Density fill on Metal1 to Metal5 and device fill in the tile's own GDS, so
