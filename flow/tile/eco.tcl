@@ -13,8 +13,15 @@
 # stage report after it extracts the result and reads it with the same
 # scaling.
 
+# Round 1 reads the detailed router's database; round 2 reads round 1's
+# result, sized again with the cells where round 1 left them.
+set eco_round [expr {[info exists ::env(TILE_ECO_ROUND)] ? $::env(TILE_ECO_ROUND) : 1}]
+set eco_input [expr {[info exists ::env(TILE_ECO_INPUT)] ? $::env(TILE_ECO_INPUT) : "5_route_pre_eco.odb"}]
+set eco_spef [expr {[info exists ::env(TILE_ECO_SPEF)] ? $::env(TILE_ECO_SPEF) : "before"}]
+puts "ECO round $eco_round on $eco_input"
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route.sdc
+load_design $eco_input 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -63,7 +70,7 @@ proc eco_report {title} {
   puts "hold endpoints failing: [sta::endpoint_violation_count min]"
 }
 
-eco_parasitics before
+eco_parasitics $eco_spef
 eco_report "before the ECO (extracted, sign-off scaling)"
 report_checks -path_delay max -group_path_count 3 -digits 3 -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 3 -digits 3
@@ -207,6 +214,87 @@ set_dont_use [get_lib_cells {*/sg13g2_dlygate*}]
 repair_timing -setup -skip_buffering -setup_margin 0.10 -sequence "sizeup,swap" -verbose
 eco_report "after sizing"
 
+# Round 2: slew and load repair (sign-off run S12 read 2.626 ns of slew at
+# slow against 2.507 on the net of _46796_, an xor2_1 whose load round 1
+# had sized up), and sizes whose cells legalization would move more than
+# 6 um are taken back and kept (round 1 moved some up to 89 um in the dense
+# adder rows); sizing then tries the other cells of the path.
+if {$eco_round == 2} {
+  # repair_design stops here on RSZ-0074 (a global route it cannot read),
+  # so each pin over 90% of its slew limit at slow has its driver sized up
+  # one step instead. The tighter limit stays for the rest of the session.
+  set_max_transition 2.25 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name [$driver instance]] [$driver instance]
+    }
+  }
+  dict for {name inst} $drivers {
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [[$db_inst getMaster] getName]
+    if {[regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+      foreach next {2 4 8 16} {
+        if {$next <= $drive} continue
+        set bigger [[ord::get_db] findMaster $stem$next]
+        if {$bigger ne "NULL"} {
+          puts "ECO: slew, $name $master -> $stem$next"
+          replace_cell $inst [get_lib_cells */$stem$next]
+          break
+        }
+      }
+    }
+  }
+  eco_report "after slew sizing"
+  set eco_db [ord::get_db]
+  set eco_kept {}
+  set eco_far [ord::microns_to_dbu 6.0]
+  foreach pass {1 2 3 4} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set taken 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} continue
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName]} continue
+      lassign $location x0 y0
+      lassign [$inst getLocation] x y
+      if {abs($x - $x0) + abs($y - $y0) > $eco_far} {
+        puts "ECO: pass $pass takes back $name ($master), moved [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}] um"
+        $inst swapMaster [$eco_db findMaster $master]
+        $inst setLocation $x0 $y0
+        $inst setDoNotTouch 1
+        lappend eco_kept $inst
+        incr taken
+      }
+    }
+    puts "ECO: pass $pass, $taken sizes taken back"
+    if {$taken == 0} break
+    repair_timing -setup -skip_buffering -setup_margin 0.10 -sequence "sizeup,swap" -verbose
+    eco_report "after sizing, pass $pass"
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Hold at the fast corner
 # -----------------------------------------------------------------------------
@@ -268,7 +356,7 @@ global_route -end_incremental
 # Routing, antennas, fill
 # -----------------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_[expr {$eco_round + 3}]_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
@@ -276,7 +364,7 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route {*}$route_args
   incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_[expr {$eco_round + 3}]_eco_antennas.log
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
@@ -284,5 +372,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+if {[info exists eco_kept]} {
+  foreach inst $eco_kept {
+    $inst setDoNotTouch 0
+  }
+}
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 puts "ECO written"

@@ -8,9 +8,12 @@
 # only the parasitics; eco.tcl reads them into a fresh copy of the database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route.sdc
+# Round 1 reads the detailed router's database, round 2 the first round's.
+set eco_input [expr {[info exists ::env(TILE_ECO_INPUT)] ? $::env(TILE_ECO_INPUT) : "5_route_pre_eco.odb"}]
+set eco_spef [expr {[info exists ::env(TILE_ECO_SPEF)] ? $::env(TILE_ECO_SPEF) : "before"}]
+load_design $eco_input 5_route.sdc
 file mkdir $::env(RESULTS_DIR)/eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco/before.spef
+write_spef $::env(RESULTS_DIR)/eco/$eco_spef.spef
 puts "ECO parasitics written"

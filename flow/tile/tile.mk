@@ -148,13 +148,23 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/grt.done
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_pre_eco.odb
 	touch $@
 
+# Two rounds: the second sizes again on the first's routed result.
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.inputs $(TILE_STAMPS)/route.done
 	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(call tile-stage-report,5_route,eco,5_4_eco)
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_eco1.odb
 	touch $@
 
-$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco.done
+$(TILE_STAMPS)/eco2.done: $(TILE_STAMPS)/eco.done
+	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
+	    TILE_ECO_INPUT=5_route_eco1.odb TILE_ECO_SPEF=round2
+	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	    TILE_ECO_INPUT=5_route_eco1.odb TILE_ECO_SPEF=round2 TILE_ECO_ROUND=2
+	$(call tile-stage-report,5_route,eco2,5_5_eco)
+	touch $@
+
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco2.done
 	$(TILE_ORFS_BACKEND) do-finish do-gds
 	$(call tile-stage-report,6_final,final)
 	touch $@
@@ -162,7 +172,7 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco.done
 tile-cts: $(TILE_STAMPS)/cts.done
 tile-grt: $(TILE_STAMPS)/grt.done
 tile-route: $(TILE_STAMPS)/route.done
-tile-eco: $(TILE_STAMPS)/eco.done
+tile-eco: $(TILE_STAMPS)/eco2.done
 tile-final: $(TILE_RESULTS)/6_finished.gds
 
 # Density fill on Metal1 to Metal5 and device fill in the tile's own GDS, so
