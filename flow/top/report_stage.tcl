@@ -5,6 +5,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_CLOCK_REPORT)
 set stage $::env(TOP_STAGE)
+# The ECO stage reports its database, 5_route, under its own label.
+set label [expr {[info exists ::env(TOP_STAGE_LABEL)] ? $::env(TOP_STAGE_LABEL) : $stage}]
 load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -96,7 +98,7 @@ if {![string match 4* $stage]} {
 set drc -
 if {![string match 4* $stage] && ![string match 5_1* $stage]} {
   set drc 0
-  set report $::env(REPORTS_DIR)/5_route_drc.rpt
+  set report $::env(REPORTS_DIR)/[expr {$label eq "5_4_eco" ? "5_4_eco_drc.rpt" : "5_route_drc.rpt"}]
   if {[file exists $report]} {
     set file [open $report]
     set drc [regexp -all {violation type} [read $file]]
@@ -105,7 +107,7 @@ if {![string match 4* $stage] && ![string match 5_1* $stage]} {
 }
 
 set row [format "%-8s %9.3f %10.3f %9.3f %9.3f %8s %6s %8d %10.0f %6.1f  %s" \
-  $stage $setup_wns $setup_tns $hold_wns $hold_tns $overflow $drc $cells $cell_area $utilization $parasitics]
+  $label $setup_wns $setup_tns $hold_wns $hold_tns $overflow $drc $cells $cell_area $utilization $parasitics]
 set figures $::env(TOP_FIGURES)
 if {![file exists $figures]} {
   set file [open $figures w]

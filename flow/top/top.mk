@@ -35,7 +35,7 @@ TOP_ORFS_BACKEND = $(call top-orfs,backend.mk)
 # Clock insertion inside the tile at slow and fast, ns, or auto (backend.mk)
 TOP_TILE_INSERTION ?= auto
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final FORCE
 
 # -----------------------------------------------------------------------------
 # Input fingerprints
@@ -118,7 +118,13 @@ $(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.inputs FORCE
 $(TOP_STAMPS)/grt.inputs: $(TOP_STAMPS)/cts.inputs FORCE
 	$(call top-fingerprint,$@,$(TOP_GRT_INPUTS),$<)
 
-$(TOP_STAMPS)/final.inputs: $(TOP_STAMPS)/grt.inputs FORCE
+TOP_ECO_INPUTS = $(TOP_ROOT)/flow/top/eco_extract.tcl \
+                 $(TOP_ROOT)/flow/top/eco.tcl
+
+$(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/grt.inputs FORCE
+	$(call top-fingerprint,$@,$(TOP_ECO_INPUTS),$<)
+
+$(TOP_STAMPS)/final.inputs: $(TOP_STAMPS)/eco.inputs FORCE
 	$(call top-fingerprint,$@,$(TOP_FINAL_INPUTS),$<,tile gds $(TOP_TILE_GDS) empty $(GDS_ALLOW_EMPTY))
 
 # -----------------------------------------------------------------------------
@@ -147,8 +153,8 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs $(TOP_STAMPS)/floorplan.don
 
 # Each later stage saves its database and adds a row to figures.txt.
 define top-stage-report
-	$(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_top_report \
-	    TOP_STAGE=$(1) TOP_FIGURES=$(TOP_WORK)/figures.txt
+	$(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_stage.tcl RUN_LOG_NAME_STEM=$(or $(2),$(1))_top_report \
+	    TOP_STAGE=$(1) TOP_STAGE_LABEL=$(or $(2),$(1)) TOP_FIGURES=$(TOP_WORK)/figures.txt
 endef
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs $(TOP_STAMPS)/place.done
@@ -161,12 +167,21 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.inputs $(TOP_STAMPS)/cts.done
 	$(call top-stage-report,5_1_grt)
 	touch $@
 
+# The detailed router's database is kept as 5_route_pre_eco.odb; the ECO
+# stage reads it and writes 5_route.odb.
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	$(TOP_ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call top-stage-report,5_route)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/route.done
+	$(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call top-stage-report,5_route,5_4_eco)
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs $(TOP_STAMPS)/eco.done
 	rm -f $(TOP_RESULTS)/6_finished.gds
 	$(TOP_ORFS_BACKEND) do-finish do-gds PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl
 	$(call top-stage-report,6_final)
@@ -179,4 +194,5 @@ top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
+top-eco: $(TOP_STAMPS)/eco.done
 top-final: $(TOP_STAMPS)/final.done

@@ -1,0 +1,171 @@
+# =============================================================================
+# eco.tcl : timing ECO on the routed chip, with parasitics as sign-off reads them
+# =============================================================================
+
+# As the tile's ECO stage (flow/tile/eco.tcl): the routed chip is extracted
+# in a session of its own (eco_extract.tcl), read with its capacitance x1.12
+# at slow and x0.88 at fast as sign-off reads it, cells are sized up in
+# place on the failing paths, hold is repaired at fast, the changed cells
+# are legalized with every other cell locked, and their nets are routed
+# again. Chip run C11, on the views of tile run T14a, read -0.392 ns of
+# recovery on the reset fanout into u_spi and -0.189 ns from the tiles into
+# the combiner in the flow's own extraction.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_pre_eco.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# The flow's SDC leaves scan enable and test mode free, as the chip's
+# repair stages do.
+
+set eco_dir $::env(RESULTS_DIR)/eco
+file mkdir $eco_dir
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# The nominal extraction of eco_extract.tcl, read at each corner with its
+# capacitance unit scaled (x1.12 slow, x0.88 fast).
+proc eco_parasitics {tag} {
+  global eco_dir
+  foreach {corner unit} {slow 1.12 fast 0.88} {
+    set in [open $eco_dir/$tag.spef r]
+    set out [open $eco_dir/${tag}_$corner.spef w]
+    set replaced 0
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF} $line]} {
+        set line "*C_UNIT $unit PF"
+        incr replaced
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {$replaced != 1} {
+      error "ECO: $tag.spef has $replaced capacitance unit lines, not one"
+    }
+    read_spef -corner $corner $eco_dir/${tag}_$corner.spef
+  }
+}
+
+proc eco_report {title} {
+  puts "\n== $title"
+  report_worst_slack -max -digits 3
+  report_tns -digits 3
+  report_worst_slack -min -digits 3
+  puts "setup endpoints failing: [sta::endpoint_violation_count max]"
+  puts "hold endpoints failing: [sta::endpoint_violation_count min]"
+}
+
+eco_parasitics before
+eco_report "before the ECO (extracted, sign-off scaling)"
+report_checks -path_delay max -group_path_count 3 -digits 3 -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3 -digits 3
+
+# Each cell's master and place before the ECO
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Core fill goes and comes back; the pad ring's fillers must stay.
+proc eco_pad_fillers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_Filler* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set pad_fillers [eco_pad_fillers]
+remove_fillers
+if {[eco_pad_fillers] != $pad_fillers} {
+  error "ECO: remove_fillers took pad fillers ($pad_fillers before, [eco_pad_fillers] after)"
+}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Setup: sizing in place
+# -----------------------------------------------------------------------------
+
+set_dont_use [get_lib_cells {*/sg13g2_dlygate*}]
+repair_timing -setup -skip_buffering -setup_margin 0.10 -sequence "sizeup,swap" -verbose
+eco_report "after sizing"
+
+# -----------------------------------------------------------------------------
+# Hold at the fast corner
+# -----------------------------------------------------------------------------
+
+unset_dont_use [get_lib_cells {*/sg13g2_dlygate*}]
+repair_timing -hold -hold_margin 0.05 -verbose
+eco_report "after hold repair"
+
+# -----------------------------------------------------------------------------
+# Legalization: only changed and new cells move
+# -----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Routing, antennas, fill
+# -----------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "ECO written"
