@@ -77,8 +77,10 @@ report_checks -path_delay min -group_path_count 3 -digits 3
 
 # Each cell's master and place before the ECO
 set before [dict create]
+set before_orient [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_orient [$inst getName] [$inst getOrient]
 }
 
 # -----------------------------------------------------------------------------
@@ -283,6 +285,7 @@ if {$eco_round == 2} {
         puts "ECO: pass $pass takes back $name ($master), moved [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}] um"
         $inst swapMaster [$eco_db findMaster $master]
         $inst setLocation $x0 $y0
+        $inst setOrient [dict get $before_orient $name]
         $inst setDoNotTouch 1
         lappend eco_kept $inst
         incr taken
