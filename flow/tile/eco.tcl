@@ -209,6 +209,63 @@ dict for {name net} $eco_clock_nets {
 }
 
 # -----------------------------------------------------------------------------
+# Round 2: weak drivers of long nets
+# -----------------------------------------------------------------------------
+
+# Sign-off run S12 read 2.626 ns of slew at slow against 2.507 on the net of
+# _46796_, and the worst setup path of T14a loses 1.21 ns in _46185_; both
+# are xor2_1, which the library has in no larger size, driving routed nets
+# of 100 um and more. In round 2, each driver with no larger size whose
+# pins see over 1.2 ns of slew at slow (half the limit), read on the
+# extracted nets before any change, gets a buf_4 beside it for all its
+# loads.
+if {$eco_round == 2} {
+  set_max_transition 1.2 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set weak [dict create]
+  set parsed 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+    incr parsed
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1 || [$driver is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] || ![regexp {^(.*_)(\d+)$} $master -> stem drive]} continue
+    set bigger 0
+    foreach next {2 4 8 16} {
+      if {$next > $drive && [[ord::get_db] findMaster $stem$next] ne "NULL"} {
+        set bigger 1
+      }
+    }
+    if {!$bigger} {
+      dict set weak [$inst getName] $driver
+    }
+  }
+  if {$parsed == 0} {
+    error "ECO: no pin over 1.2 ns of slew was read; the slew report may not have been parsed"
+  }
+  set index 0
+  dict for {name driver} $weak {
+    set net [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+    puts "ECO: buffer after $name, [llength $loads] loads"
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+    incr index
+  }
+  # Back to the library's limits for the rest of the session.
+  set_max_transition 10 [current_design]
+  eco_report "after buffering weak drivers"
+}
+
+# -----------------------------------------------------------------------------
 # Setup: sizing in place
 # -----------------------------------------------------------------------------
 
@@ -216,45 +273,10 @@ set_dont_use [get_lib_cells {*/sg13g2_dlygate*}]
 repair_timing -setup -skip_buffering -setup_margin 0.10 -sequence "sizeup,swap" -verbose
 eco_report "after sizing"
 
-# Round 2: slew and load repair (sign-off run S12 read 2.626 ns of slew at
-# slow against 2.507 on the net of _46796_, an xor2_1 whose load round 1
-# had sized up), and sizes whose cells legalization would move more than
-# 6 um are taken back and kept (round 1 moved some up to 89 um in the dense
-# adder rows); sizing then tries the other cells of the path.
+# Round 2: sizes whose cells legalization would move more than 6 um are
+# taken back and kept (round 1 moved some up to 89 um in the dense adder
+# rows); sizing then tries the other cells of the path.
 if {$eco_round == 2} {
-  # repair_design stops here on RSZ-0074 (a global route it cannot read),
-  # so each pin over 90% of its slew limit at slow has its driver sized up
-  # one step instead. The tighter limit stays for the rest of the session.
-  set_max_transition 2.25 [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 3
-  set text [sta::redirect_string_end]
-  set drivers [dict create]
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} continue
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {$driver ne ""} {
-      dict set drivers [get_full_name [$driver instance]] [$driver instance]
-    }
-  }
-  dict for {name inst} $drivers {
-    set db_inst [sta::sta_to_db_inst $inst]
-    set master [[$db_inst getMaster] getName]
-    if {[regexp {^(.*_)(\d+)$} $master -> stem drive]} {
-      foreach next {2 4 8 16} {
-        if {$next <= $drive} continue
-        set bigger [[ord::get_db] findMaster $stem$next]
-        if {$bigger ne "NULL"} {
-          puts "ECO: slew, $name $master -> $stem$next"
-          replace_cell $inst [get_lib_cells */$stem$next]
-          break
-        }
-      }
-    }
-  }
-  eco_report "after slew sizing"
   set eco_db [ord::get_db]
   set eco_kept {}
   set eco_far [ord::microns_to_dbu 6.0]

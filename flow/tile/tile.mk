@@ -21,7 +21,7 @@ tile-orfs  = TMPDIR=/tmp taskset -c $(TILE_CPUS) $(MAKE) --no-print-directory -C
 TILE_ORFS         = $(call tile-orfs,config.mk)
 TILE_ORFS_BACKEND = $(call tile-orfs,backend.mk)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-eco2 tile-final tile-abstract tile-ci tile-check-floorplan FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-abstract tile-ci tile-check-floorplan FORCE
 
 # -----------------------------------------------------------------------------
 # Input fingerprints
@@ -148,11 +148,7 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/grt.done
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-# Round 2 (eco2.done) sizes again on round 1's routed result. It is not in
-# the chain to the finish: its first run (T14b) put two taken-back cells at
-# their old places in the other row's orientation, with their supply pins
-# off the rails (PSM-0069 in the final report); the orientation is restored
-# now, and the round has not been run again.
+# Two rounds: round 2 works on round 1's routed result (5_route_eco1.odb).
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.inputs $(TILE_STAMPS)/route.done
 	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -168,7 +164,7 @@ $(TILE_STAMPS)/eco2.done: $(TILE_STAMPS)/eco.done
 	$(call tile-stage-report,5_route,eco2,5_5_eco)
 	touch $@
 
-$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco.done
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco2.done
 	$(TILE_ORFS_BACKEND) do-finish do-gds
 	$(call tile-stage-report,6_final,final)
 	touch $@
@@ -176,8 +172,7 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco.done
 tile-cts: $(TILE_STAMPS)/cts.done
 tile-grt: $(TILE_STAMPS)/grt.done
 tile-route: $(TILE_STAMPS)/route.done
-tile-eco: $(TILE_STAMPS)/eco.done
-tile-eco2: $(TILE_STAMPS)/eco2.done
+tile-eco: $(TILE_STAMPS)/eco2.done
 tile-final: $(TILE_RESULTS)/6_finished.gds
 
 # Density fill on Metal1 to Metal5 and device fill in the tile's own GDS, so
