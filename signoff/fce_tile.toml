@@ -5,10 +5,14 @@
 include = "signoff/fce_tile.limits.toml"
 design  = "designs/fce_tile.json"
 
+# The tile's build folder; a run may name another with -D tile_work=PATH.
+[vars]
+tile_work = "build/tile"
+
 [files]
-synth = "build/tile/results/ihp-sg13g2/fce_tile/base/1_2_yosys.v"
-odb   = "build/tile/results/ihp-sg13g2/fce_tile/base/6_final.odb"
-gds   = "build/tile/results/ihp-sg13g2/fce_tile/base/6_finished.gds"
+synth = "$tile_work/results/ihp-sg13g2/fce_tile/base/1_2_yosys.v"
+odb   = "$tile_work/results/ihp-sg13g2/fce_tile/base/6_final.odb"
+gds   = "$tile_work/results/ihp-sg13g2/fce_tile/base/6_finished.gds"
 
 # ----------------------------------------------------------------------------
 # Corners

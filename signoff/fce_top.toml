@@ -16,10 +16,15 @@ patience = 3
 [decks]
 extra_rules = false
 
+# The build folders of both levels; a run may name others with -D.
+[vars]
+tile_work = "build/tile"
+top_work  = "build/top"
+
 [files]
-synth = "build/top/results/ihp-sg13g2/fce_top/base/1_2_yosys.v"
-odb   = "build/top/results/ihp-sg13g2/fce_top/base/6_final.odb"
-gds   = "build/top/results/ihp-sg13g2/fce_top/base/6_finished.gds"
+synth = "$top_work/results/ihp-sg13g2/fce_top/base/1_2_yosys.v"
+odb   = "$top_work/results/ihp-sg13g2/fce_top/base/6_final.odb"
+gds   = "$top_work/results/ihp-sg13g2/fce_top/base/6_finished.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -57,9 +62,9 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "fce_tile"
-lef  = "build/tile/abstract/fce_tile.lef"
-gds  = "build/tile/results/ihp-sg13g2/fce_tile/base/6_finished.gds"
-lib  = { slow = "build/tile/abstract/fce_tile_slow.lib", typical = "build/tile/abstract/fce_tile_typ.lib", fast = "build/tile/abstract/fce_tile_fast.lib" }
+lef  = "$tile_work/abstract/fce_tile.lef"
+gds  = "$tile_work/results/ihp-sg13g2/fce_tile/base/6_finished.gds"
+lib  = { slow = "$tile_work/abstract/fce_tile_slow.lib", typical = "$tile_work/abstract/fce_tile_typ.lib", fast = "$tile_work/abstract/fce_tile_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -3,8 +3,9 @@
 # =============================================================================
 
 FINISH_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-FINISH_RESULTS ?= $(FINISH_ROOT)/build/top/results/ihp-sg13g2/fce_top/base
-FINISH_LOGS    ?= $(FINISH_ROOT)/build/top/logs/ihp-sg13g2/fce_top/base
+FINISH_WORK    ?= $(or $(TOP_WORK),$(FINISH_ROOT)/build/top)
+FINISH_RESULTS ?= $(FINISH_WORK)/results/ihp-sg13g2/fce_top/base
+FINISH_LOGS    ?= $(FINISH_WORK)/logs/ihp-sg13g2/fce_top/base
 FINISH_KIT     ?= $(PDK_ROOT)/ihp-sg13g2
 FINISH_SCRIPT  := $(FINISH_ROOT)/flow/top/finish.py
 
