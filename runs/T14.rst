@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   T14.rst : tile runs T14a and T14b (ECO on the routed tile), sign-off S12
+   T14.rst : tile runs T14a to T14c (ECO on the routed tile), sign-off S12 and S14
    ===========================================================================
 
 ==============================================
-Runs T14a and T14b: ECO on the routed tile
+Runs T14a to T14c: ECO on the routed tile
 ==============================================
 
 What called for it
@@ -38,12 +38,17 @@ Changes
     at fast (margin 0.05 ns), legalization with every other cell locked,
     the touched nets routed again, antenna repair, fill cells;
   - a round 2 on round 1's routed result, which takes back sizes that
-    legalization would move over 6 um (commit 67ea208). Its run, T14b,
-    put two taken-back cells at their old places in the orientation of the
-    row that legalization had moved them to, so their supply pins missed
-    the rails and the final report stopped (PSM-0069 on _46164_ and
-    place7789). The orientation is now restored too, but the round was not
-    run again and is left out of the chain to the finish: the tile is T14a.
+    legalization would move over 6 um (commit 67ea208). Its first run,
+    T14b, put two taken-back cells at their old places in the orientation
+    of the row that legalization had moved them to, so their supply pins
+    missed the rails and the final report stopped (PSM-0069 on _46164_ and
+    place7789); the orientation is restored since.
+  - round 2 also puts a buf_4 beside each driver that the library has in
+    no larger size and whose pins see over 1.2 ns of slew at slow, read on
+    the extracted nets before any change (14 drivers in T14c, xor2_1,
+    xnor2_1, nand3_1, nor3_2 and o21ai_1). The library has no xor2 larger
+    than sg13g2_xor2_1, which is why sizing never mended _46796_ and
+    _46185_. Run T14c is round 2 on T14a with both fixes.
 
 Results
 =======
@@ -60,6 +65,9 @@ Results
    T14b   67ea208   ECO round 2 (estimate)     +0.100    0.00      +0.059
    T14b   67ea208   ECO round 2, extracted     -0.179    -0.66     +0.059
    T14b   67ea208   finish                     stopped   n/a       n/a
+   T14c   e6bafba   ECO round 2 (estimate)     +0.101    0.00      +0.059
+   T14c   e6bafba   ECO round 2, extracted     -0.184    -0.43     +0.059
+   S14    e6bafba   sign-off of T14c           -0.184    -0.43     met
    =====  ========  =========================  ========  ========  ========
 
 Hold at the flow is with both corners loaded; sign-off reads each corner in
@@ -99,3 +107,20 @@ xor2_1, drives a routed net to _46798_ 170 um away, whose load round 1
 sized up. The ECO's slew step (round 2) sizes up the drivers of pins over
 90% of the limit, but in the session the net read under it; it is listed
 under fce_tile:electrical.
+
+Run T14c (round 2 on T14a, buffers beside 14 weak drivers, sizing, six
+sizes taken back, 47 nets routed again) and its sign-off run S14
+(``--record``): the slew miss is gone (the pending row was removed), the
+clock checks pass, and setup misses by 0.184 ns on three endpoints::
+
+    OPEN  slack        41 of 42 items passed
+      fail setup/func/slow_1p08V_125C: -0.18353 ns (at least 0),
+           u_lane0.sum_q[34]$_DFFE_PN0P_/Q to part_data[69]$_DFFE_PN0P_/D;
+           3 of 5243 endpoints miss, by 0.4262 ns in all
+
+The path now runs through the nand2_2 cells that round 1 sized up and
+legalization moved up to 67 um (_46883_, _46885_, _46888_: 0.55, 0.48 and
+0.41 ns on their routed nets); round 2 takes back only sizes that it
+makes itself. T14c was built in a folder of its own, with the same scripts
+that make tile-final runs (ECO round 2, finish, fill, views one corner a
+session), while sign-off run S13 of the chip still read T14a's files.

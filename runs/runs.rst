@@ -57,6 +57,13 @@ record, where it has one, is the file of the same name.
    S10    fce_top      cefc4e3   signoff   met        n/a       met        n/a    n/a           Stopped in DRC, mutants 25/30
    S11    fce_top      6c19fb7   signoff   met        n/a       met        n/a    n/a           DRC running at record, see C9.rst
    C10    fce_top      6c19fb7   final     +0.267     0.000     +0.080     0      n/a           Filled tiles, 17 density markers
+   T14a   fce_tile     fb84cb2   eco       -0.270     -0.83     +0.059     0      764,262       Routed ECO, sign-off scaling
+   S12    fce_tile     fb84cb2   signoff   -0.270     n/a       met        0      764,262       Slew miss on an xor2_1 net
+   T14b   fce_tile     67ea208   eco       -0.179     -0.66     +0.059     0      n/a           Finish stopped (PSM-0069)
+   T14c   fce_tile     e6bafba   eco       -0.184     -0.43     +0.059     0      764,499       Weak drivers buffered, see T14.rst
+   S14    fce_tile     e6bafba   signoff   -0.184     n/a       met        see    764,499       Slack open, electrical passes
+   C11    fce_top      155d10f   eco       +0.112     0.000     +0.059     0      n/a           Views of T14a, chip ECO
+   S13    fce_top      155d10f   signoff   see        n/a       met        see    n/a           Chip of C11 with T14a, see C11.rst
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired

@@ -1,15 +1,31 @@
 name,figure,value
 fce_tile,bench_sample_cycles,27
 fce_tile,bench_sample_latency,33
-fce_tile,cell_area_um2,470292
+fce_tile,cell_area_um2,470987
 fce_tile,core_area_um2,1.33071e+06
 fce_tile,die_area_um2,1.38101e+06
 fce_tile,excepted_endpoints,0
 fce_tile,exceptions,2
-fce_tile,hold_slack_ns,-0.047469
+fce_tile,hold_slack_ns,0.05885
 fce_tile,period_ns,7.142
-fce_tile,power_mw,26.6924
-fce_tile,setup_slack_ns,-0.897983
+fce_tile,power_mw,26.6882
+fce_tile,setup_slack_ns,-0.183534
 fce_tile,synth_cells,30790
 fce_tile,timed_endpoints,12878
-fce_tile,wire_length_um,1.84973e+06
+fce_tile,wire_length_um,1.85225e+06
+fce_top,bench_sample_cycles,27
+fce_top,bench_sample_latency,33
+fce_top,cell_area_um2,360447
+fce_top,core_area_um2,1.1471e+07
+fce_top,die_area_um2,1.69168e+07
+fce_top,excepted_endpoints,1556
+fce_top,exceptions,32
+fce_top,hold_slack_ns,0.055146
+fce_top,max_delays_ns,7
+fce_top,multicycles,3
+fce_top,period_ns,7.142
+fce_top,power_mw,135.029
+fce_top,setup_slack_ns,0.015363
+fce_top,synth_cells,11636
+fce_top,timed_endpoints,11667
+fce_top,wire_length_um,3.43325e+06
