@@ -68,6 +68,7 @@ Results
    T14c   e6bafba   ECO round 2 (estimate)     +0.101    0.00      +0.059
    T14c   e6bafba   ECO round 2, extracted     -0.184    -0.43     +0.059
    S14    e6bafba   sign-off of T14c           -0.184    -0.43     met
+   S16    e6bafba   sign-off of T14c again     -0.184    -0.43     met
    =====  ========  =========================  ========  ========  ========
 
 Hold at the flow is with both corners loaded; sign-off reads each corner in
@@ -124,3 +125,13 @@ legalization moved up to 67 um (_46883_, _46885_, _46888_: 0.55, 0.48 and
 makes itself. T14c was built in a folder of its own, with the same scripts
 that make tile-final runs (ECO round 2, finish, fill, views one corner a
 session), while sign-off run S13 of the chip still read T14a's files.
+
+S14's verdict was FAIL only on the pending list: it still held the slew row
+that T14c had mended, and the command fails a row under which nothing
+fails. Run S16 (``--record``) repeated the whole tile sign-off with the row
+removed::
+
+    SIGNOFF OPEN fce_tile (not signed off): 28 passed; open: slack
+
+with port skew 0.439 ns (limit 0.5), worst clock-pin slew 126 ps at typ
+(limit 150) and DRC and LVS passing on the filled GDS.

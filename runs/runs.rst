@@ -62,6 +62,7 @@ record, where it has one, is the file of the same name.
    T14b   fce_tile     67ea208   eco       -0.179     -0.66     +0.059     0      n/a           Finish stopped (PSM-0069)
    T14c   fce_tile     e6bafba   eco       -0.184     -0.43     +0.059     0      764,499       Weak drivers buffered, see T14.rst
    S14    fce_tile     e6bafba   signoff   -0.184     n/a       met        0      764,499       Slack open, electrical passes
+   S16    fce_tile     e6bafba   signoff   -0.184     n/a       met        0      764,499       SIGNOFF OPEN, slack only
    C11    fce_top      155d10f   eco       +0.112     0.000     +0.059     0      n/a           Views of T14a, chip ECO
    S13    fce_top      155d10f   signoff   +0.015     n/a       +0.055     4      n/a           C11 with T14a, 4 density markers
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
