@@ -60,7 +60,12 @@ bond pads' TopMetal2 ports)::
     OPEN  routing      5 of 6 items passed
             fail top_layer: 57 nets above Metal5: core_clk on TopMetal2 ...
 
-The DRC verdict of S13 is below.
+Its DRC (the density deck) read four windows of 800 um under 25% over the
+tiles, three on Metal2 (down to 21.75%) and one on Activ (24.19%), against
+17 in C10 and 109 in C9; the other decks found only the bond pads' Pad.fR
+markers, which the command notes and does not count. Its verdict was FAIL,
+on the check of levels alone: the tile run it found for T14a's GDS, S12,
+had failed.
 
 Own checks on C11 and T14a
 ==========================
@@ -74,3 +79,26 @@ extraction), hold +0.023 ns at fast; core_clk insertion 4.556 ns at slow
 0.105 and 0.225 ns, transmit pad-time spread 0.471 and 0.396 ns (slow).
 Utilization: tile 57.43% (miss against 53%), chip 51.30%. Channels
 45.36 um. Scan flush: both tile chains and all 12 chip chains pass.
+
+Run C12 and sign-off runs S15 and S17
+=====================================
+
+C12 is C11's routed database after the ECO, finished again (fill, seal
+ring, GDS) with the filled GDS of tile run T14c, in a folder of its own
+(build/top_c), while S13 still read C11's. S15 judged it with T14c's views
+(``-D tile_work=build/tile_c -D top_work=build/top_c``, ``--record``)::
+
+    PASS  slack        setup +0.012 ns, hold +0.055 ns
+    OPEN  routing      5 of 6 items passed (fce_top:routing)
+    OPEN  drc          3 of 5 items passed (the same four density windows)
+    FAIL  levels       fail fce_tile: build/signoff/fce_tile_s14/report.json says FAIL
+
+Every other check passed, LVS (24 of 24) among them. For the tile's GDS the
+command took run S14, whose verdict was FAIL on its stale pending row,
+rather than S16 on the same GDS. S14's folder was moved out of
+build/signoff and S17 repeats the chip sign-off; its verdict is at the end
+of this record once it has ended.
+
+Summed static IR drop over both levels (the project's script on the
+reports of S16 and S15): VDD 1.204% (tile 0.134, top 1.070), VSS 1.266%
+(tile 0.148, top 1.118), against 3%.

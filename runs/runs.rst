@@ -65,6 +65,8 @@ record, where it has one, is the file of the same name.
    S16    fce_tile     e6bafba   signoff   -0.184     n/a       met        0      764,499       SIGNOFF OPEN, slack only
    C11    fce_top      155d10f   eco       +0.112     0.000     +0.059     0      n/a           Views of T14a, chip ECO
    S13    fce_top      155d10f   signoff   +0.015     n/a       +0.055     4      n/a           C11 with T14a, 4 density markers
+   C12    fce_top      e6bafba   final     +0.112     0.000     +0.059     0      n/a           C11 finished with T14c's GDS
+   S15    fce_top      e6bafba   signoff   +0.012     n/a       +0.055     4      n/a           Levels read S14, see C11.rst
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
