@@ -96,9 +96,17 @@ ring, GDS) with the filled GDS of tile run T14c, in a folder of its own
 Every other check passed, LVS (24 of 24) among them. For the tile's GDS the
 command took run S14, whose verdict was FAIL on its stale pending row,
 rather than S16 on the same GDS. S14's folder was moved out of
-build/signoff and S17 repeats the chip sign-off; its verdict is at the end
-of this record once it has ended.
+build/signoff and S17 repeated the chip sign-off.
 
 Summed static IR drop over both levels (the project's script on the
 reports of S16 and S15): VDD 1.204% (tile 0.134, top 1.070), VSS 1.266%
 (tile 0.148, top 1.118), against 3%.
+
+Sign-off run S17 (C12 with T14c, ``--record``, the same options as S15)::
+
+    SIGNOFF OPEN fce_top (not signed off): 27 passed; open: routing, drc, levels
+    OPEN  levels       fail fce_tile: build/signoff/fce_tile/report.json says OPEN
+
+Setup +0.012 ns and hold +0.055 ns, LVS 24 of 24; open are routing
+(fce_top:routing), DRC (fce_top:drc, four density windows) and levels, which
+follows the tile's open setup (S16).

@@ -67,6 +67,7 @@ record, where it has one, is the file of the same name.
    S13    fce_top      155d10f   signoff   +0.015     n/a       +0.055     4      n/a           C11 with T14a, 4 density markers
    C12    fce_top      e6bafba   final     +0.112     0.000     +0.059     0      n/a           C11 finished with T14c's GDS
    S15    fce_top      e6bafba   signoff   +0.012     n/a       +0.055     4      n/a           Levels read S14, see C11.rst
+   S17    fce_top      7339650   signoff   +0.012     n/a       +0.055     4      n/a           SIGNOFF OPEN, see C11.rst
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
