@@ -14,7 +14,8 @@
 # scaling.
 
 # Round 1 reads the detailed router's database; round 2 reads round 1's
-# result, sized again with the cells where round 1 left them.
+# result, sized again with the cells where round 1 left them, and round 3
+# round 2's.
 set eco_round [expr {[info exists ::env(TILE_ECO_ROUND)] ? $::env(TILE_ECO_ROUND) : 1}]
 set eco_input [expr {[info exists ::env(TILE_ECO_INPUT)] ? $::env(TILE_ECO_INPUT) : "5_route_pre_eco.odb"}]
 set eco_spef [expr {[info exists ::env(TILE_ECO_SPEF)] ? $::env(TILE_ECO_SPEF) : "before"}]
@@ -266,6 +267,62 @@ if {$eco_round == 2} {
 }
 
 # -----------------------------------------------------------------------------
+# Round 3: slow stages of the failing paths
+# -----------------------------------------------------------------------------
+
+# Sign-off run S16 read -0.184 ns on T14c, on three paths whose slowest
+# stages are gates of the adder rows driving routed nets of 33 to 133 fF:
+# nand2_2 (0.41 to 0.55 ns), xor2_1 and xnor2_1 (0.47 to 0.86 ns) and
+# o21ai_1 (0.81 ns), none with a larger size to take or one that legalization
+# would carry away from its row. In round 3, every cell on a path within
+# 0.10 ns of failing at slow whose own delay there exceeds 0.28 ns into more
+# than 20 fF gets a buffer beside it for all its loads: buf_8 above 70 fF,
+# buf_4 below. Timing is read on the extracted nets before any change.
+# Registers, clock gates and blocks are left alone.
+if {$eco_round == 3} {
+  set eco_paths [find_timing_paths -path_delay max -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max 0.10]
+  puts "ECO: [llength $eco_paths] paths within 0.10 ns of failing"
+  set slow_stages [dict create]
+  foreach path $eco_paths {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [$pin is_driver] && ![$pin is_top_level_port]} {
+        set delay [expr {$arrival - $previous}]
+        set cap [expr {[[$pin net] capacitance slow max] * 1e15}]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [[$inst getMaster] getName]
+        if {$delay > 0.28 && $cap > 20.0 && ![$inst isBlock] \
+              && ![regexp {_(s?df|dl|s?lgcp)} $master]} {
+          dict set slow_stages [$inst getName] [list $pin $delay $cap $master]
+        }
+      }
+      set previous $arrival
+    }
+  }
+  if {[llength $eco_paths] && [dict size $slow_stages] == 0} {
+    puts "ECO: no stage over 0.28 ns into 20 fF on the paths near failing"
+  }
+  set index 0
+  dict for {name entry} $slow_stages {
+    lassign $entry driver delay cap master
+    set net [get_nets -of_objects $driver]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set cell [expr {$cap > 70.0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+    puts [format "ECO: %s after %s (%s, %.3f ns into %.1f fF, %d loads)" \
+            $cell $name $master $delay $cap [llength $loads]]
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_stage_$index -net_name eco_stage_net_$index
+    incr index
+  }
+  eco_report "after buffering slow stages"
+}
+
+# -----------------------------------------------------------------------------
 # Setup: sizing in place
 # -----------------------------------------------------------------------------
 
@@ -273,10 +330,10 @@ set_dont_use [get_lib_cells {*/sg13g2_dlygate*}]
 repair_timing -setup -skip_buffering -setup_margin 0.10 -sequence "sizeup,swap" -verbose
 eco_report "after sizing"
 
-# Round 2: sizes whose cells legalization would move more than 6 um are
-# taken back and kept (round 1 moved some up to 89 um in the dense adder
+# Rounds 2 and 3: sizes whose cells legalization would move more than 6 um
+# are taken back and kept (round 1 moved some up to 89 um in the dense adder
 # rows); sizing then tries the other cells of the path.
-if {$eco_round == 2} {
+if {$eco_round >= 2} {
   set eco_db [ord::get_db]
   set eco_kept {}
   set eco_far [ord::microns_to_dbu 6.0]

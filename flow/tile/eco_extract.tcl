@@ -8,7 +8,8 @@
 # only the parasitics; eco.tcl reads them into a fresh copy of the database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-# Round 1 reads the detailed router's database, round 2 the first round's.
+# Round 1 reads the detailed router's database, round 2 the first round's,
+# round 3 the second's.
 set eco_input [expr {[info exists ::env(TILE_ECO_INPUT)] ? $::env(TILE_ECO_INPUT) : "5_route_pre_eco.odb"}]
 set eco_spef [expr {[info exists ::env(TILE_ECO_SPEF)] ? $::env(TILE_ECO_SPEF) : "before"}]
 load_design $eco_input 5_route.sdc

@@ -148,7 +148,7 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/grt.done
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-# Two rounds: round 2 works on round 1's routed result (5_route_eco1.odb).
+# Three rounds: round 2 works on round 1's routed result (5_route_eco1.odb).
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.inputs $(TILE_STAMPS)/route.done
 	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -162,9 +162,20 @@ $(TILE_STAMPS)/eco2.done: $(TILE_STAMPS)/eco.done
 	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
 	    TILE_ECO_INPUT=5_route_eco1.odb TILE_ECO_SPEF=round2 TILE_ECO_ROUND=2
 	$(call tile-stage-report,5_route,eco2,5_5_eco)
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_eco2.odb
 	touch $@
 
-$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco2.done
+# Round 3 buffers the slow stages of the paths near failing, read on the
+# extraction of round 2's result (5_route_eco2.odb).
+$(TILE_STAMPS)/eco3.done: $(TILE_STAMPS)/eco2.done
+	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
+	    TILE_ECO_INPUT=5_route_eco2.odb TILE_ECO_SPEF=round3
+	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_6_eco \
+	    TILE_ECO_INPUT=5_route_eco2.odb TILE_ECO_SPEF=round3 TILE_ECO_ROUND=3
+	$(call tile-stage-report,5_route,eco3,5_6_eco)
+	touch $@
+
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco3.done
 	$(TILE_ORFS_BACKEND) do-finish do-gds
 	$(call tile-stage-report,6_final,final)
 	touch $@
@@ -172,7 +183,7 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco2.done
 tile-cts: $(TILE_STAMPS)/cts.done
 tile-grt: $(TILE_STAMPS)/grt.done
 tile-route: $(TILE_STAMPS)/route.done
-tile-eco: $(TILE_STAMPS)/eco2.done
+tile-eco: $(TILE_STAMPS)/eco3.done
 tile-final: $(TILE_RESULTS)/6_finished.gds
 
 # Density fill on Metal1 to Metal5 and device fill in the tile's own GDS, so
