@@ -53,15 +53,27 @@ DEVICE_GAP = 0.8
 # kit allows (filler 0.42 um from metal and from other filler, at least
 # 1 um wide), since their 800 um windows over the tiles fell short of 25%
 # with 0.6 um spaces and 1.2 um squares (chip run C10: 18.3 to 24.9%).
+# Squares on one grid still left Metal2 at 19 to 22% over the tiles' logic
+# (chip run C12, sign-off run S17), where the router's wires leave channels
+# between 1.9 and 4 um wide that a square seldom fits. Metal2 is therefore
+# filled with what is left of the free area once every part narrower than
+# the 1 um minimum is cut away, chopped by a grid of 4.2 um cells at a 5 um
+# pitch (at most 71% in an empty window, against the 75% maximum). A piece
+# that comes within 0.45 um of another (a notch of the free area), or whose
+# jogs leave it narrower than 1 um corner to corner, is dropped.
 METALS = {
     "Metal1":    {"layer": 8,   "space": 0.5, "big": (4.4, 5.0),  "small": (1.2, 1.7)},
-    "Metal2":    {"layer": 10,  "space": 0.45, "big": (4.55, 5.0), "small": (1.0, 1.45)},
+    "Metal2":    {"layer": 10,  "space": 0.45, "big": (4.55, 5.0), "small": (1.0, 1.45),
+                  "chop": (4.2, 5.0)},
     "Metal3":    {"layer": 30,  "space": 0.45, "big": (4.55, 5.0), "small": (1.0, 1.45)},
     "Metal4":    {"layer": 50,  "space": 0.45, "big": (4.55, 5.0), "small": (1.0, 1.45)},
     "Metal5":    {"layer": 67,  "space": 0.6, "big": (3.8, 5.0),  "small": (1.2, 1.8)},
     "TopMetal1": {"layer": 126, "space": 3.2, "big": (8.0, 11.2), "small": (5.0, 8.2)},
     "TopMetal2": {"layer": 134, "space": 3.2, "big": (8.0, 11.2), "small": (5.0, 8.2)},
 }
+
+# Metal filler's minimum width (M2Fil.a1), with a margin
+MIN_FILL_WIDTH = 1.01
 
 # Layers that device fill must clear, and metal fill's keep-out datatypes
 DEVICE_KEEPOUT_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0),
@@ -249,6 +261,26 @@ for name, metal in METALS.items():
         keepout += region_of(top, metal["layer"], datatype, within=near)
     area = metal_area - sized(keepout, metal["space"])
 
+    if "chop" in metal:
+        cell_side, cell_pitch = metal["chop"]
+        half = MIN_FILL_WIDTH / 2.0
+        opened = area.sized(-um(half), -um(half), 2).sized(um(half), um(half), 2)
+        box = opened.bbox()
+        mesh = pya.Region()
+        x0 = die.left + ((box.left - die.left) // um(cell_pitch)) * um(cell_pitch)
+        y0 = die.bottom + ((box.bottom - die.bottom) // um(cell_pitch)) * um(cell_pitch)
+        for x in range(x0, box.right, um(cell_pitch)):
+            for y in range(y0, box.top, um(cell_pitch)):
+                mesh.insert(pya.Box(x, y, x + um(cell_side), y + um(cell_side)))
+        pieces = (opened & mesh).sized(-um(half), -um(half), 2).sized(um(half), um(half), 2)
+        crowded = pieces.space_check(um(metal["space"])).polygons(1)
+        narrow = pieces.width_check(um(MIN_FILL_WIDTH)).polygons(1)
+        dropped = pieces.interacting(crowded + narrow)
+        pieces -= dropped
+        scratch.shapes(layout.layer(metal["layer"], 22)).insert(pieces)
+        log("%s fill over %.3f mm2: %d pieces, %.3f mm2, %d dropped for space or width"
+            % (name, area.area() * 1e-12, pieces.count(), pieces.area() * 1e-12, dropped.count()))
+        continue
     big_side, big_pitch = metal["big"]
     small_side, small_pitch = metal["small"]
     big = pattern_cell("finish_%s_big" % name, [(metal["layer"], 22, 0, 0, big_side, big_side)])
@@ -271,6 +303,9 @@ for index in layout.layer_indexes():
     count += shapes.count()
     log("%s: %d fill shapes" % (layout.get_info(index), shapes.count()))
 layout.delete_cell_rec(scratch.cell_index())
+for cell in [cell for cell in layout.each_cell() if cell.name.startswith("finish_")]:
+    if cell.is_top():
+        layout.delete_cell(cell.cell_index())
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
