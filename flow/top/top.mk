@@ -99,6 +99,8 @@ TOP_GRT_INPUTS = $(TOP_ROOT)/flow/top/pre_global_route.tcl
 # empty tile cell, by naming fce_tile in GDS_ALLOW_EMPTY.
 TOP_FINAL_INPUTS = $(TOP_ROOT)/flow/top/backend.mk \
                    $(TOP_ROOT)/flow/top/pre_final_report.tcl \
+                   $(TOP_ROOT)/flow/top/decap_plan.py \
+                   $(TOP_ROOT)/flow/top/decap.tcl \
                    $(TOP_ROOT)/flow/top/finish.mk \
                    $(TOP_ROOT)/flow/top/finish.py \
                    $(wildcard $(TOP_TILE_GDS))
@@ -181,10 +183,20 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/route.done
 	$(call top-stage-report,5_route,5_4_eco)
 	touch $@
 
+# Decap cells then take the place of fillers where the chip's cells hold
+# little Activ and no routed Metal1 comes near (decap_plan.py), and the GDS
+# is written again.
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs $(TOP_STAMPS)/eco.done
 	rm -f $(TOP_RESULTS)/6_finished.gds
 	$(TOP_ORFS_BACKEND) do-finish do-gds PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl
 	$(call top-stage-report,6_final)
+	taskset -c $(TOP_CPUS) klayout -b -r $(TOP_ROOT)/flow/top/decap_plan.py \
+	    -rd input=$(TOP_RESULTS)/6_final.gds -rd output=$(TOP_RESULTS)/decap_plan.txt \
+	    > $(TOP_WORK)/logs/ihp-sg13g2/fce_top/base/6_decap_plan.log 2>&1
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_pre_decap.odb
+	$(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/decap.tcl RUN_LOG_NAME_STEM=6_decap \
+	    TOP_DECAP_PLAN=$(TOP_RESULTS)/decap_plan.txt
+	$(TOP_ORFS_BACKEND) do-gds
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top/finish.mk top-finish
 	touch $@
 
