@@ -4,7 +4,7 @@
 
 TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_WORK    ?= $(TOP_ROOT)/build/top
-TOP_CORES   ?= 4
+TOP_CORES   ?= 8
 TOP_STAMPS  := $(TOP_WORK)/stamps
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/fce_top/base
 TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/fce_top/base
