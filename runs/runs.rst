@@ -68,6 +68,12 @@ record, where it has one, is the file of the same name.
    C12    fce_top      e6bafba   final     +0.112     0.000     +0.059     0      n/a           C11 finished with T14c's GDS
    S15    fce_top      e6bafba   signoff   +0.012     n/a       +0.055     4      n/a           Levels read S14, see C11.rst
    S17    fce_top      7339650   signoff   +0.012     n/a       +0.055     4      n/a           SIGNOFF OPEN, see C11.rst
+   T15    fce_tile     58f7e01   eco       +0.068     0.000     +0.059     0      764,841       Round 3 buffers slow stages
+   S18    fce_tile     27b691b   signoff   +0.068     n/a       +0.059     0      764,841       Stale pending row only, see T15.rst
+   S19    fce_tile     27b691b   signoff   +0.068     n/a       +0.059     0      764,841       SIGNOFF PASS
+   C13    fce_top      27b691b   final     +0.112     0.000     +0.059     0      n/a           C12 finished with T15, Metal2 fill
+   C14    fce_top      a743ef5   final     +0.112     0.000     +0.059     0      n/a           Decaps for Activ, see C14.rst
+   S20    fce_top      a743ef5   signoff   +0.011     n/a       +0.055     0      n/a           Stale drc row only, see C14.rst
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired

@@ -24,8 +24,8 @@ fce_top,hold_slack_ns,0.055146
 fce_top,max_delays_ns,7
 fce_top,multicycles,3
 fce_top,period_ns,7.142
-fce_top,power_mw,135.011
-fce_top,setup_slack_ns,0.012432
+fce_top,power_mw,135.163
+fce_top,setup_slack_ns,0.010763
 fce_top,synth_cells,11636
 fce_top,timed_endpoints,11667
 fce_top,wire_length_um,3.43325e+06
