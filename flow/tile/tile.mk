@@ -148,31 +148,32 @@ $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/grt.done
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_pre_eco.odb
 	touch $@
 
-# Three rounds: round 2 works on round 1's routed result (5_route_eco1.odb).
+# One ECO round: $(1) the round, $(2) the database it reads, $(3) the name of
+# its parasitics, $(4) its log stem, $(5) its picture's name. The extraction
+# runs in a session of its own, then the ECO, then the stage report.
+define tile-eco-round
+	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract \
+	    TILE_ECO_INPUT=$(2) TILE_ECO_SPEF=$(3)
+	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=$(4) \
+	    TILE_ECO_INPUT=$(2) TILE_ECO_SPEF=$(3) TILE_ECO_ROUND=$(1)
+	$(call tile-stage-report,5_route,$(5),$(4))
+endef
+
+# Three rounds, each on the routed result of the one before: round 2 buffers
+# weak drivers and takes back far-moved sizes, round 3 buffers the slow
+# stages of the paths near failing.
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.inputs $(TILE_STAMPS)/route.done
-	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(call tile-stage-report,5_route,eco,5_4_eco)
+	$(call tile-eco-round,1,5_route_pre_eco.odb,before,5_4_eco,eco)
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_eco1.odb
 	touch $@
 
 $(TILE_STAMPS)/eco2.done: $(TILE_STAMPS)/eco.done
-	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
-	    TILE_ECO_INPUT=5_route_eco1.odb TILE_ECO_SPEF=round2
-	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-	    TILE_ECO_INPUT=5_route_eco1.odb TILE_ECO_SPEF=round2 TILE_ECO_ROUND=2
-	$(call tile-stage-report,5_route,eco2,5_5_eco)
+	$(call tile-eco-round,2,5_route_eco1.odb,round2,5_5_eco,eco2)
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_eco2.odb
 	touch $@
 
-# Round 3 buffers the slow stages of the paths near failing, read on the
-# extraction of round 2's result (5_route_eco2.odb).
 $(TILE_STAMPS)/eco3.done: $(TILE_STAMPS)/eco2.done
-	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco_extract \
-	    TILE_ECO_INPUT=5_route_eco2.odb TILE_ECO_SPEF=round3
-	$(TILE_ORFS_BACKEND) run RUN_SCRIPT=$(TILE_ROOT)/flow/tile/eco.tcl RUN_LOG_NAME_STEM=5_6_eco \
-	    TILE_ECO_INPUT=5_route_eco2.odb TILE_ECO_SPEF=round3 TILE_ECO_ROUND=3
-	$(call tile-stage-report,5_route,eco3,5_6_eco)
+	$(call tile-eco-round,3,5_route_eco2.odb,round3,5_6_eco,eco3)
 	touch $@
 
 $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco3.done
