@@ -72,8 +72,10 @@ Run S20 (C14 with T15's views and GDS, ``--record``)::
 
 The density deck and the other 591 KLayout rules found no marker; LVS
 passed (1,830 s) and levels read S19's PASS for the tile. The fce_top:drc
-row was removed and the whole chip sign-off repeated as run S23 (see the
-table of runs for its verdict). Setup +0.011 ns at slow is on a tile to
+row was removed. Its repeat, run S23, did not finish: its first start was
+stopped by the out-of-memory killer, with another chip sign-off and a chip
+run beside it, and its second was stopped by hand once chip run C16, built
+by make on T15's views, had closed; C16 replaces C14 (runs/C16.rst). Setup +0.011 ns at slow is on a tile to
 combiner path (u_tile2/part_data[144] to u_combiner.pair_high[167]); hold
 +0.055 ns at fast.
 

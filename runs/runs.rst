@@ -74,6 +74,13 @@ record, where it has one, is the file of the same name.
    C13    fce_top      27b691b   final     +0.112     0.000     +0.059     0      n/a           C12 finished with T15, Metal2 fill
    C14    fce_top      a743ef5   final     +0.112     0.000     +0.059     0      n/a           Decaps for Activ, see C14.rst
    S20    fce_top      a743ef5   signoff   +0.011     n/a       +0.055     0      n/a           Stale drc row only, see C14.rst
+   T14d   fce_tile     19b1037   eco       -0.184     -0.43     +0.059     0      764,499       Clean make signoff, equals T14c
+   S21    fce_tile     19b1037   signoff   -0.184     n/a       met        0      764,499       Clean make signoff, OPEN on slack
+   C15    fce_top      19b1037   eco       -0.086     -1.48     -0.004     0      n/a           Clean make signoff, T14c's views
+   S22    fce_top      19b1037   signoff   -0.307     n/a       -0.003     n/a    n/a           Killed (out of memory), see C16.rst
+   S23    fce_top      af0e1ba   signoff   stopped    n/a       n/a        n/a    n/a           C14 again, killed, then stopped
+   C16    fce_top      21295b7   final     +0.134     0.000     +0.068     0      n/a           From synthesis on T15's views
+   S24    fce_top      21295b7   signoff   +0.014     n/a       +0.068     0      n/a           Divider clock slew 160 ps, C16.rst
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
