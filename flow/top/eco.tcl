@@ -89,6 +89,35 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
+# Clock pins fed straight from a pad
+# -----------------------------------------------------------------------------
+
+# In chip run C16 the forwarded clock's divider hung on the tx_ref pad's own
+# net, which runs 455 um on to the tree's root buffer, and its clock pin saw
+# 160 ps of slew at typ against sign-off's 150 (run S24; 0.244 ns at slow).
+# A register clock pin on a net that a pad cell drives, over 0.2 ns of slew
+# at slow, gets a buf_8 beside it.
+set eco_pad_clocks 0
+foreach pin [all_registers -clock_pins] {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1 || ![string match sg13g2_IOPad* [get_property [$driver instance] ref_name]]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew <= 0.200} {
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  puts [format "ECO: buf_8 before %s, %.3f ns of slew from %s" [get_full_name $pin] $slew [get_full_name $driver]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins [list $pin] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_pad_clock_$eco_pad_clocks -net_name eco_pad_clock_net_$eco_pad_clocks
+  incr eco_pad_clocks
+}
+puts "ECO: $eco_pad_clocks clock pins fed from a pad buffered"
+
+# -----------------------------------------------------------------------------
 # Setup: sizing in place
 # -----------------------------------------------------------------------------
 
