@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   C16.rst : make signoff from a clean clone (T14d, C15, S21, S22), chip run C16 and sign-off S24
+   C16.rst : make signoff from a clean clone (T14d, C15, S21, S22), chip runs C16 to C18, sign-off S24 and S25
    ===========================================================================
 
 ================================================================
@@ -99,3 +99,39 @@ to u_rx1's reset synchronizer (5.030 ns); receive insertion 1.192 and
 and 0.495 ns at slow; tile utilization 57.48% (miss), chip 51.24%;
 channels 45.36 um; scan flush of all 12 chip chains passes; summed IR drop
 1.110% (VDD) and 1.099% (VSS) from S19 and S24.
+
+Chip runs C17 and C18
+=====================
+
+- C17 (not in the flow): the tree step barred the pad's own net from the
+  divider's choice of tap. The divider went to the root buffer's output
+  (clknet_0_tx_ref_core), but the changed tree changed the repairs and the
+  routing after it as well: the chip ECO ended at -0.156 ns in the flow's
+  extraction, on a path from u_tile3's part_data into the combiner through
+  two hold delay cells (0.65 ns each). The change was taken back.
+- C18 (the flow of commit c21c830): C16's routed database through the chip ECO
+  again, which now puts a buf_8 beside any register clock pin that a pad
+  cell drives with over 0.2 ns of slew at slow. Only the divider's pin
+  qualified (0.258 ns); otherwise the ECO made C16's changes again (18 cells
+  sized up, 6 hold buffers; 56 nets routed again against C16's 54), and the
+  flow reads +0.139 ns and hold +0.068 ns (C16: +0.134 / +0.068).
+
+Sign-off run S25 (C18 with T15's views and GDS, ``--record``)::
+
+    PASS  slack        36 of 36 items passed, 179 s
+    PASS  clocks       31 of 31 items passed, 228 s
+    OPEN  routing      5 of 6 items passed, 765 s
+    PASS  lvs          24 of 24 items passed, 1241 s
+    PASS  drc          3 of 3 items passed, 1749 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... setup_slack_ns=0.019555 hold_slack_ns=0.067857 ...
+    SIGNOFF OPEN fce_top (not signed off): 29 passed; open: routing
+
+The one open check is the locked limit's count of the bond pads' TopMetal2
+ports (fce_top:routing). Own checks on T15 and C18 (make targets' scripts,
+run by hand): flat timing setup +0.082 ns and hold +0.028 ns; core_clk
+insertion 4.509 ns at slow; chip-wide core_clk skew 1.288 ns (0.665 ns at
+fast) against 0.8; receive insertion 1.192 and 1.187 ns, capture spread
+0.113 and 0.212 ns, transmit pad-time spread 0.603 and 0.620 ns at slow;
+tile utilization 57.48%, chip 51.24%; channels 45.36 um; all 12 chip chains
+flush; summed IR drop 1.110% (VDD) and 1.099% (VSS) from S19 and S25.

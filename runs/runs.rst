@@ -81,6 +81,9 @@ record, where it has one, is the file of the same name.
    S23    fce_top      af0e1ba   signoff   stopped    n/a       n/a        n/a    n/a           C14 again, killed, then stopped
    C16    fce_top      21295b7   final     +0.134     0.000     +0.068     0      n/a           From synthesis on T15's views
    S24    fce_top      21295b7   signoff   +0.014     n/a       +0.068     0      n/a           Divider clock slew 160 ps, C16.rst
+   C17    fce_top      none      eco       -0.156     -0.54     +0.025     0      n/a           Divider barred from pad net, dropped
+   C18    fce_top      c21c830   final     +0.139     0.000     +0.068     0      n/a           C16 with pad clock buffer in ECO
+   S25    fce_top      c21c830   signoff   +0.020     n/a       +0.068     0      n/a           SIGNOFF OPEN, routing only
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
