@@ -20,6 +20,9 @@ export TOP_CTS_FLAGS          = -sink_clustering_enable -sink_clustering_size 8 
                                 -distance_between_buffers 200 \
                                 -repair_clock_nets -apply_ndr none
 export TOP_TRUNK_STEP         = 300
+# A register subtree whose registers all come this much (ns, slow) after
+# the target moves to an earlier tap (post_cts.tcl).
+export TOP_LATE_MARGIN        = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS          = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl

@@ -318,6 +318,226 @@ dict for {gate sinks} $gate_sinks {
 }
 
 # -----------------------------------------------------------------------------
+# Late subtrees
+# -----------------------------------------------------------------------------
+
+# The tree builder spans one tree over the register branch's sinks, from the
+# receive lanes' synchronizers at the west edge to the transmit FIFO's at the
+# east, and the leaves that lie far out get long wires that the split below
+# the tree and repair buffer again. In run C18 those registers came 0.5 to
+# 0.9 ns after the others (u_rx1 at 4.997 ns against a mean of 4.062 ns,
+# slow), which alone put the chip-wide core_clk skew at 1.288 ns. Each
+# buffer whose registers all arrive more than TOP_LATE_MARGIN after the
+# target moves to an earlier tap of the same tree: the ungated one for the
+# register branch, the gate's own below a clock gate. Subtrees holding a
+# clock gate, an inverter or a tile stay.
+
+# The register clock pins below a net, or an empty list when a clock gate,
+# inverter or tile lies below it; nets is filled with the nets passed.
+proc top_subtree_registers {net nets_var} {
+  upvar 1 $nets_var nets
+  set pins {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set front [lassign $front net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      # The tree builder's dummy loads are inverters with no output net.
+      if {[string match sg13g2_inv_* $name] && [[$inst findITerm Y] getNet] eq "NULL"} {
+        continue
+      }
+      if {[$master isBlock] || [string match *lgcp* $name] || [string match sg13g2_inv_* $name]} {
+        return {}
+      }
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [list $inst CLK rise]
+      } elseif {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend front $output
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Buffers below a tree's root net, parents before their children
+proc top_tree_buffers {root} {
+  set buffers {}
+  set front [list $root]
+  while {[llength $front] > 0} {
+    set front [lassign $front net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      # The hand-placed trunk is passed through but never moved.
+      if {![$inst isDoNotTouch]} {
+        lappend buffers $inst
+      }
+      lappend front $output
+    }
+  }
+  return $buffers
+}
+
+# Whether a net already feeds a buffer of the moves below: one to a tap,
+# so that the moved wires do not pile up on one driver.
+proc top_feeds_early {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_early_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Moves a late subtree's root R to an earlier tap through a buffer of its
+# own placed at the tap's driver, so that the long wire to R hangs on that
+# buffer and not on the tap: in a first try without it (run C19), the wire
+# that each move added to its tap made that tap's other registers up to
+# 0.5 ns later. Each pass places the buffer at the tap whose arrival, with
+# wire at 0.2 ps/um from the tap to R and the delay measured in the last
+# pass, brings R's registers to the target; the best pass stays, or none if
+# no pass improves on where R was.
+proc top_retap_early {label root_inst sinks target taps} {
+  set block [ord::get_db_block]
+  set ::late_group $sinks
+  set measure {top_mean [top_sink_arrivals $::late_group max 0]}
+  set pin [$root_inst findITerm A]
+  set feed [$pin getNet]
+  lassign [$root_inst getLocation] x y
+  set start [uplevel #0 $measure]
+
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set name "clock_early_[$root_inst getName]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm A] connect $feed
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set value [uplevel #0 $measure]
+  set tap [top_tap_of $taps $feed]
+  if {$tap eq ""} {
+    set tap [list $feed 0.0 $x $y]
+  }
+
+  set kept [list [expr {abs($start - $target)}] "" $start]
+  foreach pass {1 2 3} {
+    lassign $tap tap_net arrival tap_x tap_y
+    set offset [expr {$value - $arrival - 0.0002 * [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]}]
+    set best ""
+    foreach candidate $taps {
+      lassign $candidate tap_net arrival tap_x tap_y
+      if {$tap_net ne [[$buffer findITerm A] getNet] && ([llength [$tap_net getITerms]] > 8 || [top_feeds_early $tap_net])} {
+        continue
+      }
+      set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+      set cost [expr {abs($arrival + $offset + 0.0002 * $distance - $target)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $candidate]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    set tap [lindex $best 1]
+    lassign $tap tap_net arrival tap_x tap_y
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap_net
+    $buffer setLocation $tap_x $tap_y
+    estimate_parasitics -placement
+    set value [uplevel #0 $measure]
+    if {abs($value - $target) < [lindex $kept 0]} {
+      set kept [list [expr {abs($value - $target)}] $tap $value]
+    }
+    if {abs($value - $target) < 0.05} {
+      break
+    }
+  }
+
+  lassign $kept cost tap value
+  if {$tap eq ""} {
+    $pin disconnect
+    $pin connect $feed
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    utl::info FLW 1017 [format "%s: %.3f ns against %.3f ns (slow), left where it was" $label $start $target]
+    return
+  }
+  lassign $tap tap_net arrival tap_x tap_y
+  if {[[$buffer findITerm A] getNet] ne $tap_net} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap_net
+    $buffer setLocation $tap_x $tap_y
+    estimate_parasitics -placement
+    set value [uplevel #0 $measure]
+  }
+  utl::info FLW 1013 [format "%s: %.3f ns to %.3f ns against %.3f ns (slow), on %s through %s" \
+    $label $start $value $target [$tap_net getName] $name]
+}
+
+# Parents come first. In the ungated tree a buffer below one already moved
+# is judged again with the arrivals that the move gave (run C20 left u_rx1's
+# five registers 0.5 ns late in a group of sixteen whose mean had moved).
+# Below a clock gate it moves with its parent: judged again there, in run
+# C21, one gate's subtrees moved one after another onto the gate's weak
+# output and left the rest of its registers up to 5.475 ns against a
+# target of 4.622 ns.
+proc top_retap_late {label root target margin rejudge} {
+  top_update
+  set moved {}
+  foreach inst [top_tree_buffers $root] {
+    set parent [top_driver [[$inst findITerm A] getNet]]
+    if {!$rejudge && $parent ne "NULL" && [[$parent getInst] getName] in $moved} {
+      lappend moved [$inst getName]
+      continue
+    }
+    set nets {}
+    set sinks [top_subtree_registers [[$inst findITerm X] getNet] nets]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set arrivals [top_sink_arrivals $sinks max 0]
+    if {[llength $arrivals] == 0 || [tcl::mathfunc::min {*}$arrivals] <= $target + $margin} {
+      continue
+    }
+    set open_taps {}
+    foreach tap [top_taps $root] {
+      if {[lindex $tap 0] ni $nets} {
+        lappend open_taps $tap
+      }
+    }
+    lappend moved [$inst getName]
+    top_retap_early "$label [$inst getName] ([llength $sinks] registers)" $inst $sinks $target $open_taps
+  }
+}
+
+set margin $::env(TOP_LATE_MARGIN)
+top_retap_late "late subtree" $core_root $target $margin 1
+foreach gate [dict keys $gate_sinks] {
+  top_retap_late "late subtree of $gate" [[[$block findInst $gate] findITerm GCLK] getNet] $target $margin 0
+}
+
+# -----------------------------------------------------------------------------
 # Forwarded transmit clock
 # -----------------------------------------------------------------------------
 
