@@ -118,6 +118,143 @@ foreach pin [all_registers -clock_pins] {
 puts "ECO: $eco_pad_clocks clock pins fed from a pad buffered"
 
 # -----------------------------------------------------------------------------
+# Tile clock pins
+# -----------------------------------------------------------------------------
+
+# The four branches of the H are drawn alike, but the router lays their
+# 930 um wires differently: in chip run C22 the tile clock pins came 2.328
+# to 2.436 ns after the pad at slow, and with the tile's own spread of
+# 0.73 ns that put the chip-wide core_clk skew at 0.837 ns against 0.8.
+# Each tile pin is measured at slow with no buffer after its leaf, with a
+# buf_16 and with a buf_8 there (buf_4 left its slew over 0.15 ns), and the
+# choice of the four that gives the smallest spread is kept; a buffer adds
+# 0.1 to 0.12 ns, so only the four together bring the pins closer. A first
+# try that buffered each early pin in turn toward the latest one (run C23)
+# left 0.081 ns of spread; the best choice gave 0.061 ns (run C24), both
+# with the capacitance scaled as sign-off scales it.
+source $::env(TOP_CLOCK_REPORT)
+
+proc eco_tile_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_leaf_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend pins [list $inst $iterm]
+      }
+    }
+  }
+  if {[llength $pins] != 4} {
+    error "ECO: [llength $pins] tile clock pins on the leaves of the H, not 4"
+  }
+  return $pins
+}
+
+proc eco_sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc eco_pin_arrival {iterm min_max} {
+  top_update
+  set arrival [top_arrival [eco_sta_pin $iterm] $min_max rise]
+  if {$arrival eq ""} {
+    error "ECO: no clock arrival at [[$iterm getInst] getName]"
+  }
+  return $arrival
+}
+
+# A buffer of the given master between the leaf and the tile pin, or none
+# for an empty master; returns the buffer or NULL.
+proc eco_tile_clock_buffer {leaf iterm master name} {
+  set block [ord::get_db_block]
+  set feed [[$leaf findITerm X] getNet]
+  if {$master eq ""} {
+    return NULL
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  lassign [$leaf getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc eco_tile_clock_unbuffer {leaf iterm buffer} {
+  set net [[$buffer findITerm X] getNet]
+  $iterm disconnect
+  $iterm connect [[$leaf findITerm X] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+set tile_clock_pins [eco_tile_clock_pins]
+set tile_clock_masters {"" sg13g2_buf_16 sg13g2_buf_8}
+set options {}
+foreach entry $tile_clock_pins {
+  lassign $entry leaf iterm
+  set tile [[$iterm getInst] getName]
+  set figures {}
+  foreach master $tile_clock_masters {
+    set buffer [eco_tile_clock_buffer $leaf $iterm $master eco_tile_clock_$tile]
+    set value [eco_pin_arrival $iterm max]
+    set slew [get_property [eco_sta_pin $iterm] slew_max]
+    puts [format "ECO: %s clock pin with %s: %.3f ns, slew %.3f ns (slow)" $tile \
+      [expr {$master eq "" ? "no buffer" : $master}] $value $slew]
+    if {$buffer ne "NULL"} {
+      eco_tile_clock_unbuffer $leaf $iterm $buffer
+    }
+    lappend figures [expr {$slew <= 0.150 ? $value : ""}]
+  }
+  lappend options $figures
+}
+set best ""
+set count [llength $tile_clock_masters]
+for {set code 0} {$code < $count ** 4} {incr code} {
+  set choice {}
+  set values {}
+  set buffers 0
+  for {set pin 0} {$pin < 4} {incr pin} {
+    set index [expr {($code / ($count ** $pin)) % $count}]
+    lappend choice $index
+    lappend values [lindex $options $pin $index]
+    incr buffers [expr {$index > 0}]
+  }
+  if {"" in $values} {
+    continue
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  if {$best eq "" || $spread < [lindex $best 0] - 0.001 || \
+      (abs($spread - [lindex $best 0]) <= 0.001 && $buffers < [lindex $best 2])} {
+    set best [list $spread $choice $buffers]
+  }
+}
+lassign $best spread choice buffers
+puts [format "ECO: tile clock pins %s ns at slow, spread %.3f ns; best choice spread %.3f ns with %d buffers" \
+  [join [lmap figures $options {format %.3f [lindex $figures 0]}] " "] \
+  [expr {[tcl::mathfunc::max {*}[lmap figures $options {lindex $figures 0}]] - [tcl::mathfunc::min {*}[lmap figures $options {lindex $figures 0}]]}] \
+  $spread $buffers]
+foreach entry $tile_clock_pins index $choice {
+  lassign $entry leaf iterm
+  if {$index > 0} {
+    set tile [[$iterm getInst] getName]
+    set master [lindex $tile_clock_masters $index]
+    eco_tile_clock_buffer $leaf $iterm $master eco_tile_clock_$tile
+    puts "ECO: $master between [$leaf getName] and $tile"
+  }
+}
+set arrivals [lmap entry $tile_clock_pins {eco_pin_arrival [lindex $entry 1] max}]
+puts [format "ECO: tile clock pins after %s ns at slow, spread %.3f ns" \
+  [join [lmap value $arrivals {format %.3f $value}] " "] \
+  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+
+# -----------------------------------------------------------------------------
 # Setup: sizing in place
 # -----------------------------------------------------------------------------
 
