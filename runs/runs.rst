@@ -84,6 +84,14 @@ record, where it has one, is the file of the same name.
    C17    fce_top      none      eco       -0.156     -0.54     +0.025     0      n/a           Divider barred from pad net, dropped
    C18    fce_top      c21c830   final     +0.139     0.000     +0.068     0      n/a           C16 with pad clock buffer in ECO
    S25    fce_top      c21c830   signoff   +0.020     n/a       +0.068     0      n/a           SIGNOFF OPEN, routing only
+   C19    fce_top      none      cts       -1.781     -191.8    +0.108     n/a    n/a           Late subtrees moved bare, C19.rst
+   C20    fce_top      none      grt       -1.285     -71.29    +0.120     n/a    n/a           Own buffer a move, u_rx1 left late
+   C21    fce_top      none      cts       -1.424     -148.8    +0.194     n/a    n/a           Judged again below gates, stopped
+   C22    fce_top      513697b   final     +0.200     0.000     +0.059     0      n/a           Late subtrees to earlier taps
+   S26    fce_top      513697b   signoff   +0.097     n/a       +0.051     0      n/a           SIGNOFF OPEN, routing only
+   C23    fce_top      none      eco       n/a        n/a       n/a        n/a    n/a           Tile pins buffered in turn, stopped
+   C24    fce_top      8216b56   final     +0.170     0.000     +0.059     0      n/a           Tile clock pins balanced in ECO
+   S27    fce_top      8216b56   signoff   +0.077     n/a       +0.051     0      n/a           SIGNOFF OPEN, routing only
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired

@@ -15,17 +15,17 @@ fce_tile,timed_endpoints,12878
 fce_tile,wire_length_um,1.85233e+06
 fce_top,bench_sample_cycles,27
 fce_top,bench_sample_latency,33
-fce_top,cell_area_um2,353764
+fce_top,cell_area_um2,363076
 fce_top,core_area_um2,1.1471e+07
 fce_top,die_area_um2,1.69168e+07
 fce_top,excepted_endpoints,1556
 fce_top,exceptions,32
-fce_top,hold_slack_ns,0.067857
+fce_top,hold_slack_ns,0.051149
 fce_top,max_delays_ns,7
 fce_top,multicycles,3
 fce_top,period_ns,7.142
-fce_top,power_mw,134.767
-fce_top,setup_slack_ns,0.019555
+fce_top,power_mw,135.345
+fce_top,setup_slack_ns,0.076549
 fce_top,synth_cells,11636
 fce_top,timed_endpoints,11667
-fce_top,wire_length_um,3.39426e+06
+fce_top,wire_length_um,3.45515e+06
