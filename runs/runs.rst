@@ -92,6 +92,10 @@ record, where it has one, is the file of the same name.
    C23    fce_top      none      eco       n/a        n/a       n/a        n/a    n/a           Tile pins buffered in turn, stopped
    C24    fce_top      8216b56   final     +0.170     0.000     +0.059     0      n/a           Tile clock pins balanced in ECO
    S27    fce_top      8216b56   signoff   +0.077     n/a       +0.051     0      n/a           SIGNOFF OPEN, routing only
+   T16    fce_tile     7b56878   eco       +0.068     0.000     +0.059     0      764,841       Clean make signoff, equals T15
+   C25    fce_top      8216b56   final     +0.170     0.000     +0.059     0      n/a           Clean make signoff, equals C24
+   S28    fce_tile     8216b56   signoff   +0.068     n/a       +0.059     0      764,841       Clean make signoff, SIGNOFF PASS
+   S29    fce_top      8216b56   signoff   +0.077     n/a       +0.051     0      n/a           Clean make signoff, routing only open
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
