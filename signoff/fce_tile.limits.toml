@@ -28,3 +28,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_sample_cycles"
 max = 28
+
+# Outline at the specification's 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1500000

@@ -131,8 +131,9 @@ load_ff = 8000
 [limits]
 ir_drop_pct = 1.5
 
+# The chip's signal ports are its bond pads, drawn on TopMetal2
 [routing]
-top_layer = "Metal5"
+top_layer = "TopMetal2"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -141,3 +142,8 @@ density = true
 [[goal]]
 figure = "bench_sample_cycles"
 max = 28
+
+# Outline at the specification's 50% utilization, with four tiles at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 18500000
