@@ -770,33 +770,83 @@ shift simulation through every chain of the final netlists and a four-state
 simulation in which no control output is unknown after reset are the
 project's own checks beside it.
 
+One long run, ``k_saturation``, stands outside Table 12 and outside
+continuous integration, because k reaches its limit only 65,536 samples
+(13.1 ms) after a swap. It loads one tap in each tile, swaps once and sends a
+constant input word for 65,900 samples, so that every output follows the
+gains alone. The outputs are checked against the model at the start of the
+ramp, in its middle and from 300 samples before the limit to 360 samples
+after it, where they must hold still. At the commit that added it the run
+passed with 65,902 output words placed. It simulates 13.26 ms, or 1.86
+million core cycles, in 10.0 s with Verilator 5.046 on one thread (1.32 ms
+of simulated time a second), against 5.8 s for all twelve runs of Table 12.
+It is started with ``tb/long_runs.sh``, which builds the bench through the
+sign-off bench check and passes only on a final ``BENCH PASS``. With k made
+to wrap instead of saturating, by hand in a scratch copy of the RTL, the run
+fails at the first sample past the limit.
+
 11.3 Mutants and coverage
 -------------------------
 
 Sign-off draws 30 mutants of the RTL at each level and runs the testbench on
-each. At the chip level 26 of 30 are killed, and at the tile level 28 of 30.
-Line and branch coverage over all runs is 99.5% and 99.1% at the chip level
-and 98.8% and 98.0% at the tile level. Table 13 lists the survivors, none of
-which a legal input reaches. The partial saturation and the saturation of k
-at 65,535 samples (13 ms) are the branches left uncovered.
+each. At the chip level 26 of 30 are killed (run S27), and at the tile level
+28 of 30 (run S19). Line and branch coverage over all runs is 99.5% and 99.1%
+at the chip level and 98.8% and 98.0% at the tile level. The branches left
+uncovered are the saturation of k, which only the long run reaches, and the
+saturation of the tile partial, which no page reaches.
+
+Table 13 lists the survivors. Their reasons come from the RTL, examined for
+the inputs that come nearest to each: rst_n at its minimum length while the
+loader or an SPI transfer is active, SPI transfers that start as rst_n is
+released, lane 1 words at the legal rate with 80 ns of skew either way, a
+reset in test mode with core_clk stopped, and loads that differ between
+tiles. No legal input reaches any of them. All four tiles take their index
+from the aligner, so no input can give them different indices. Table 12
+covers some of these inputs in simulation (rst_n swept over receive and
+transmit words with an SPI write as it ends, 80 ns of skew). A stopped
+core_clk was not simulated, because the bench keeps core_clk running.
 
 .. table:: Table 13. Surviving mutants
 
    =======  ============================================  ===================================================
    Level    Mutation                                      Reason no legal input shows it
    =======  ============================================  ===================================================
-   chip     Tile append and clear registers lose reset    Their only source, the loader, is held by the same
-                                                          core reset and is idle when the tile leaves it
-   chip     Aligner write slot with searching stuck       Needs two lane 1 words within 15 core cycles, more
-                                                          than twice the legal word rate
-   chip     Receive clock gate test enable stuck          The hold register is rewritten only after the
-                                                          entry has been popped at legal word rates
-   chip     SPI request synchronizer loses reset          Shows only with SPI transfers while core_clk is
-                                                          stopped, which the 100 ns write rule excludes
-   tile     Partial saturation threshold lowered          The largest legal partial is 6,815,744, below both
-                                                          thresholds
-   tile     Partial index bit 8 stuck in every tile       The combiner compares the tiles with each other,
-                                                          and every index combines at legal rates
+   chip     Tile append (u_tile2) and clear (u_tile1)     Without its reset the register loads the loader's
+            registers lose their reset                    output, which the same core reset clears, on the
+                                                          first core_clk edge of the reset, and the release
+                                                          takes two edges. A request kept through a test
+                                                          mode reset with core_clk stopped names page 0,
+                                                          the active page after a reset, so the tile refuses
+                                                          it and the idle loader ignores the answer
+   chip     Aligner lane 1 write slot with searching      Differs only for a lane 1 word that arrives in the
+            stuck at 1                                    cycle of a tick. A tick follows the later lane's
+                                                          word by one cycle, and a lane 0 word more than 14
+                                                          cycles after lane 1's is a slip, so this would be
+                                                          the second lane 1 word within 15 core cycles
+                                                          (107 ns) against 28 (200 ns) at the pin rate
+   chip     Test enable stuck at 1 on the clock gate of   The entry then follows the lane's hold register,
+            aligner lane 1, entry 0                       which takes the next word about 25 core cycles
+                                                          after the word in the entry arrived. While paired
+                                                          an entry is popped within 15 cycles of its word,
+                                                          and a lane reset, which clears the hold register,
+                                                          restarts pairing and discards the entry
+   chip     Second stage of the SPI request synchronizer  The stage loads the first stage, which the reset
+            loses its reset                               clears, on the first core_clk edge of rst_n, and
+                                                          rst_n spans at least 35 edges. A difference needs
+                                                          core_clk stopped through the reset, outside the
+                                                          func mode, and an SPI read in flight when it
+                                                          starts again. The stray request itself is a
+                                                          read of ID, because the hold register is cleared
+   tile     Partial saturation threshold lowered to       A product is at most 2^27 in magnitude, so a link
+            0x7FFF7F                                      fed by all 52 taps of a page gives at most
+                                                          6,815,744, below both thresholds, and no lane
+                                                          accumulator wraps (26 x 2^27 < 2^32)
+   tile     Partial index bit 8 stuck at 0 in every tile  The tiles agree with each other, and a word is
+                                                          lost only when two successive combined indices
+                                                          differ in bit 8 alone. That needs 255 successive
+                                                          samples lost to overrun, and so receive words
+                                                          above the pin rate for as long, since a sample
+                                                          takes at most 27 of its 28 core cycles
    =======  ============================================  ===================================================
 
 11.4 RTL freeze

@@ -6,7 +6,7 @@
 
 module fce_tb;
 
-  localparam int SLOTS      = 16384;
+  localparam int SLOTS      = 131072;
   localparam int PROG_WORDS = 65536;
   localparam int MAX_ERRORS = 40;
 
@@ -39,6 +39,7 @@ module fce_tb;
   localparam int OP_ALIGN_TX    = 8'h18;
   localparam int OP_TEST_MODE   = 8'h19;
   localparam int OP_RX_STOP     = 8'h1A;
+  localparam int OP_FILL        = 8'h1B;
 
   localparam int MATCH_LATENCY = 0;
   localparam int MATCH_SEARCH  = 1;
@@ -884,6 +885,10 @@ module fce_tb;
         OP_TX_LOW:     check_tx_low(a * 0.001, b * 0.001);
         OP_SPI_EARLY:  spi_early_release = a[0];
         OP_DRAIN:      drain(a);
+        OP_FILL: begin
+          // slots a + 1 to b - 1 repeat the stimulus of slot a
+          for (int slot = a + 1; slot < b && slot < SLOTS; slot++) stimulus[slot] = stimulus[a];
+        end
         default: begin
           $display("BENCH FAIL unknown program operation %0h", operation);
           $finish;
