@@ -8,7 +8,7 @@ export TMPDIR ?= /tmp
 BUILD      := build
 SIGNOFF    := signoff
 
-.PHONY: help model-test bench early xcheck ci signoff clean
+.PHONY: help model-test bench early xcheck long-runs ci signoff clean
 
 help:
 	@echo "model-test   reference model unit checks"
@@ -18,9 +18,12 @@ help:
 	@echo "tile-abstract tile LEF and Liberty views, one corner a session"
 	@echo "early        signoff --early at both levels on the placed databases"
 	@echo "xcheck       four-state reset check of the chip RTL"
+	@echo "long-runs    testbench runs too long for CI (k saturation)"
 	@echo "targets      specification targets outside signoff, on the final databases"
 	@echo "ci           the continuous integration checks"
 	@echo "signoff      both levels to GDS, the signoff command and the own checks"
+	@echo "handoff      GDS, netlists, parasitics, SDC and abstracts for the package team"
+	@echo "lane-timing  lane, SPI and scan timing at the pins, both corners"
 
 # ----------------------------------------------------------------------------
 # Flow fragments
@@ -29,6 +32,8 @@ help:
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 -include scripts/targets/targets.mk
+-include scripts/handoff/handoff.mk
+-include scripts/lane_timing/lane_timing.mk
 
 # ----------------------------------------------------------------------------
 # Function
@@ -43,6 +48,9 @@ bench:
 
 xcheck:
 	scripts/xcheck/xcheck.sh
+
+long-runs:
+	tb/long_runs.sh --out $(BUILD)/long_runs
 
 # ----------------------------------------------------------------------------
 # Early constraint checks on the placed databases
@@ -81,6 +89,7 @@ signoff:
 	    --out $(BUILD)/checks/scan_flush_top $(BUILD)/top/results/ihp-sg13g2/fce_top/base/6_final.v \
 	    $(BUILD)/tile/results/ihp-sg13g2/fce_tile/base/6_final.v || failed=1; \
 	scripts/xcheck/xcheck.sh --out $(BUILD)/checks/xcheck || failed=1; \
+	tb/long_runs.sh --out $(BUILD)/checks/long_runs || failed=1; \
 	exit $$failed
 
 clean:
