@@ -256,3 +256,91 @@ band, and found the faults below.
        the east edges.
      - Floorplan check in CI (keep-outs); placement report of DOUT distances
 
+
+5 Outline Review
+================
+
+The tile core was sized from synthesis with 11% of growth, and the routed tile
+T15 ended at 57.48% utilization. The new outline sizes the tile core from the
+growth that T15 showed up to routing (27.4%), which gives a core of 980.64 x
+1,470.42 um and a die of 1,000.80 x 1,493.10 um, and the chip core from the
+growth that C25 showed (63%), which gives a core of 3,568.32 um and a die of
+4,295 um (Petzite-FCE Design Specification, section 10.3). Before the first
+chip run on it, the outline was reviewed with only the requirements, the
+specification and the floorplan scripts. The review computed the pin and pad
+counts, the channels, the core_clk H to each tile pin, the power grid over
+the new core with the grid generator, and the IR share with a resistor mesh of
+the chip grid. Table 4 gives its findings.
+
+.. list-table:: Table 4. Findings of the outline review
+   :header-rows: 1
+   :widths: 6 40 10 30 14
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The tile die is 1,494,294 um2 against the goal of 1,500,000 um2. With
+       1,201 um2 more logic and scan area, the sizing gives a die of
+       1,500,233 um2 and writes it without complaint.
+     - Moderate
+     - The tile sizing reads the goal from the locked limits, gives up to
+       eight sites of core width when rounding crosses it, and fails beyond.
+     - Tile floorplan script, shown failing at 40% growth; run T18
+   * - O2
+     - The chip die of 4,295 um is one 30.24 um core step from a die of
+       4,325 um (18,705,625 um2) over its goal of 18,500,000 um2.
+     - Minor
+     - The chip sizing reads the goal too, gives up one core step when the
+       nearest step fails it, and fails beyond.
+     - Chip floorplan script; run C26
+   * - O3
+     - On the new core the tile grid has 17 VSS but 16 VDD stripes, and the
+       east 49.3 um of the core, where the port registers sit, has no VDD
+       stripe.
+     - Minor
+     - The stripe offset is derived from the core width so that the pairs are
+       centred (5.22 um here). The grid generator then gives 17 stripes of
+       each net, 4.1 um from both core edges.
+     - Run T18; sign-off power grid and IR
+   * - O4
+     - The chip-wide core_clk skew is the tile's register spread plus the
+       spread of the four tile pins, 0.73 + 0.06 ns in C25 against 0.8 ns. A
+       rebuilt tile whose spread exceeds 0.739 ns fails it, and a spread that
+       grows with the 4% larger tile gives about 0.82 ns.
+     - Major
+     - The tile's tree moves late subtrees, clock gates among them, to earlier
+       taps through buffers of their own, and caps the late clocks of the
+       setup repair at 0.3 ns after the median register clock. The spread is
+       read on the tile before the chip run.
+     - Runs T18 and C26, flat timing
+   * - O5
+     - core_clk insertion grows with the trunk (3,357 to 3,538 um) and the
+       arms (932 to 960 um) by about 0.05 to 0.07 ns, to about 4.6 ns against
+       6.0 ns. No fault.
+     - None
+     - None needed.
+     - Run C26, flat timing
+   * - O6
+     - The top's IR share grows by 0.3% to 2.6% of itself on the larger die,
+       to about 1.12% against 1.5%. No fault.
+     - None
+     - None needed.
+     - Run C26, IR check
+   * - O7
+     - A tile abstract with the new size but the old pins, used for a chip
+       run, puts the west H leaves inside the tiles and misses each clock pin
+       by 28.56 um.
+     - Major
+     - The chip runs only on the abstract of the routed tile on the new
+       outline.
+     - Run C26
+   * - O8
+     - The specification still derives the old outline, and its pad table
+       gives 42 slots an edge where its text gives 43.
+     - Minor
+     - Sections 8.2, 8.3 and 10.3 give the new outline, 45 slots an edge and
+       the runs that made them.
+     - Specification, sections 8.2, 8.3 and 10.3

@@ -433,8 +433,8 @@ OpenROAD reports. The target is 53% in the tile and 50% at the top.
 8.2 Tile
 --------
 
-The tile is an upright rectangle of 1.5:1 with a core of about 934 x 1401 um
-(section 10.3). All macros sit against the outer long edge. Table 8 gives the
+The tile is an upright rectangle of 1.5:1 with a core of 980.64 x 1,470.42 um
+and a die of 1,000.80 x 1,493.10 um (section 10.3). All macros sit against the outer long edge. Table 8 gives the
 stack from south to north.
 
 .. table:: Table 8. Tile macro stack, south to north
@@ -456,7 +456,7 @@ meet at the interface pins without crossing a macro. Coefficient RAM 1 and
 bank 0 stand back to back as a wall across the tile. Every SRAM closes both
 vertical signal layers (Metal2 below its pins, Metal4 under its own supply
 pins), so every net between the lanes and the banks passes the channel of
-about 150 um beside the wall, which holds no cells. These are the bank reads
+about 186 um beside the wall, which holds no cells. These are the bank reads
 of both lanes, the write path and the bank addresses, about 110 nets of the
 RTL and about 220 after synthesis and the clock tree (run T11). Each of them
 gets buffers at the east end of the bank band, at most eight loads each,
@@ -487,8 +487,8 @@ strip beside its pads, the transmit logic in an east strip, and the SPI logic
 at the north end of the band.
 
 The die is set by the utilization target and not by the pads. The core is
-about 3,390 um square and the die about 4,110 um (section 10.3). Each edge then
-has room for 43 pads of 80 um between the corner cells, 172 in all, against 57
+3,568.32 um square and the die 4,295 um (section 10.3). Each edge then
+has room for 45 pads of 80 um between the corner cells, 180 in all, against 57
 signal pads and about 24 supply pads, and the ring is completed with I/O
 fillers. The die is therefore not pad-limited. That target cannot be met with
 these macros and stands as not met. Table 9 gives the pads of each edge.
@@ -498,10 +498,10 @@ these macros and stands as not met. Table 9 gives the pads of each edge.
    ======  =============================================  ======  ======  =====
    Edge    Signal pads                                    Signal  Supply  Slots
    ======  =============================================  ======  ======  =====
-   West    core_clk (southmost slot), receive lanes 0, 1  13      6       42
-   South   rst_n, next to the south-west corner           1       6       42
-   East    tx_ref, transmit lanes 0, 1                    13      6       42
-   North   SPI, scan_en, test_mode, scan_in, scan_out     30      6       42
+   West    core_clk (southmost slot), receive lanes 0, 1  13      6       45
+   South   rst_n, next to the south-west corner           1       6       45
+   East    tx_ref, transmit lanes 0, 1                    13      6       45
+   North   SPI, scan_en, test_mode, scan_in, scan_out     30      6       45
    ======  =============================================  ======  ======  =====
 
 Every pad is an ``sg13g2_IOPad*`` cell, and outputs use the 30 mA pad. The
@@ -660,9 +660,45 @@ areas, and the first synthesis replaces them.
 
 The IHP pad ring needs more than the 220 um allowed above: 70 um of seal ring
 offset, a 70 um bond pad and the 180 um pad cell, 320 um from die edge to pad
-inner edge, plus the core ring. The tiles as synthesized (962 by 1,436 um)
-and 50% utilization give a core of 3,386.88 um square and a die of 4,113 um,
-with 43 pad slots an edge (172 in all) for 81 pads.
+inner edge, plus the core ring.
+
+The outline is sized from routed cell areas, not from synthesis. The first
+tile core allowed 11% of growth over the scan netlist, which placement alone
+used, and the routed tile T15 ended at 57.48%. Table 12 gives where its cells
+grew. The tile core now allows the 27.4% that T15 grew from the scan netlist
+(370,090 um2 without synthesis buffers) to routing, so 471,347 um2 of cells
+and 293,512 um2 of macros give 53% in a core of 980.64 x 1,470.42 um. With
+the margins of 10.08 um and 11.34 um the die is 1,000.80 x 1,493.10 um, or
+1,494,294 um2 against a goal of 1,500,000 um2. The channel beside the banks
+is then about 268 um and beside coefficient RAM 1 about 186 um. The chip core
+allows the 63% that the top's cells grew in run C25 (222,704 to 363,076 um2),
+which with four tiles gives a core of 3,568.32 um square at 49.8% and a die
+of 4,295 um (18,447,025 um2 against a goal of 18,500,000 um2), with 45 pad
+slots an edge (180 in all) for 81 pads.
+
+.. table:: Table 12. Growth of the tile's cells from the scan netlist to routing (run T15)
+
+   ==============================================  ==========  =========
+   Class                                           Area (um2)  Cells
+   ==============================================  ==========  =========
+   Scan netlist without synthesis buffers           370,090
+   Logic at the floorplan, after the scan swap      387,948     27,092
+   Placement repair buffers                          31,260      3,016
+   Clock tree buffers                                39,285      1,010
+   Hold buffers                                       4,703        288
+   Wall crossing buffers of signal nets               4,971        241
+   Port buffers                                         945        130
+   ECO buffers and clones                               525         30
+   Sizing of the logic and taps                       1,692
+   Routed cells                                     471,329     32,003
+   ==============================================  ==========  =========
+
+The clock tree is the largest share. It takes a buf_16 for every branch, and
+smaller leaf buffers would save up to about 15,000 um2 at the cost of the
+tree's skew, which the chip-wide target needs. Of the 288 hold buffers, 89
+(about 1,450 um2) feed SRAM inputs, so removing those that the early SRAM
+clocks cause would move the utilization by at most 0.1 point. Neither was
+changed.
 
 10.4 Pairing window and lane skew
 ---------------------------------
@@ -710,9 +746,12 @@ about 0.7 us.
 10.7 Cell estimates
 -------------------
 
-The planning estimate is 17,000 cells (400,000 um2) for each tile and 13,000
-cells (230,000 um2) for the top, 81,000 cells in all. The first synthesis
-replaces it, and the outline is fixed from that synthesis at RTL freeze.
+With LANES = 2, the setting nearest the planning estimate, a tile is about
+24,800 logic cells (30,800 with buffers and ties, 370,000 um2 with scan) and
+the top about 11,600 (223,000 um2), about 110,800 cells in all (runs T1 and
+C2). The planning figures of 17,000 and 13,000 cells were estimates made
+before synthesis. The outline at RTL freeze allows at most 1,500,000 um2 for
+the tile die and 18,500,000 um2 for the chip die.
 
 11 Verification
 ===============
@@ -730,10 +769,10 @@ zeros and applying page swaps at their target index.
 The chip testbench drives the pins of ``fce_top`` with receive lanes, an SPI
 host and a transmit receiver, and checks every output word against the
 reference model. It is written from this specification and the interface
-specification, independently of the RTL. Table 12 lists its twelve runs. All
+specification, independently of the RTL. Table 13 lists its twelve runs. All
 of them passed at both levels at the commit that added this table.
 
-.. table:: Table 12. Testbench runs
+.. table:: Table 13. Testbench runs
 
    ============  ==========================================================
    Run           Content
@@ -770,7 +809,7 @@ shift simulation through every chain of the final netlists and a four-state
 simulation in which no control output is unknown after reset are the
 project's own checks beside it.
 
-One long run, ``k_saturation``, stands outside Table 12 and outside
+One long run, ``k_saturation``, stands outside Table 13 and outside
 continuous integration, because k reaches its limit only 65,536 samples
 (13.1 ms) after a swap. It loads one tap in each tile, swaps once and sends a
 constant input word for 65,900 samples, so that every output follows the
@@ -779,7 +818,7 @@ ramp, in its middle and from 300 samples before the limit to 360 samples
 after it, where they must hold still. At the commit that added it the run
 passed with 65,902 output words placed. It simulates 13.26 ms, or 1.86
 million core cycles, in 10.0 s with Verilator 5.046 on one thread (1.32 ms
-of simulated time a second), against 5.8 s for all twelve runs of Table 12.
+of simulated time a second), against 5.8 s for all twelve runs of Table 13.
 It is started with ``tb/long_runs.sh``, which builds the bench through the
 sign-off bench check and passes only on a final ``BENCH PASS``. With k made
 to wrap instead of saturating, by hand in a scratch copy of the RTL, the run
@@ -795,18 +834,18 @@ at the chip level and 98.8% and 98.0% at the tile level. The branches left
 uncovered are the saturation of k, which only the long run reaches, and the
 saturation of the tile partial, which no page reaches.
 
-Table 13 lists the survivors. Their reasons come from the RTL, examined for
+Table 14 lists the survivors. Their reasons come from the RTL, examined for
 the inputs that come nearest to each: rst_n at its minimum length while the
 loader or an SPI transfer is active, SPI transfers that start as rst_n is
 released, lane 1 words at the legal rate with 80 ns of skew either way, a
 reset in test mode with core_clk stopped, and loads that differ between
 tiles. No legal input reaches any of them. All four tiles take their index
-from the aligner, so no input can give them different indices. Table 12
+from the aligner, so no input can give them different indices. Table 13
 covers some of these inputs in simulation (rst_n swept over receive and
 transmit words with an SPI write as it ends, 80 ns of skew). A stopped
 core_clk was not simulated, because the bench keeps core_clk running.
 
-.. table:: Table 13. Surviving mutants
+.. table:: Table 14. Surviving mutants
 
    =======  ============================================  ===================================================
    Level    Mutation                                      Reason no legal input shows it

@@ -32,7 +32,7 @@ import floorplan as plan  # noqa: E402
 UTILIZATION_TOLERANCE = 0.02      # absolute, around the planned 53%
 CLOCK_PIN_TOLERANCE   = 2.0       # um from the lane logic's middle
 PORT_REGISTER_REACH   = 50.0      # um from an input pin to its register's D
-PIN_GROUPS = ["smp", "cfg", "core_clk", "part", "mon", "scan"]   # south to north
+PIN_GROUPS = ["chain", "smp", "cfg", "core_clk", "part", "mon", "scan"]   # south to north
 UNREGISTERED_INPUTS = {"core_clk", "rst_n", "scan_en", "test_mode"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER  = "TopMetal1"
@@ -91,15 +91,24 @@ def config_value(name):
 def check_utilization(report, block):
     core = block.getCoreArea()
     core_area = core.dx() * core.dy()
-    used = 0
+    cells = 0
+    macros = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if PHYSICAL_ONLY.match(master.getName()):
             continue
-        used += master.getWidth() * master.getHeight()
-    utilization = used / core_area
-    report.check(abs(utilization - plan.UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-                 f"{utilization:.3f} against {plan.UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
+        if master.isBlock():
+            macros += master.getWidth() * master.getHeight()
+        else:
+            cells += master.getWidth() * master.getHeight()
+    # The core is sized for the routed tile, so the placed cells are carried
+    # forward by the growth that routing added in the last routed tile.
+    placed = (cells + macros) / core_area
+    routed = (cells * (1 + plan.GROWTH_AFTER_PLACEMENT) + macros) / core_area
+    report.check(abs(routed - plan.UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+                 f"{routed:.3f} expected after routing ({placed:.3f} placed, "
+                 f"+{100 * plan.GROWTH_AFTER_PLACEMENT:.1f}% cells) against "
+                 f"{plan.UTILIZATION} +/- {UTILIZATION_TOLERANCE}")
 
 
 def macros_by_kind(block):
@@ -205,6 +214,8 @@ def check_pins(report, block):
 def pin_group(name):
     if name == "core_clk":
         return "core_clk"
+    if name == "scan_in[0]":
+        return "chain"
     if name.startswith(("scan_", "test_mode")):
         return "scan"
     prefix = name.split("_")[0]
@@ -243,8 +254,10 @@ def check_port_registers(report, block):
             continue
         net = term.getNet()
         found, pin_x, pin_y = term.getFirstPinLocation()
+        # A scan input's register is its chain's first flop, reached at SCD
+        data_pins = ("SCD",) if term.getName().startswith("scan_in") else ("D",)
         registers = [load for load in follow_buffers(net) if isinstance(load, odb.dbITerm)
-                     and load.getInst().getMaster().isSequential() and load.getMTerm().getName() == "D"]
+                     and load.getInst().getMaster().isSequential() and load.getMTerm().getName() in data_pins]
         if not registers:
             faults.append(f"{term.getName()} feeds no register")
         for load in registers:

@@ -112,3 +112,129 @@ proc scan_drop_idle_tie {net} {
     odb::dbNet_destroy $net
   }
 }
+
+# Scan inputs that a net reaches through buffers
+proc scan_loads {net} {
+  set found {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set front [lassign $front net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $iterm
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend front $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A chain stitched before the pins were placed begins where its serpentine
+# starts. It is turned round to begin at the flop nearest its scan-in pin,
+# at the cost of one long hop where its old ends meet. Its last flop is then
+# no longer chosen, so the chain must hold no synchronizer. A first flop
+# further than reach (um) from the pin is moved to the core edge beside it,
+# for detailed placement to legalize.
+proc scan_start_at_port {chain_count scan_in scan_out reach} {
+  set block [ord::get_db_block]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set in_term  [$block findBTerm [format $scan_in $chain]]
+    set out_term [$block findBTerm [format $scan_out $chain]]
+
+    # Flops in chain order, through port and repair buffers
+    set members {}
+    set net [$in_term getNet]
+    while {1} {
+      set next [scan_loads $net]
+      if {[llength $next] == 0} {
+        break
+      }
+      if {[llength $next] > 1 || [llength $members] > 100000} {
+        utl::error FLW 923 "Chain $chain does not run as one line at [$net getName]."
+      }
+      lappend members [[lindex $next 0] getInst]
+      set net [[[[lindex $next 0] getInst] findITerm Q] getNet]
+    }
+    if {[llength $members] < 2} {
+      utl::error FLW 924 "Chain $chain has [llength $members] flops."
+    }
+
+    lassign [$in_term getFirstPinLocation] found pin_x pin_y
+    if {!$found} {
+      utl::error FLW 925 "[format $scan_in $chain] is not placed."
+    }
+    set first 0
+    set nearest ""
+    set index 0
+    foreach inst $members {
+      lassign [[$inst findITerm SCD] getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set first $index
+      }
+      incr index
+    }
+    set start [lindex $members $first]
+    if {[ord::dbu_to_microns $nearest] > $reach} {
+      set core [$block getCoreArea]
+      set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+      set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+      set x [expr {[$core xMax] - [[$start getMaster] getWidth] - $site_width}]
+      set y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_height) * $row_height}]
+      $start setLocation $x $y
+      utl::info FLW 927 [format "Chain %d: first flop moved from %.1f um to the edge beside its pin." \
+        $chain [ord::dbu_to_microns $nearest]]
+    }
+    if {$first == 0} {
+      continue
+    }
+
+    # The new start takes the scan-in net, the old start follows the old
+    # end, and scan-out moves to the net that fed the new start.
+    set head [lindex $members 0]
+    set tail [lindex $members end]
+    set in_net [[$head findITerm SCD] getNet]
+    set end_net [[$start findITerm SCD] getNet]
+    set tail_net [[$tail findITerm Q] getNet]
+    [$start findITerm SCD] disconnect
+    [$start findITerm SCD] connect $in_net
+    [$head findITerm SCD] disconnect
+    [$head findITerm SCD] connect $tail_net
+
+    set out_net [$out_term getNet]
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $end_net
+    } else {
+      $out_term disconnect
+      if {[$end_net getBTermCount] > 0} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] \
+          "scan_out_buffer_$chain"]
+        lassign [$start getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $end_net
+        set end_net [odb::dbNet_create $block "scan_out_net_$chain"]
+        [$buffer findITerm X] connect $end_net
+      }
+      $out_term connect $end_net
+    }
+    utl::info FLW 926 [format "Chain %d starts at flop %d of %d, %.1f um from its scan-in pin." \
+      $chain $first [llength $members] [ord::dbu_to_microns $nearest]]
+  }
+}

@@ -6,6 +6,7 @@
 import argparse
 import math
 import re
+import tomllib
 from pathlib import Path
 
 # -----------------------------------------------------------------------------
@@ -24,9 +25,14 @@ SCAN_GROWTH   = {            # scan twin area minus plain flop area, um2
     "sg13g2_dfrbpq_1":  63.5040 - 48.9888,
     "sg13g2_dfrbpq_2":  72.5760 - 50.8032,
 }
-# Port buffers and placement repair: the first placed tile had 11% more
-# cell area than its scan netlist without synthesis buffers.
-REPAIR_GROWTH = 0.11
+# Growth from the scan netlist without synthesis buffers to the routed tile:
+# run T15 ended with 471,329 um2 of cells on 370,090 um2 (placement repair
+# 31,260, clock tree 39,285, hold 4,703, wall crossings 4,971, port and ECO
+# buffers 1,439 and sizing). Placement alone had grown it by 11%, and a core
+# sized from that ended at 57.48%.
+ROUTED_GROWTH = 0.2736
+# Of which after placement: T15 placed 419,552 um2 of those cells
+GROWTH_AFTER_PLACEMENT = 0.1234
 
 BANK = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 COEF = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -39,6 +45,16 @@ WALL_GAP      = 7.56         # between coefficient RAM 1 and bank 0, back to bac
 BANK_BAND     = 100.0        # between the two banks, whose pins face it
 TRACK_Y       = 0.42
 PIN_SPAN      = 660.0        # ports in a band this tall at mid height
+
+
+def die_area_goal():
+    limits = Path(__file__).resolve().parents[2] / "signoff" / "fce_tile.limits.toml"
+    with open(limits, "rb") as handle:
+        goals = [goal["max"] for goal in tomllib.load(handle).get("goal", [])
+                 if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1:
+        raise SystemExit(f"floorplan.py: {limits} holds {len(goals)} die-area goals, not one")
+    return goals[0]
 
 
 def snap(value, grid):
@@ -81,11 +97,23 @@ def derive(total, cells):
     buffer_area = sum(area for name, (count, area) in cells.items() if name.startswith("sg13g2_buf_"))
     logic_area = total - macro_area - buffer_area
     scan_area = sum(cells.get(name, (0, 0))[0] * growth for name, growth in SCAN_GROWTH.items())
-    placed_area = (logic_area + scan_area) * (1 + REPAIR_GROWTH)
+    placed_area = (logic_area + scan_area) * (1 + ROUTED_GROWTH)
 
     core_area = (placed_area + macro_area) / UTILIZATION
     width = snap(math.sqrt(core_area / ASPECT), SITE_WIDTH)
     height = snap(width * ASPECT, ROW_HEIGHT)
+
+    # A core that rounds past the die-area goal gives up up to eight sites
+    # of width, under 0.2 points of utilization
+    goal = die_area_goal()
+    for step in range(8):
+        if (width + 2 * MARGIN_X) * (height + 2 * MARGIN_Y) <= goal:
+            break
+        width -= SITE_WIDTH
+        height = snap(width * ASPECT, ROW_HEIGHT)
+    die_area = (width + 2 * MARGIN_X) * (height + 2 * MARGIN_Y)
+    if die_area > goal:
+        raise SystemExit(f"floorplan.py: die of {die_area:.0f} um2 over the goal of {goal:.0f} um2")
     return {
         "cells": sum(count for name, (count, area) in cells.items() if name not in MACRO_SIZE),
         "logic_cells": sum(count for name, (count, area) in cells.items()

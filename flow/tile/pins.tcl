@@ -24,8 +24,9 @@ place_pin -pin_name rst_n -layer Metal3 -location [list $east [expr {$clock_y + 
 # Requests lie south of the clock and answers north of it, each group in a
 # band of its own. The request bands take five tracks a pin, so that each
 # input register finds a place within 50 um of its pin, and the answers
-# three.
-set ports [dict create smp {} cfg {} part {} mon {} scan {}]
+# three. Scan chain 0 holds the southern half of the flops, so its scan-in
+# pin lies south of the requests, beside the chain's first flop.
+set ports [dict create smp {} cfg {} chain {} part {} mon {} scan {}]
 foreach term [$block getBTerms] {
   set name [$term getName]
   if {[$term getSigType] in {POWER GROUND} || $name in {core_clk rst_n}} {
@@ -33,6 +34,8 @@ foreach term [$block getBTerms] {
   }
   if {[regexp {^(smp|cfg|part|mon)_} $name -> group]} {
     dict lappend ports $group $name
+  } elseif {$name eq "scan_in\[0\]"} {
+    dict lappend ports chain $name
   } elseif {[regexp {^(scan_|test_mode)} $name]} {
     dict lappend ports scan $name
   } else {
@@ -40,7 +43,7 @@ foreach term [$block getBTerms] {
   }
 }
 
-set pitch     [dict create smp [expr {5 * $track}] cfg [expr {5 * $track}] \
+set pitch     [dict create smp [expr {5 * $track}] cfg [expr {5 * $track}] chain [expr {5 * $track}] \
                  part [expr {3 * $track}] mon [expr {3 * $track}] scan [expr {3 * $track}]]
 set gap       [expr {12 * $track}]
 set south_end [expr {$clock_y - 2 * $gap}]
@@ -48,7 +51,7 @@ set north_end [expr {$clock_y + 2 * $gap}]
 # The request pins are placed one by one in name order, because the pin
 # placer packs a group tighter than its region and its registers would then
 # crowd beyond reach.
-foreach group {cfg smp} {
+foreach group {cfg smp chain} {
   set names [lsort -dictionary -decreasing [dict get $ports $group]]
   set low [expr {$south_end - [llength $names] * [dict get $pitch $group]}]
   set y $south_end

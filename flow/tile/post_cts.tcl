@@ -25,26 +25,57 @@ set_false_path -setup -from [get_ports [list $::env(TILE_SCAN_ENABLE) test_mode]
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Clock arrivals
+# Clock nets across the wall and over the fanout limit
 # -----------------------------------------------------------------------------
 
-# Latest rising arrival at a pin over the loaded corners, in ns
-proc tile_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set arrival [[$paths next] arrival]
-    if {$latest eq "" || $arrival > $latest} {
-      set latest $arrival
-    }
+# Clock nets are buffered across the wall now rather than before routing,
+# so that hold repair sees the band's registers clocked as they will be. The
+# split comes first, because it groups sinks by position alone.
+source $::env(TILE_COMMON_FLOW)/clock_split.tcl
+clock_split_nets 0.17
+
+source $::env(TILE_FLOW_DIR)/wall_crossings.tcl
+tile_buffer_wall_crossings CLOCK
+
+# -----------------------------------------------------------------------------
+# Late subtrees
+# -----------------------------------------------------------------------------
+
+# The crossings put the bank band's registers up to 0.55 ns after the
+# median register clock, and the gates' own trees theirs up to 0.5 ns (run
+# T15, 1.499 to 2.227 ns at slow), which set the chip-wide core_clk skew to
+# within 16 ps of its limit. Each buffer or clock gate whose registers all
+# arrive more than TILE_LATE_MARGIN after the median moves to an earlier tap
+# of the ungated tree through a buffer of its own, and below each gate a
+# subtree moves to an earlier tap of the gate's tree.
+source $::env(TILE_COMMON_FLOW)/clock_moves.tcl
+set clock_root [[$block findBTerm core_clk] getNet]
+set ::tile_register_sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![string match *lgcp* [$master getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend ::tile_register_sinks [list $inst CLK rise]
   }
-  $paths finish
-  if {$latest eq ""} {
-    return ""
-  }
-  return [expr {$latest * 1e9}]
 }
+proc tile_register_spread {label} {
+  set arrivals [lsort -real [clock_sink_arrivals $::tile_register_sinks max 0]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  utl::info FLW 994 [format "Register clocks %s: %.3f to %.3f ns, median %.3f ns (slow, %d registers)" \
+    $label [lindex $arrivals 0] [lindex $arrivals end] $median [llength $arrivals]]
+  return $median
+}
+set clock_target [tile_register_spread "after the tree"]
+set spread_limit [expr {2 * $::env(TILE_LATE_MARGIN)}]
+clock_retap_late "late subtree" $clock_root $clock_target $::env(TILE_LATE_MARGIN) 1 1 $spread_limit
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    clock_retap_late "late subtree of [$inst getName]" [[$inst findITerm GCLK] getNet] \
+      $clock_target $::env(TILE_LATE_MARGIN) 0 0 $spread_limit
+  }
+}
+global_connect
+estimate_parasitics -placement
+tile_register_spread "after the moves"
 
 report_worst_slack -max
 
@@ -61,7 +92,7 @@ foreach inst [$block getInsts] {
     }
     foreach sink [[$iterm getNet] getITerms] {
       if {$sink ne $iterm && [[[$sink getInst] getMaster] isSequential]} {
-        set arrival [tile_arrival [sta::find_pin "[[$sink getInst] getName]/CLK"]]
+        set arrival [clock_arrival [sta::find_pin "[[$sink getInst] getName]/CLK"] max rise]
         if {$arrival ne ""} {
           lappend arrivals $arrival
         }
@@ -113,7 +144,7 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [dict exists $gated [[$output getNet] getName]]} {
     continue
   }
-  set arrival [tile_arrival [sta::find_pin "[$inst getName]/X"]]
+  set arrival [clock_arrival [sta::find_pin "[$inst getName]/X"] max rise]
   if {$arrival eq ""} {
     continue
   }
@@ -192,7 +223,7 @@ report_worst_slack -max
 foreach pass {2 3 4} {
   dict for {name entry} $buffers {
     lassign $entry buffer target tap_arrival terminal
-    set arrival [tile_arrival [sta::find_pin "$name/$terminal"]]
+    set arrival [clock_arrival [sta::find_pin "$name/$terminal"] max rise]
     if {abs($arrival - $target) <= 0.08} {
       continue
     }
@@ -218,23 +249,10 @@ puts "\nSRAM clock against DOUT registers, slow corner, ns"
 puts [format "%-28s %8s %8s %8s" macro registers sram lead]
 dict for {name entry} $buffers {
   lassign $entry buffer target tap_arrival terminal
-  set arrival [tile_arrival [sta::find_pin "$name/$terminal"]]
+  set arrival [clock_arrival [sta::find_pin "$name/$terminal"] max rise]
   set registers [dict get $dout_latency $name]
   puts [format "%-28s %8.3f %8.3f %8.3f" $name $registers $arrival [expr {$registers - $arrival}]]
 }
-
-# -----------------------------------------------------------------------------
-# Clock nets across the wall and over the fanout limit
-# -----------------------------------------------------------------------------
-
-# Clock nets are buffered across the wall now rather than before routing,
-# so that hold repair sees the band's registers clocked as they will be. The
-# split comes first, because it groups sinks by position alone.
-source $::env(TILE_COMMON_FLOW)/clock_split.tcl
-clock_split_nets 0.17
-
-source $::env(TILE_FLOW_DIR)/wall_crossings.tcl
-tile_buffer_wall_crossings CLOCK
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -302,7 +320,9 @@ estimate_parasitics -placement
 # and with time to spare after Q are then clocked later, one buffer at a
 # time on their own branch of the leaf. A port register keeps within
 # 0.35 ns of the mean register clock, inside sign-off's 500 ps for port
-# registers of a block with macros.
+# registers of a block with macros, and every register within TILE_LATE_CAP
+# of the median that the late subtrees were moved to, which holds the
+# tile's share of the chip-wide skew.
 report_worst_slack -max
 set arrivals {}
 foreach inst [$block getInsts] {
@@ -333,9 +353,10 @@ foreach inst [$block getInsts] {
   }
   set output_slack [get_property [sta::find_pin "[$inst getName]/Q"] slack_max]
   set room [expr {$output_slack eq "" ? 0.0 : $output_slack - 0.15}]
+  set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+  set room [expr {min($room, $clock_target + $::env(TILE_LATE_CAP) - $arrival)}]
   regsub {(\\?\[|\$).*} [$inst getName] {} base
   if {$base in $port_names} {
-    set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
     set room [expr {min($room, $mean + 0.35 - $arrival)}]
   }
   set shift [expr {min(0.05 - $data_slack, $room)}]
@@ -358,6 +379,7 @@ dict for {net members} $leaves {
 }
 utl::info FLW 987 [format "Late clocks: %d buffers on %d branches, mean register clock %.3f ns (slow)" \
   $delays [dict size $leaves] $mean]
+tile_register_spread "after the late clocks"
 global_connect
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_buffering

@@ -104,7 +104,10 @@ utl::info FLW 961 "SRAM output registers moved beside their pins: $moved."
 
 # Every request port is registered at the edge. Its register is moved into
 # the rows nearest its pin, packed westward from the east edge of the core,
-# and mirrored so that its D pin faces the edge.
+# and mirrored so that its D pin faces the edge. The port's input buffer goes
+# behind it, and the register is held FIRM: left free, the input buffers at
+# the edge pushed the registers up to 92 um from their pins in legalization
+# (run T6).
 
 # Registers whose D a net reaches, looking through buffers
 proc tile_port_registers {net} {
@@ -140,15 +143,46 @@ foreach term [$block getBTerms] {
   }
 }
 
+# The input buffer between a port and the net, if any
+proc tile_port_buffer {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL" && [llength [$input getBTerms]] > 0} {
+      return $inst
+    }
+  }
+  return ""
+}
+
 # Row ends run westward, one per row
+set buffers_moved [dict create]
 set row_start [dict create]
 foreach y $row_heights {
   dict set row_start $y [$core xMax]
 }
 set moved 0
+# Each slot is as wide as the widest drive of its register, since repair
+# resizes the held registers in place.
+proc tile_widest_drive {master} {
+  regsub {_[0-9]+$} [$master getName] {} family
+  set width [$master getWidth]
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if {[regexp "^${family}_\[0-9\]+\$" [$other getName]]} {
+        set width [expr {max($width, [$other getWidth])}]
+      }
+    }
+  }
+  return $width
+}
+
 foreach entry [lsort -integer -index 0 $port_registers] {
   lassign $entry pin_y inst
-  set width [[$inst getMaster] getWidth]
+  set width [tile_widest_drive [$inst getMaster]]
   set best ""
   foreach y $row_heights {
     set x [expr {[dict get $row_start $y] - $width}]
@@ -161,8 +195,25 @@ foreach entry [lsort -integer -index 0 $port_registers] {
   lassign $best cost x y
   $inst setOrient [expr {[dict get $row_orient $y] eq "R0" ? "MY" : "R180"}]
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
   dict set row_start $y $x
   incr moved
+
+  set driver [tile_port_buffer [[$inst findITerm D] getNet]]
+  if {$driver ne "" && ![dict exists $buffers_moved [$driver getName]]} {
+    set x [expr {$x - [[$driver getMaster] getWidth]}]
+    set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    dict set row_start $y $x
+    dict set buffers_moved [$driver getName] 1
+  }
 }
 utl::info FLW 962 "Input port registers moved beside their pins: $moved."
+
+# -----------------------------------------------------------------------------
+# Scan chain starts
+# -----------------------------------------------------------------------------
+
+source $::env(TILE_COMMON_FLOW)/scan_chains.tcl
+scan_start_at_port 2 {scan_in[%d]} {scan_out[%d]} 40.0

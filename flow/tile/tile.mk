@@ -73,6 +73,7 @@ TILE_CTS_INPUTS = $(TILE_ROOT)/flow/tile/backend.mk \
                   $(TILE_ROOT)/flow/tile/pre_cts.tcl \
                   $(TILE_ROOT)/flow/tile/post_cts.tcl \
                   $(TILE_ROOT)/flow/tile/wall_crossings.tcl \
+                  $(TILE_ROOT)/flow/common/clock_moves.tcl \
                   $(TILE_ROOT)/flow/common/clock_split.tcl
 
 $(TILE_STAMPS)/synth.inputs: FORCE

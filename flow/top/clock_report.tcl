@@ -2,35 +2,7 @@
 # clock_report.tcl : clock insertion, skew and lane spreads of the chip
 # =============================================================================
 
-# The path iterator does not bring timing up to date, so a slack query does
-# that first.
-proc top_update {} {
-  sta::worst_slack -max
-  sta::worst_slack -min
-}
-
-# With both corners loaded, the latest arrival is the slow corner's and the
-# earliest the fast corner's, so max and min stand for the two corners.
-proc top_arrival {pin min_max rise_fall} {
-  set vertex [lindex [$pin vertices] 0]
-  set best ""
-  set paths [$vertex path_iterator $rise_fall $min_max]
-  while {[$paths has_next]} {
-    set arrival [[$paths next] arrival]
-    # Unclocked and infinite arrivals are skipped
-    if {![string is double -strict $arrival] || abs($arrival) > 1e-6} {
-      continue
-    }
-    if {$best eq "" || ($min_max eq "max" ? $arrival > $best : $arrival < $best)} {
-      set best $arrival
-    }
-  }
-  $paths finish
-  if {$best eq ""} {
-    return ""
-  }
-  return [expr {$best * 1e9}]
-}
+source $::env(TOP_COMMON_FLOW)/clock_moves.tcl
 
 # The tile's own insertion, as the middle of the clock tree paths that its
 # Liberty view gives for core_clk, unless TOP_TILE_INSERTION names the slow
@@ -55,14 +27,6 @@ proc top_tile_insertion {} {
     lappend figures [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
   }
   return $figures
-}
-
-proc top_mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-proc top_spread {values} {
-  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
 # Clock pins of the registers that a pad clock reaches, each with its edge
@@ -108,29 +72,11 @@ proc top_clock_sinks {pad} {
   return $sinks
 }
 
-# Arrival of each sink's active edge after the pad edge that causes it. A
-# falling-edge register is clocked half a period after the rising edge.
-proc top_sink_arrivals {sinks min_max half {pattern *}} {
-  top_update
-  set arrivals {}
-  foreach sink $sinks {
-    lassign $sink inst pin edge
-    if {![string match $pattern [$inst getName]]} {
-      continue
-    }
-    set arrival [top_arrival [sta::find_pin "[$inst getName]/$pin"] $min_max rise]
-    if {$arrival ne ""} {
-      lappend arrivals [expr {$edge eq "fall" ? $arrival - $half : $arrival}]
-    }
-  }
-  return $arrivals
-}
-
 # Each pad of a transmit lane with its time after the tx_ref edge that
 # launches it: a rising edge for the forwarded clock, a falling one for data
 # and frame
 proc top_lane_pad_times {lane min_max} {
-  top_update
+  clock_update
   set block [ord::get_db_block]
   set period 16.666
   set times [dict create]
@@ -142,7 +88,7 @@ proc top_lane_pad_times {lane min_max} {
         continue
       }
       foreach rise_fall {rise fall} {
-        set arrival [top_arrival [sta::find_pin "[[$iterm getInst] getName]/pad"] $min_max $rise_fall]
+        set arrival [clock_arrival [sta::find_pin "[[$iterm getInst] getName]/pad"] $min_max $rise_fall]
         if {$arrival ne ""} {
           dict set times $port/$rise_fall [expr {fmod($arrival - $shift + $period, $period)}]
         }
@@ -157,7 +103,7 @@ proc top_lane_spread {} {
   set worst 0.0
   foreach lane {0 1} {
     foreach min_max {max min} {
-      set worst [expr {max($worst, [top_spread [dict values [top_lane_pad_times $lane $min_max]]])}]
+      set worst [expr {max($worst, [clock_spread [dict values [top_lane_pad_times $lane $min_max]]])}]
     }
   }
   return $worst
@@ -168,7 +114,7 @@ proc top_lane_spread {} {
 # -----------------------------------------------------------------------------
 
 proc top_clock_report {path} {
-  top_update
+  clock_update
   set out [open $path w]
   lassign [top_tile_insertion] slow_insertion fast_insertion
   puts $out "# Clock figures, ns. Slow is the latest arrival, fast the earliest."
@@ -187,14 +133,14 @@ proc top_clock_report {path} {
     }
   }
   foreach {corner min_max insertion} [list slow max $slow_insertion fast min $fast_insertion] {
-    set tile_pins [top_sink_arrivals $tiles $min_max 0]
+    set tile_pins [clock_sink_arrivals $tiles $min_max 0]
     set tile_registers [lmap value $tile_pins {expr {$value + $insertion}}]
-    set top_registers [top_sink_arrivals $registers $min_max 0]
+    set top_registers [clock_sink_arrivals $registers $min_max 0]
     set all [concat $tile_registers $top_registers]
     puts $out [format "core_clk %-4s tile pins %.3f to %.3f, top registers %.3f to %.3f (mean %.3f), insertion %.3f, skew %.3f" \
       $corner [tcl::mathfunc::min {*}$tile_pins] [tcl::mathfunc::max {*}$tile_pins] \
       [tcl::mathfunc::min {*}$top_registers] [tcl::mathfunc::max {*}$top_registers] \
-      [top_mean $top_registers] [tcl::mathfunc::max {*}$all] [top_spread $all]]
+      [clock_mean $top_registers] [tcl::mathfunc::max {*}$all] [clock_spread $all]]
   }
 
   # Receive lanes: insertion and spread at the capture registers
@@ -202,12 +148,12 @@ proc top_clock_report {path} {
     set sinks [top_clock_sinks u_pad_rx${lane}_clk]
     set half [expr {33.333 / 2.0}]
     foreach {corner min_max} {slow max fast min} {
-      set all [top_sink_arrivals $sinks $min_max $half]
-      set capture [top_sink_arrivals $sinks $min_max $half "u_rx$lane.rise_*"]
-      set capture [concat $capture [top_sink_arrivals $sinks $min_max $half "u_rx$lane.fall_*"]]
+      set all [clock_sink_arrivals $sinks $min_max $half]
+      set capture [clock_sink_arrivals $sinks $min_max $half "u_rx$lane.rise_*"]
+      set capture [concat $capture [clock_sink_arrivals $sinks $min_max $half "u_rx$lane.fall_*"]]
       puts $out [format "rx_clk%d   %-4s insertion %.3f, spread %.3f over %d registers, capture spread %.3f over %d" \
-        $lane $corner [tcl::mathfunc::max {*}$all] [top_spread $all] [llength $all] \
-        [top_spread $capture] [llength $capture]]
+        $lane $corner [tcl::mathfunc::max {*}$all] [clock_spread $all] [llength $all] \
+        [clock_spread $capture] [llength $capture]]
     }
   }
 
@@ -216,7 +162,7 @@ proc top_clock_report {path} {
     foreach {corner min_max} {slow max fast min} {
       set times [top_lane_pad_times $lane $min_max]
       puts $out [format "tx lane %d %-4s pad-time spread %.3f" $lane $corner \
-        [top_spread [dict values $times]]]
+        [clock_spread [dict values $times]]]
       puts $out "  [join [lmap {name value} $times {format "%s %.3f" $name $value}] {, }]"
     }
   }

@@ -157,8 +157,8 @@ proc eco_sta_pin {iterm} {
 }
 
 proc eco_pin_arrival {iterm min_max} {
-  top_update
-  set arrival [top_arrival [eco_sta_pin $iterm] $min_max rise]
+  clock_update
+  set arrival [clock_arrival [eco_sta_pin $iterm] $min_max rise]
   if {$arrival eq ""} {
     error "ECO: no clock arrival at [[$iterm getInst] getName]"
   }

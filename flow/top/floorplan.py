@@ -6,6 +6,7 @@
 import argparse
 import math
 import re
+import tomllib
 from pathlib import Path
 
 # -----------------------------------------------------------------------------
@@ -30,14 +31,17 @@ BAND         = 600.0         # central band between the tile columns
 INNER_HALO   = 10.0          # keep-out along the interface edge
 OUTER_HALO   = 20.0          # keep-out along the other edges
 
-# Top cells grow by their scan twins and by port, repair and tree buffers.
+# Top cells grow by their scan twins, and then by port, repair, hold, tree
+# and fence buffers: run C25 routed 363,076 um2 of cells on 222,704 um2 of
+# scan netlist without synthesis buffers. A core sized from a 15% growth
+# ended at 51.32%.
 SCAN_TWINS = {
     "sg13g2_dfrbp_1":  "sg13g2_sdfrbp_1",
     "sg13g2_dfrbp_2":  "sg13g2_sdfrbp_2",
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
     "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
 }
-REPAIR_GROWTH = 0.15
+ROUTED_GROWTH = 0.630
 
 # Tile i is fed by input channel i. West tiles carry channels 0 and 1, east
 # tiles 2 and 3, each column mirrored about its channel so that the north
@@ -48,6 +52,16 @@ TILES = [
     ("u_tile2", "east", "south", "MY"),
     ("u_tile3", "east", "north", "R180"),
 ]
+
+
+def die_area_goal():
+    limits = Path(__file__).resolve().parents[2] / "signoff" / "fce_top.limits.toml"
+    with open(limits, "rb") as handle:
+        goals = [goal["max"] for goal in tomllib.load(handle).get("goal", [])
+                 if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1:
+        raise SystemExit(f"floorplan.py: {limits} holds {len(goals)} die-area goals, not one")
+    return goals[0]
 
 
 def snap(value, grid):
@@ -107,13 +121,21 @@ def derive(cells, unit_area, tile_size):
     buffer_area = sum(area for count, area in buffers.values())
     scan_area = sum(logic.get(flop, (0, 0))[0] * (unit_area[twin] - unit_area[flop])
                     for flop, twin in SCAN_TWINS.items())
-    placed_area = (logic_area - buffer_area + scan_area) * (1 + REPAIR_GROWTH)
+    placed_area = (logic_area - buffer_area + scan_area) * (1 + ROUTED_GROWTH)
 
     tile_width, tile_height = tile_size
     tile_area = tile_count * tile_width * tile_height
     core = snap(math.sqrt((placed_area + tile_area) / UTILIZATION), CORE_GRID)
     margin = snap(IO_OFFSET + PAD_DEPTH + RING_SPACE, CORE_GRID)
     die = math.ceil(core + 2 * margin)
+
+    # A core that rounds past the die-area goal gives up one grid step
+    goal = die_area_goal()
+    if die * die > goal:
+        core -= CORE_GRID
+        die = math.ceil(core + 2 * margin)
+    if die * die > goal:
+        raise SystemExit(f"floorplan.py: die of {die * die} um2 over the goal of {goal:.0f} um2")
 
     return {
         "cells": sum(count for count, area in logic.values()),

@@ -57,123 +57,8 @@ source $::env(TOP_COMMON_FLOW)/clock_split.tcl
 clock_split_nets 0.17
 
 # -----------------------------------------------------------------------------
-# Taps
+# Delay cells
 # -----------------------------------------------------------------------------
-
-proc top_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# The root net and the output of every buffer below it, each with its latest
-# arrival and place. Nets that reach a tile stay out, so that nothing else
-# hangs on the H.
-proc top_taps {root} {
-  top_update
-  set taps {}
-  set front [list $root]
-  while {[llength $front] > 0} {
-    set front [lassign $front net]
-    set driver [top_driver $net]
-    set tile 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock]} {
-        set tile 1
-      }
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
-        set output [[[$iterm getInst] findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend front $output
-        }
-      }
-    }
-    if {$driver eq "NULL" || $tile || [string match {clock_[al][re]*} [[$driver getInst] getName]]} {
-      continue
-    }
-    set inst [$driver getInst]
-    set arrival [top_arrival [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"] max rise]
-    if {$arrival eq ""} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lappend taps [list $net $arrival $x $y]
-  }
-  return $taps
-}
-
-proc top_tap_of {taps net} {
-  foreach tap $taps {
-    if {[lindex $tap 0] eq $net} {
-      return $tap
-    }
-  }
-  return ""
-}
-
-# Moves the pins to the tap whose arrival brings what measure reports to the
-# target, in three passes: each corrects the estimate of the delay behind
-# the tap (wire at 0.2 ps/um) by what the last move gave. Taps without room
-# for the pins under the fanout limit of 8 are passed over.
-proc top_retap {label pins measure target taps} {
-  set inst [[lindex $pins 0] getInst]
-  lassign [$inst getLocation] x y
-  set value [uplevel #0 $measure]
-  set start $value
-  set tap [top_tap_of $taps [[lindex $pins 0] getNet]]
-  if {$tap eq ""} {
-    utl::warn FLW 1012 "$label: its net is no tap of the tree, left as it is."
-    return
-  }
-  set kept [list [expr {abs($value - $target)}] $tap $value]
-  foreach pass {1 2 3} {
-    lassign $tap net arrival tap_x tap_y
-    set offset [expr {$value - $arrival - 0.0002 * [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]}]
-    set best ""
-    foreach candidate $taps {
-      lassign $candidate net arrival tap_x tap_y
-      if {$net ne [[lindex $pins 0] getNet] && [llength [$net getITerms]] - 1 + [llength $pins] > 8} {
-        continue
-      }
-      set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-      set cost [expr {abs($arrival + $offset + 0.0002 * $distance - $target)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $candidate]
-      }
-    }
-    set tap [lindex $best 1]
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect [lindex $tap 0]
-    }
-    estimate_parasitics -placement
-    set value [uplevel #0 $measure]
-    if {abs($value - $target) < [lindex $kept 0]} {
-      set kept [list [expr {abs($value - $target)}] $tap $value]
-    }
-    if {abs($value - $target) < 0.05} {
-      break
-    }
-  }
-
-  # A long wire from a distant tap can read far worse than the linear
-  # estimate, so the pins end on the best tap that any pass measured.
-  lassign $kept cost tap value
-  if {[[lindex $pins 0] getNet] ne [lindex $tap 0]} {
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect [lindex $tap 0]
-    }
-    estimate_parasitics -placement
-    set value [uplevel #0 $measure]
-  }
-  utl::info FLW 1013 [format "%s: %.3f ns to %.3f ns against %.3f ns (slow), on %s" \
-    $label $start $value $target [[lindex $tap 0] getName]]
-}
 
 # A chain of delay cells between the pins and the net that fed them
 proc top_delay {label pins count} {
@@ -225,7 +110,7 @@ foreach sink [top_clock_sinks u_pad_core_clk] {
   set net [[$inst findITerm [lindex $sink 1]] getNet]
   set gate ""
   for {set depth 0} {$depth < 30} {incr depth} {
-    set driver [top_driver $net]
+    set driver [clock_driver $net]
     if {$driver eq "NULL" || [[$driver getInst] getName] eq "clock_registers"} {
       break
     }
@@ -248,10 +133,10 @@ foreach sink [top_clock_sinks u_pad_core_clk] {
 
 set insertion [lindex [top_tile_insertion] 0]
 proc top_tile_mean {} {
-  return [expr {[top_mean [top_sink_arrivals $::tile_sinks max 0]] + [lindex [top_tile_insertion] 0]}]
+  return [expr {[clock_mean [clock_sink_arrivals $::tile_sinks max 0]] + [lindex [top_tile_insertion] 0]}]
 }
 proc top_direct_mean {} {
-  return [top_mean [top_sink_arrivals $::direct_sinks max 0]]
+  return [clock_mean [clock_sink_arrivals $::direct_sinks max 0]]
 }
 set ::tile_sinks $tile_sinks
 set ::direct_sinks $direct_sinks
@@ -288,7 +173,7 @@ while {$added < 8} {
     set pins [list [[$block findInst clock_arm_west] findITerm A] [[$block findInst clock_arm_east] findITerm A]]
   }
   foreach pin $pins {
-    set cell [top_driver [$pin getNet]]
+    set cell [clock_driver [$pin getNet]]
     set feed [[[$cell getInst] findITerm A] getNet]
     set inst [$pin getInst]
     set held [$inst isDoNotTouch]
@@ -310,11 +195,11 @@ utl::info FLW 1014 [format "core_clk after delay cells: tile registers %.3f ns, 
   [top_tile_mean] $target]
 
 set core_root [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
-set taps [top_taps $core_root]
+set taps [clock_taps $core_root]
 dict for {gate sinks} $gate_sinks {
   set ::gate_group $sinks
-  top_retap $gate [list [[$block findInst $gate] findITerm CLK]] \
-    {top_mean [top_sink_arrivals $::gate_group max 0]} $target $taps
+  clock_retap $gate [list [[$block findInst $gate] findITerm CLK]] \
+    {clock_mean [clock_sink_arrivals $::gate_group max 0]} $target $taps
 }
 
 # -----------------------------------------------------------------------------
@@ -332,209 +217,10 @@ dict for {gate sinks} $gate_sinks {
 # register branch, the gate's own below a clock gate. Subtrees holding a
 # clock gate, an inverter or a tile stay.
 
-# The register clock pins below a net, or an empty list when a clock gate,
-# inverter or tile lies below it; nets is filled with the nets passed.
-proc top_subtree_registers {net nets_var} {
-  upvar 1 $nets_var nets
-  set pins {}
-  set front [list $net]
-  while {[llength $front] > 0} {
-    set front [lassign $front net]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set name [$master getName]
-      # The tree builder's dummy loads are inverters with no output net.
-      if {[string match sg13g2_inv_* $name] && [[$inst findITerm Y] getNet] eq "NULL"} {
-        continue
-      }
-      if {[$master isBlock] || [string match *lgcp* $name] || [string match sg13g2_inv_* $name]} {
-        return {}
-      }
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins [list $inst CLK rise]
-      } elseif {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} {
-          lappend front $output
-        }
-      }
-    }
-  }
-  return $pins
-}
-
-# Buffers below a tree's root net, parents before their children
-proc top_tree_buffers {root} {
-  set buffers {}
-  set front [list $root]
-  while {[llength $front] > 0} {
-    set front [lassign $front net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm X] getNet]
-      if {$output eq "NULL"} {
-        continue
-      }
-      # The hand-placed trunk is passed through but never moved.
-      if {![$inst isDoNotTouch]} {
-        lappend buffers $inst
-      }
-      lappend front $output
-    }
-  }
-  return $buffers
-}
-
-# Whether a net already feeds a buffer of the moves below: one to a tap,
-# so that the moved wires do not pile up on one driver.
-proc top_feeds_early {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match clock_early_* [[$iterm getInst] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Moves a late subtree's root R to an earlier tap through a buffer of its
-# own placed at the tap's driver, so that the long wire to R hangs on that
-# buffer and not on the tap: in a first try without it (run C19), the wire
-# that each move added to its tap made that tap's other registers up to
-# 0.5 ns later. Each pass places the buffer at the tap whose arrival, with
-# wire at 0.2 ps/um from the tap to R and the delay measured in the last
-# pass, brings R's registers to the target; the best pass stays, or none if
-# no pass improves on where R was.
-proc top_retap_early {label root_inst sinks target taps} {
-  set block [ord::get_db_block]
-  set ::late_group $sinks
-  set measure {top_mean [top_sink_arrivals $::late_group max 0]}
-  set pin [$root_inst findITerm A]
-  set feed [$pin getNet]
-  lassign [$root_inst getLocation] x y
-  set start [uplevel #0 $measure]
-
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
-  set name "clock_early_[$root_inst getName]"
-  set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  $pin disconnect
-  $pin connect $net
-  [$buffer findITerm A] connect $feed
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
-  set value [uplevel #0 $measure]
-  set tap [top_tap_of $taps $feed]
-  if {$tap eq ""} {
-    set tap [list $feed 0.0 $x $y]
-  }
-
-  set kept [list [expr {abs($start - $target)}] "" $start]
-  foreach pass {1 2 3} {
-    lassign $tap tap_net arrival tap_x tap_y
-    set offset [expr {$value - $arrival - 0.0002 * [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]}]
-    set best ""
-    foreach candidate $taps {
-      lassign $candidate tap_net arrival tap_x tap_y
-      if {$tap_net ne [[$buffer findITerm A] getNet] && ([llength [$tap_net getITerms]] > 8 || [top_feeds_early $tap_net])} {
-        continue
-      }
-      set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-      set cost [expr {abs($arrival + $offset + 0.0002 * $distance - $target)}]
-      if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $candidate]
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    set tap [lindex $best 1]
-    lassign $tap tap_net arrival tap_x tap_y
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap_net
-    $buffer setLocation $tap_x $tap_y
-    estimate_parasitics -placement
-    set value [uplevel #0 $measure]
-    if {abs($value - $target) < [lindex $kept 0]} {
-      set kept [list [expr {abs($value - $target)}] $tap $value]
-    }
-    if {abs($value - $target) < 0.05} {
-      break
-    }
-  }
-
-  lassign $kept cost tap value
-  if {$tap eq ""} {
-    $pin disconnect
-    $pin connect $feed
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    estimate_parasitics -placement
-    utl::info FLW 1017 [format "%s: %.3f ns against %.3f ns (slow), left where it was" $label $start $target]
-    return
-  }
-  lassign $tap tap_net arrival tap_x tap_y
-  if {[[$buffer findITerm A] getNet] ne $tap_net} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $tap_net
-    $buffer setLocation $tap_x $tap_y
-    estimate_parasitics -placement
-    set value [uplevel #0 $measure]
-  }
-  utl::info FLW 1013 [format "%s: %.3f ns to %.3f ns against %.3f ns (slow), on %s through %s" \
-    $label $start $value $target [$tap_net getName] $name]
-}
-
-# Parents come first. In the ungated tree a buffer below one already moved
-# is judged again with the arrivals that the move gave (run C20 left u_rx1's
-# five registers 0.5 ns late in a group of sixteen whose mean had moved).
-# Below a clock gate it moves with its parent: judged again there, in run
-# C21, one gate's subtrees moved one after another onto the gate's weak
-# output and left the rest of its registers up to 5.475 ns against a
-# target of 4.622 ns.
-proc top_retap_late {label root target margin rejudge} {
-  top_update
-  set moved {}
-  foreach inst [top_tree_buffers $root] {
-    set parent [top_driver [[$inst findITerm A] getNet]]
-    if {!$rejudge && $parent ne "NULL" && [[$parent getInst] getName] in $moved} {
-      lappend moved [$inst getName]
-      continue
-    }
-    set nets {}
-    set sinks [top_subtree_registers [[$inst findITerm X] getNet] nets]
-    if {[llength $sinks] == 0} {
-      continue
-    }
-    set arrivals [top_sink_arrivals $sinks max 0]
-    if {[llength $arrivals] == 0 || [tcl::mathfunc::min {*}$arrivals] <= $target + $margin} {
-      continue
-    }
-    set open_taps {}
-    foreach tap [top_taps $root] {
-      if {[lindex $tap 0] ni $nets} {
-        lappend open_taps $tap
-      }
-    }
-    lappend moved [$inst getName]
-    top_retap_early "$label [$inst getName] ([llength $sinks] registers)" $inst $sinks $target $open_taps
-  }
-}
-
 set margin $::env(TOP_LATE_MARGIN)
-top_retap_late "late subtree" $core_root $target $margin 1
+clock_retap_late "late subtree" $core_root $target $margin 1
 foreach gate [dict keys $gate_sinks] {
-  top_retap_late "late subtree of $gate" [[[$block findInst $gate] findITerm GCLK] getNet] $target $margin 0
+  clock_retap_late "late subtree of $gate" [[[$block findInst $gate] findITerm GCLK] getNet] $target $margin 0
 }
 
 # -----------------------------------------------------------------------------
@@ -549,7 +235,7 @@ foreach gate [dict keys $gate_sinks] {
 set tx_root [[[$block findInst u_pad_tx_ref] findITerm p2c] getNet]
 set half [expr {16.666 / 2.0}]
 set tx_sinks [top_clock_sinks u_pad_tx_ref]
-set tx_target [top_mean [top_sink_arrivals $tx_sinks max $half]]
+set tx_target [clock_mean [clock_sink_arrivals $tx_sinks max $half]]
 set ::tx_port_registers [dict create 0 {} 1 {}]
 foreach sink $tx_sinks {
   if {[regexp {^u_tx\.tx([01])_(data|frame)} [[lindex $sink 0] getName] -> lane]} {
@@ -563,7 +249,7 @@ foreach lane {0 1} {
   set sum_x 0
   set sum_y 0
   foreach sink [dict get $::tx_port_registers $lane] {
-    set driver [top_driver [[[lindex $sink 0] findITerm CLK] getNet]]
+    set driver [clock_driver [[[lindex $sink 0] findITerm CLK] getNet]]
     lappend inverters [[$driver getInst] findITerm A]
     lassign [[$driver getInst] getLocation] x y
     incr sum_x $x
@@ -589,7 +275,7 @@ estimate_parasitics -placement
 foreach {lane buffer} $tx_buffers {
   set feed [[$buffer findITerm A] getNet]
   set open_taps {}
-  foreach tap [top_taps $tx_root] {
+  foreach tap [clock_taps $tx_root] {
     set net [lindex $tap 0]
     if {[string match tx?_port_clock_net [$net getName]]} {
       continue
@@ -598,8 +284,8 @@ foreach {lane buffer} $tx_buffers {
       lappend open_taps $tap
     }
   }
-  top_retap tx${lane}_port_registers [list [$buffer findITerm A]] \
-    [list apply {{lane half} {top_mean [top_sink_arrivals [dict get $::tx_port_registers $lane] max $half]}} $lane $half] \
+  clock_retap tx${lane}_port_registers [list [$buffer findITerm A]] \
+    [list apply {{lane half} {clock_mean [clock_sink_arrivals [dict get $::tx_port_registers $lane] max $half]}} $lane $half] \
     $tx_target $open_taps
 }
 
@@ -608,7 +294,7 @@ foreach {lane buffer} $tx_buffers {
 # spread of both lanes at both corners.
 set divider [[$block findInst u_tx.divider\$_DFF_PN0_] findITerm CLK]
 set best [list [top_lane_spread] [$divider getNet]]
-foreach tap [top_taps $tx_root] {
+foreach tap [clock_taps $tx_root] {
   $divider disconnect
   $divider connect [lindex $tap 0]
   estimate_parasitics -placement
@@ -640,15 +326,15 @@ foreach lane {0 1} {
       lappend ::rise_capture $sink
     } elseif {[string match "u_rx$lane.fall_*" $name]} {
       lappend ::fall_capture $sink
-      set driver [top_driver [[[lindex $sink 0] findITerm CLK] getNet]]
+      set driver [clock_driver [[[lindex $sink 0] findITerm CLK] getNet]]
       lappend inverters [[$driver getInst] findITerm A]
     }
   }
   set half [expr {33.333 / 2.0}]
-  top_retap rx${lane}_fall_capture $inverters \
-    [list apply {{half} {top_mean [top_sink_arrivals $::fall_capture max $half]}} $half] \
-    [top_mean [top_sink_arrivals $::rise_capture max $half]] \
-    [top_taps [[[$block findInst u_pad_rx${lane}_clk] findITerm p2c] getNet]]
+  clock_retap rx${lane}_fall_capture $inverters \
+    [list apply {{half} {clock_mean [clock_sink_arrivals $::fall_capture max $half]}} $half] \
+    [clock_mean [clock_sink_arrivals $::rise_capture max $half]] \
+    [clock_taps [[[$block findInst u_pad_rx${lane}_clk] findITerm p2c] getNet]]
 }
 
 # -----------------------------------------------------------------------------

@@ -90,6 +90,7 @@ TOP_CTS_INPUTS = $(TOP_ROOT)/flow/top/backend.mk \
                  $(TOP_ROOT)/flow/top/pre_cts.tcl \
                  $(TOP_ROOT)/flow/top/post_cts.tcl \
                  $(TOP_ROOT)/flow/top/clock_report.tcl \
+                 $(TOP_ROOT)/flow/common/clock_moves.tcl \
                  $(TOP_ROOT)/flow/common/clock_split.tcl \
                  $(TOP_ROOT)/flow/top/report_stage.tcl
 
