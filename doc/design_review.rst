@@ -23,8 +23,7 @@ the first are numbered S1 to S6, and those of the tile floorplan change
 
 The bench runs are those of the Petzite-FCE Design Specification, section
 11.2. All twelve passed at both levels at commit adeb8e1. The physical checks
-marked planned need the clock trees and routing, which have not been made
-yet.
+name the routed runs that covered them.
 
 2 First Review
 ==============
@@ -99,7 +98,8 @@ Table 1 gives the findings of the first review.
      - A matched delay of standard cells in the forwarded clock path, sized
        at both corners. Each lane's pads side by side, launch registers on
        one leaf with equal routes. The spread budget is shared out.
-     - Transmit spread script at slow and fast on the routed chip. Planned
+     - Flat timing of the routed chip C25: pad-time spread 0.565 and 0.528 ns
+       at slow, 0.479 and 0.492 ns at fast, against 0.8 ns
    * - R7
      - Four-entry partial FIFOs for each tile need 3,344 scan flops, about
        212,000 um2, nearly all of the top's planned 220,000 um2.
@@ -126,7 +126,8 @@ Table 1 gives the findings of the first review.
      - Moderate
      - Hold is taken per pin from the Liberty, the SRAMs are clocked about
        0.5 ns early, and 500 delay cells a tile are budgeted.
-     - Hold slack of the routed tile at the fast corner. Planned
+     - Sign-off runs S19 and S28 of the routed tile: hold +0.059 ns at fast,
+       SRAM inputs included, with 89 hold buffers on SRAM inputs (run T15)
 
 3 Second Review
 ===============
@@ -177,8 +178,9 @@ Table 2 gives the findings of the review of the changed plan.
      - Serious
      - tx_ref, tx_fwd, tx_fwd0 and tx_fwd1 are one synchronous group.
        Maximum delay without hold applies only between groups.
-     - Top timing in func at slow and fast, which must report the output
-       checks of txN_data against tx_fwd0 and tx_fwd1. Planned
+     - Lane timing of chip run C24 with the parasitics of sign-off run S27:
+       the transmit data and frame pins keep 7.15 ns or more on each side of
+       a forwarded clock edge, against 3.5 ns
    * - S5
      - A reset of one side of the transmit FIFO left its pointers
        inconsistent with the other side, so the FIFO ran with a false fill.
@@ -247,7 +249,8 @@ band, and found the faults below.
      - Moderate
      - The grid joins VDDARRAY! to VDD, and the Metal5 straps over the SRAMs
        have a pitch of 12 um.
-     - Supply check of the floorplan step; signoff power grid. Planned
+     - Supply check of the floorplan step; sign-off power grid and IR drop of
+       the tile in runs S19 and S28
    * - F5
      - The platform's default macro halo of 40 um would leave the DOUT
        registers 40 to 50 um from their pins, at the edge of the 50 um rule.

@@ -96,6 +96,9 @@ record, where it has one, is the file of the same name.
    C25    fce_top      8216b56   final     +0.170     0.000     +0.059     0      n/a           Clean make signoff, equals C24
    S28    fce_tile     8216b56   signoff   +0.068     n/a       +0.059     0      764,841       Clean make signoff, SIGNOFF PASS
    S29    fce_top      8216b56   signoff   +0.077     n/a       +0.051     0      n/a           Clean make signoff, routing only open
+   S30    fce_top      9693f24   signoff   +0.077     n/a       +0.051     0      n/a           C24, routing passes on TopMetal2
+   T17    fce_tile     none      grt       +0.154     0.000     +0.095     n/a    767,251       New outline, late subtrees by mean
+   T17    fce_tile     none      grt       +0.072     0.000     +0.101     n/a    767,050       Spread limit on moved subtrees
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired

@@ -3,6 +3,8 @@
 # =============================================================================
 
 source $::env(TILE_GEOMETRY_TCL)
+source $::env(LAYER_PARASITICS_FILE)
+set_wire_rc -clock -layer Metal4
 
 set block [ord::get_db_block]
 

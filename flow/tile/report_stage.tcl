@@ -48,6 +48,7 @@ proc tile_read_scaled {spef} {
 # Before detailed routing the placement estimate serves, since the global
 # route is not kept in the database.
 if {[string match {[34]*} $stage] || [string match 5_1* $stage]} {
+  set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement
   set parasitics estimated
 } elseif {[string match 6* $stage] && [file exists $::env(RESULTS_DIR)/$stage.spef]} {

@@ -160,9 +160,11 @@ define tile-eco-round
 	$(call tile-stage-report,5_route,$(5),$(4))
 endef
 
-# Three rounds, each on the routed result of the one before: round 2 buffers
+# Four rounds, each on the routed result of the one before: round 2 buffers
 # weak drivers and takes back far-moved sizes, round 3 buffers the slow
-# stages of the paths near failing.
+# stages of the paths near failing, and the last repeats round 3 on its
+# result. On the larger tile of run T18 the lane-to-partial adds still
+# missed by 0.145 ns after round 3, against 0.068 ns to spare in T15.
 $(TILE_STAMPS)/eco.done: $(TILE_STAMPS)/eco.inputs $(TILE_STAMPS)/route.done
 	$(call tile-eco-round,1,5_route_pre_eco.odb,before,5_4_eco,eco)
 	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_eco1.odb
@@ -177,7 +179,12 @@ $(TILE_STAMPS)/eco3.done: $(TILE_STAMPS)/eco2.done
 	$(call tile-eco-round,3,5_route_eco2.odb,round3,5_6_eco,eco3)
 	touch $@
 
-$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco3.done
+$(TILE_STAMPS)/eco4.done: $(TILE_STAMPS)/eco3.done
+	cp $(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_route_eco3.odb
+	$(call tile-eco-round,3,5_route_eco3.odb,round4,5_7_eco,eco4)
+	touch $@
+
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco4.done
 	$(TILE_ORFS_BACKEND) do-finish do-gds
 	$(call tile-stage-report,6_final,final)
 	touch $@
@@ -185,7 +192,7 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/eco3.done
 tile-cts: $(TILE_STAMPS)/cts.done
 tile-grt: $(TILE_STAMPS)/grt.done
 tile-route: $(TILE_STAMPS)/route.done
-tile-eco: $(TILE_STAMPS)/eco3.done
+tile-eco: $(TILE_STAMPS)/eco4.done
 tile-final: $(TILE_RESULTS)/6_finished.gds
 
 # Density fill on Metal1 to Metal5 and device fill in the tile's own GDS, so

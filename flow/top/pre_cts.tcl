@@ -133,8 +133,13 @@ dict for {column leaves} $arms {
 # -----------------------------------------------------------------------------
 
 # The top's own registers hang on one branch from the centre. post_cts.tcl
-# delays it to the tiles' registers once the tree below it is built.
-set registers [trunk_buffer clock_registers [expr {$centre_x + 8.0}] $centre_y $centre]
+# delays it to the tiles' registers once the tree below it is built. The
+# branch starts behind a feed buffer of its own: the tree builder splits the
+# branch's root into copies near their sinks, and on the 4,295 um die one
+# copy lay 1,698 um from the centre, so the wire repair buffered the centre's
+# net and stopped on the held arm buffers (RSZ-3006, run C26).
+set feed [trunk_buffer clock_register_feed [expr {$centre_x + 8.0}] $centre_y $centre]
+set registers [trunk_buffer clock_registers [expr {$centre_x + 16.0}] $centre_y $feed]
 [$block findInst clock_registers] setDoNotTouch 0
 foreach iterm $register_pins {
   $iterm connect $registers
