@@ -405,3 +405,41 @@ proc clock_retap_late {label root target margin rejudge {gates 0} {spread_limit 
   }
 }
 
+
+# Subtrees whose registers all arrive more than margin before the target
+# move to a later tap of the same tree, with clock_retap, parents first.
+# On the 4,295 um die the tree builder hung a copy of the register branch's
+# root, with the receive lanes' synchronizers below it, straight on the feed
+# near the centre, and those registers came 1.9 ns before the others (run
+# C26, 2.551 ns against 4.483 ns at slow).
+proc clock_hold_back {label root target margin} {
+  clock_update
+  set moved {}
+  foreach inst [clock_tree_buffers $root] {
+    lassign [clock_pins $inst] input output
+    set parent [clock_driver [$input getNet]]
+    if {$parent ne "NULL" && [[$parent getInst] getName] in $moved} {
+      lappend moved [$inst getName]
+      continue
+    }
+    set nets {}
+    set sinks [clock_subtree_registers [$output getNet] nets]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set arrivals [clock_sink_arrivals $sinks max 0]
+    if {[llength $arrivals] == 0 || [tcl::mathfunc::max {*}$arrivals] >= $target - $margin} {
+      continue
+    }
+    set open_taps {}
+    foreach tap [clock_taps $root] {
+      if {[lindex $tap 0] ni $nets} {
+        lappend open_taps $tap
+      }
+    }
+    lappend moved [$inst getName]
+    set ::early_group $sinks
+    clock_retap "$label [$inst getName] ([llength $sinks] registers)" [list $input] \
+      {clock_mean [clock_sink_arrivals $::early_group max 0]} $target $open_taps
+  }
+}

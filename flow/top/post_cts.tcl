@@ -222,6 +222,7 @@ clock_retap_late "late subtree" $core_root $target $margin 1
 foreach gate [dict keys $gate_sinks] {
   clock_retap_late "late subtree of $gate" [[[$block findInst $gate] findITerm GCLK] getNet] $target $margin 0
 }
+clock_hold_back "early subtree" $core_root $target $margin
 
 # -----------------------------------------------------------------------------
 # Forwarded transmit clock
