@@ -118,10 +118,26 @@ The outline meets its utilization and die-area goal, and the port registers
 their reach, but no tile on it closes setup. The partial adds run as a ripple
 of about 30 gates from a lane's sum registers to the partial registers at the
 east edge, and on the larger tile their last gates drive long wires. The
-next step is the one the T15 report lines already pointed to: place the
-partial adders beside the east edge, or register the sum after the
-lane-to-partial add, which is outside the per-link loop. The ECO's reroute
-of a clock net across the RAM wall needs the wall crossing buffers that
-the tree step gives such nets. Sign-off was not run on T18 or T20 (a run on
-T18 was stopped once T20 started), and the tile's sign-off run S19 stays the
-last one that passed.
+worst path of T18, read with the nominal extraction and located by
+instance, shows where the time goes (delay, arrival, x and y in um)::
+
+    _45514_/Y (sg13g2_o21ai_1)     0.162  2.890   773.3  347.8
+    _45742_/Y (sg13g2_o21ai_1)     0.292  5.142   895.2  374.2
+    eco_stage_011616/X (buf_4)     0.307  5.448   849.6  374.2
+    _45745_/Y (sg13g2_nand2_2)     0.154  5.602   911.5  306.2
+    _45757_/Y (sg13g2_nand2_2)     0.236  7.127   897.1  506.5
+    _45770_/Y (sg13g2_nand2_2)     0.187  8.189   896.6  544.3
+
+The carry ripple lies in a compact row at y = 317 to 380 um, but its last ten
+gates and the ECO's buffers between them jump between y = 306 and 544 um, 30
+to 70 um from one another, in the strip beside the east edge that the held
+port registers and their input buffers fill from y = 244 to 544 um. The next
+step is the one the T15 report lines already pointed to: place the partial
+adders beside their registers at the east edge, clear of the port register
+strip, or register the sum after the lane-to-partial add, which is outside
+the per-link loop.
+
+The ECO's reroute of a clock net across the RAM wall needs the wall crossing
+buffers that the tree step gives such nets. Sign-off was not run on T18 or
+T20 (a run on T18 was stopped once T20 started), and the tile's sign-off run
+S19 stays the last one that passed.
