@@ -127,7 +127,9 @@ if {[string match {[34]*} $stage]} {
 
 set drc -
 if {![string match {[34]*} $stage] && ![string match 5_1* $stage]} {
-  set report $::env(REPORTS_DIR)/[dict get {5_route 5_route_drc.rpt 6_final 5_6_eco_drc.rpt 5_4_eco 5_4_eco_drc.rpt 5_5_eco 5_5_eco_drc.rpt 5_6_eco 5_6_eco_drc.rpt} $label]
+  # The last ECO round repeats round 3 and writes its router report under
+  # round 3's name.
+  set report $::env(REPORTS_DIR)/[dict get {5_route 5_route_drc.rpt 6_final 5_6_eco_drc.rpt 5_4_eco 5_4_eco_drc.rpt 5_5_eco 5_5_eco_drc.rpt 5_6_eco 5_6_eco_drc.rpt 5_7_eco 5_6_eco_drc.rpt} $label]
   set drc 0
   if {[file exists $report]} {
     set file [open $report]
@@ -136,7 +138,7 @@ if {![string match {[34]*} $stage] && ![string match 5_1* $stage]} {
   }
 }
 
-array set step_logs {3_place 3_*_place*.log 4_cts 4_1_cts.log 5_1_grt 5_1_grt.log 5_route {5_2_route.log 5_3_fillcell.log} 5_4_eco 5_4_eco.log 5_5_eco 5_5_eco.log 5_6_eco 5_6_eco.log 6_final 6_*.log}
+array set step_logs {3_place 3_*_place*.log 4_cts 4_1_cts.log 5_1_grt 5_1_grt.log 5_route {5_2_route.log 5_3_fillcell.log} 5_4_eco 5_4_eco.log 5_5_eco 5_5_eco.log 5_6_eco 5_6_eco.log 5_7_eco 5_7_eco.log 6_final 6_*.log}
 set seconds 0
 foreach pattern $step_logs($label) {
   foreach line [tile_log_lines $pattern] {
