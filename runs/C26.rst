@@ -78,8 +78,9 @@ limits.
 Not run
 =======
 
-The chip has not been run with the early-subtree move or on a tile that
-closes; chip run C27 on T20 was started at commit 7d6daa8 when this record
-was written and had not ended. The clock slew of 239.59 ps at one reset
-synchronizer was not looked into. S32's figures were not recorded in
-runs/signoff.csv.
+S32 did not end: its process was killed by the kernel for memory while its
+DRC and LVS decks ran beside a CI run, so S32 has no DRC, LVS, levels or
+goals verdict; every check before them is quoted above. The chip has not
+been run with the early-subtree move or on a tile that closes. The clock
+slew of 239.59 ps at one reset synchronizer was not looked into. S32's
+figures were not recorded in runs/signoff.csv.

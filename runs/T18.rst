@@ -73,11 +73,13 @@ took the bank band's registers, behind the wall crossings, to taps that the
 routed wires made 0.5 ns early. T19 was a fourth ECO round on T18 and was
 stopped when this was found. T20 (commit 9c6443f) built the tree and every
 estimate after it with Metal4 clock wires, as the chip does, and runs four
-ECO rounds; when this record was written its fourth round was routing. Its
-routed spread is the smallest so far, but its second ECO round rerouted a
-clock repeater's net over bank 0 on Metal5, where it shorts the SRAM straps
-34 times and the third round did not clear it, and the lane-to-partial adds
-still miss (-0.119 ns in the third round's own estimate).
+ECO rounds. Its routed spread is the smallest so far, and its setup came
+nearer than T18's (-0.042 ns after round 3, -0.058 ns after round 4), but
+its second ECO round rerouted a clock repeater's net over bank 0 on Metal5,
+where it shorts the SRAM straps, and no later round cleared it (34 shorts
+after round 3, 55 after round 4, the last on clock_repeat_18_1). The flow
+stopped after round 4 on a stage report that had no entry for the round
+(fixed in commit 8eef045); T20 has no final database.
 
 Results
 =======
@@ -109,6 +111,8 @@ sign-off scaling of the extraction after routing).
    T18    ECO round 3   -0.145   -0.177   +0.057  0     476,559
    T20    route         -1.701   -16.968  +0.054  0     473,671
    T20    ECO round 2   -0.138   -1.084   +0.054  34    473,950
+   T20    ECO round 3   -0.042   -0.125   +0.052  34    n/a
+   T20    ECO round 4   -0.058   -0.139   +0.054  55    474,232
    =====  ============  =======  =======  ======  ====  ===========
 
 Open
