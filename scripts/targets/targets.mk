@@ -6,6 +6,8 @@ TARGETS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TARGETS_OUT     ?= $(TARGETS_ROOT)/build/targets
 TARGETS_TILE    ?= $(TARGETS_ROOT)/build/tile/results/ihp-sg13g2/fce_tile/base
 TARGETS_TOP     ?= $(TARGETS_ROOT)/build/top/results/ihp-sg13g2/fce_top/base
+TARGETS_TILE_WORK = $(abspath $(TARGETS_TILE)/../../../..)
+TARGETS_TOP_WORK  = $(abspath $(TARGETS_TOP)/../../../..)
 TARGETS_PYTHON  ?= python3
 TARGETS_THREADS ?= 2
 TARGETS_STAGE   ?= 4_cts
@@ -33,11 +35,11 @@ targets:
 	$(TARGETS_PY) --out $(TARGETS_OUT) utilization \
 	    --tile $(TARGETS_TILE)/6_final.odb --top $(TARGETS_TOP)/6_final.odb || failed=1; \
 	$(TARGETS_PY) --out $(TARGETS_OUT) channels --top $(TARGETS_TOP)/6_final.odb || failed=1; \
-	for level in tile top; do \
-	    rm -rf $(TARGETS_OUT)/ir_$$level; \
-	    signoff run signoff/fce_$$level.toml --only ir --out $(TARGETS_OUT)/ir_$$level \
-	        > $(TARGETS_OUT)/ir_$$level.log 2>&1; \
-	done; \
+	rm -rf $(TARGETS_OUT)/ir_tile $(TARGETS_OUT)/ir_top; \
+	signoff run signoff/fce_tile.toml -D tile_work=$(TARGETS_TILE_WORK) --only ir \
+	    --out $(TARGETS_OUT)/ir_tile > $(TARGETS_OUT)/ir_tile.log 2>&1; \
+	signoff run signoff/fce_top.toml -D tile_work=$(TARGETS_TILE_WORK) -D top_work=$(TARGETS_TOP_WORK) \
+	    --only ir --out $(TARGETS_OUT)/ir_top > $(TARGETS_OUT)/ir_top.log 2>&1; \
 	$(TARGETS_PY) --out $(TARGETS_OUT) ir --tile-report $(TARGETS_OUT)/ir_tile/report.json \
 	    --top-report $(TARGETS_OUT)/ir_top/report.json || failed=1; \
 	exit $$failed
