@@ -142,6 +142,22 @@ strip, or register the sum after the lane-to-partial add, which is outside
 the per-link loop.
 
 The ECO's reroute of a clock net across the RAM wall needs the wall crossing
-buffers that the tree step gives such nets. Sign-off was not run on T18 or
-T20 (a run on T18 was stopped once T20 started), and the tile's sign-off run
-S19 stays the last one that passed.
+buffers that the tree step gives such nets.
+
+Sign-off run S33 on T18 (without the record) agrees with the flow on setup
+and passes every other check of the tile, the kit's extra rule decks, LVS,
+IR (0.138% VDD, 0.115% VSS over 17 supply pins of each net) and the die-area
+goal among them::
+
+    OPEN  slack  41 of 42 items passed
+      fail setup/func/slow_1p08V_125C: -0.14452 ns (at least 0),
+           g_lane1.u_lane1.sum_q[101]$_DFFE_PN0P_/Q to part_data[163]$_DFFE_PN0P_/D;
+           2 of 5242 endpoints miss, by 0.1765 ns in all
+    FAIL  routing  fail pending/*: nothing fails under the pending row fce_tile:routing
+    FAIL  record   core_area_um2, die_area_um2, setup_slack_ns and wire_length_um moved
+
+The routing row describes T20's shorts, which T18 does not have, and the
+record fails because the outline changed and the run was not recorded. S33
+ended SIGNOFF FAIL on those, with setup open. Sign-off was not run on T20,
+and the tile's sign-off runs S19 and S28 on the old outline stay the last
+that passed.

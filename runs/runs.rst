@@ -104,6 +104,7 @@ record, where it has one, is the file of the same name.
    T19    fce_tile     9bc66b7   eco       stopped    n/a       n/a        n/a    n/a           Fourth ECO round on T18
    C26    fce_top      9c6443f   final     +0.157     0.000     +0.108     0      n/a           New outline on T18, skew 2.094
    S32    fce_top      9c6443f   signoff   -0.013     n/a       n/a        n/a    n/a           C26 on T18, killed in DRC and LVS
+   S33    fce_tile     8eef045   signoff   -0.145     -0.177    +0.057     0      770,071       T18, only setup open
    T20    fce_tile     9c6443f   route     -1.701     -16.968   +0.054     0      767,183       Metal4 clock wires in the tree
    T20    fce_tile     9c6443f   eco       -0.138     -1.084    +0.054     34     767,462       Round 2, clock net over bank 0
    T20    fce_tile     9c6443f   eco       -0.058     -0.139    +0.054     55     767,744       Round 4, stopped before final
