@@ -13,6 +13,7 @@
     "rtl/tile/fce_tile_issue.sv",
     "rtl/tile/fce_tile_lane.sv",
     "rtl/tile/fce_tile_monitor.sv",
+    "rtl/tile/fce_tile_partial.sv",
     "rtl/tile/fce_tile.sv",
     "rtl/top/fce_reset_ctrl.sv",
     "rtl/top/fce_rx_lane.sv",

@@ -7,6 +7,7 @@
     "rtl/tile/fce_tile_issue.sv",
     "rtl/tile/fce_tile_lane.sv",
     "rtl/tile/fce_tile_monitor.sv",
+    "rtl/tile/fce_tile_partial.sv",
     "rtl/tile/fce_tile.sv"
   ],
   "inc": [],

@@ -95,7 +95,11 @@ foreach inst [$block getInsts] {
 # over 0.45 ns late here, loses its split buffer, which takes about 0.13 ns
 # off its arrival. Its clock net is then routed again. This runs before the
 # global router's incremental session opens, which stops on a removed
-# buffer's net (GRT-0703).
+# buffer's net (GRT-0703). Only the tree step's split buffers are removed:
+# in run T20, round 2 removed a one-sink wall crossing buffer
+# (wall_crossing_2611846, u_issue.write_pointer[0]) and the router laid the
+# joined net across the RAM wall on Metal5, 34 to 55 shorts with the SRAM
+# straps that no later round cleared.
 proc eco_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
   set latest ""
@@ -159,7 +163,8 @@ foreach entry $eco_arrivals {
   set master [get_property $inst ref_name]
   puts [format "ECO: %s at %.3f ns (+%.3f), clock from %s (%s), %d sinks" \
     [get_full_name $pin] $arrival [expr {$arrival - $eco_mean}] [get_full_name $inst] $master [llength $loads]]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* $master]} {
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* $master]
+      && [string match clock_split_* [get_full_name $inst]]} {
     lappend eco_removed [get_full_name $inst]
     lappend eco_rerouted [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==input"]]] \
       [get_full_name $net]

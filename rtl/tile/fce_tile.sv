@@ -290,36 +290,19 @@ module fce_tile #(
   // C9 partials
   // ---------------------------------------------------------------------------
 
-  function automatic logic [23:0] round_partial(input logic signed [34:0] total);
-    logic signed [24:0] shifted;
-    shifted = total[34:10];
-    if (shifted > 25'sh7fffff)
-      round_partial = 24'h7fffff;
-    else if (shifted < -25'sh800000)
-      round_partial = 24'h800000;
-    else
-      round_partial = shifted[23:0];
-  endfunction
-
-  logic [3:0][34:0] total_i;
-  logic [3:0][34:0] total_q;
+  logic [3:0][47:0] partial;
 
   for (genvar link = 0; link < 4; link++) begin : g_link
 
-    logic [34:0] lane0_i;
-    logic [34:0] lane0_q;
-    logic [34:0] lane1_i;
-    logic [34:0] lane1_q;
-
     // A lane's sum of a link that no tap loaded is zero (the lane clears
     // sums with their loaded flags), so no mask stands in this path.
-    assign lane0_i = 35'($signed(lane_sum_i[0][link]));
-    assign lane0_q = 35'($signed(lane_sum_q[0][link]));
-    assign lane1_i = (LANES == 2) ? 35'($signed(lane_sum_i[LANES-1][link])) : 35'd0;
-    assign lane1_q = (LANES == 2) ? 35'($signed(lane_sum_q[LANES-1][link])) : 35'd0;
-
-    assign total_i[link] = lane0_i + lane1_i + 35'd512;
-    assign total_q[link] = lane0_q + lane1_q + 35'd512;
+    fce_tile_partial u_partial (
+      .lane0_i (lane_sum_i[0][link]),
+      .lane0_q (lane_sum_q[0][link]),
+      .lane1_i ((LANES == 2) ? lane_sum_i[LANES-1][link] : 33'd0),
+      .lane1_q ((LANES == 2) ? lane_sum_q[LANES-1][link] : 33'd0),
+      .partial (partial[link])
+    );
 
   end
 
@@ -331,8 +314,7 @@ module fce_tile #(
     end else if (sample_end) begin
       part_valid <= 1'b1;
       part_index <= index;
-      for (int link = 0; link < 4; link++)
-        part_data[48*link +: 48] <= {round_partial(total_i[link]), round_partial(total_q[link])};
+      part_data  <= partial;
     end
 
   // ---------------------------------------------------------------------------

@@ -56,6 +56,29 @@ module fce_combiner (
     .gated_clk   (pair_clk)
   );
 
+  // A pair sum as a carry select: the upper half is added for each carry
+  // that the lower half can give (0 to 2, with the rounding constant) while
+  // the lower half ripples, and the lower carry picks one. Written as one
+  // add, the pair sum was mapped as a ripple of about 25 gates behind the
+  // long wire from the tile edge, and sign-off run S32 (chip C26) read setup
+  // -0.013 ns from u_tile1/part_data[24] to u_combiner.pair_low[50].
+  function automatic logic [25:0] pair_sum(input logic [25:0] a, input logic [25:0] b,
+                                           input logic [3:0] constant);
+    logic [14:0] low;
+    logic [12:0] high0;
+    logic [12:0] high1;
+    logic [12:0] high2;
+    low   = 15'(a[12:0]) + 15'(b[12:0]) + 15'(constant);
+    high0 = a[25:13] + b[25:13];
+    high1 = a[25:13] + b[25:13] + 13'd1;
+    high2 = a[25:13] + b[25:13] + 13'd2;
+    case (low[14:13])
+      2'd0:    pair_sum = {high0, low[12:0]};
+      2'd1:    pair_sum = {high1, low[12:0]};
+      default: pair_sum = {high2, low[12:0]};
+    endcase
+  endfunction
+
   for (genvar part = 0; part < 8; part++) begin : gen_pair
     logic signed [23:0] partial0;
     logic signed [23:0] partial1;
@@ -74,8 +97,8 @@ module fce_combiner (
         pair_low[part]  <= '0;
         pair_high[part] <= '0;
       end else begin
-        pair_low[part]  <= 26'(partial0) + 26'(partial1) + 26'd8;
-        pair_high[part] <= 25'(partial2) + 25'(partial3);
+        pair_low[part]  <= pair_sum(26'(partial0), 26'(partial1), 4'd8);
+        pair_high[part] <= 25'(pair_sum(26'(partial2), 26'(partial3), 4'd0));
       end
     end
   end
