@@ -146,6 +146,14 @@ so no sum from an earlier sample or page survives.
 3.5 Partials and monitor
 ------------------------
 
+The C9 add of one link's two lane sums, with its rounding and saturation,
+stands in a module of its own (fce_tile_partial, one for each link). The
+tile's synthesis maps it apart from the rest, with a Brent-Kung carry tree:
+mapped with the rest, it became a ripple of about 30 gates, which missed
+setup on the routed tile (run T18, sign-off run S33: -0.14452 ns). Mapped
+apart it reads 2.113 ns from a lane's sum register to the partial register
+at slow without wires, against 4.189 ns before (commit 845bf41).
+
 The tile holds its partial and its sample index at its edge until the next
 marker reaches C9, so it needs no output queue. The monitor keeps, since it
 was last cleared, the largest occupancy E - W + 1 (at most 27) and the
@@ -218,6 +226,14 @@ not been combined yet, the combiner sums them for each output, rounds,
 saturates and writes one entry of two 48-bit words, one for each transmit
 lane, into the transmit FIFO. An index that a tile never produces (after an
 overrun) is skipped.
+
+The first stage adds the partials in pairs behind the long wires from the
+tile edges. Each pair sum is a carry select: the upper 13 bits are added for
+each carry (0, 1 or 2 with the rounding constant) that the lower 13 bits can
+give, and the lower carry picks one. Written as one add it was mapped as a
+ripple, and sign-off run S32 read setup -0.013 ns from a tile's partial to
+the pair register. A SAT miter proved the carry select equal to the plain
+add (commit 845bf41).
 
 4.5 Transmit FIFO and lanes
 ---------------------------
@@ -897,3 +913,10 @@ later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit message. One known weakness is frozen with it:
 synthesis merges the two transmit frame launch registers (tx0_frame and
 tx1_frame), so one register drives both frame pads.
+
+Commit 845bf41 changed the RTL twice after the freeze, each with a sign-off
+miss as its reason: the C9 add moved unchanged into fce_tile_partial, so
+that synthesis can map it apart (run S33), and the combiner's pair sums
+became a carry select, proved equal to the plain add by a SAT miter (run
+S32). The chip testbench passed at both levels after the change (make
+bench: 15 and 19 items).
