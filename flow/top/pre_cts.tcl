@@ -175,3 +175,23 @@ utl::info FLW 1003 "Tree builder nets: [llength $names]."
 # scaled estimates return after the tree.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer Metal4
+
+# -----------------------------------------------------------------------------
+# Legalization reach in the tree step
+# -----------------------------------------------------------------------------
+
+# The tree step's wire repair puts its buffers on the straight line of a
+# long clock net, which can fall in a plain channel between two tiles: a
+# hard blockage 45 um tall and 1,000 um long. In chip run C27 one such
+# buffer (wire3665, in the channel between tiles 2 and 3) lay 320 um from
+# the nearest free row end, beyond the default reach of 500 sites, and the
+# step stopped (DPL-0036). The legalizations of this session reach 2,200
+# sites (1,056 um) across, enough to leave any channel; cells that are
+# already legal do not move further for it.
+rename detailed_placement orfs_detailed_placement
+proc detailed_placement {args} {
+  if {"-max_displacement" ni $args} {
+    lappend args -max_displacement {2200 100}
+  }
+  orfs_detailed_placement {*}$args
+}
