@@ -101,7 +101,13 @@ proc fence_boxes {} {
 # reset and other wide nets carry no vote. Cells labelled free, the FIFO and
 # reset control among them, and the band logic are placed freely. The SPI
 # port's core_clk side stays free too, beside the register file's read
-# multiplexer.
+# multiplexer. The two reset synchronizers of the tx_ref domain join the
+# shared transmit fence beside the tx_ref pad: placed freely they sat in the
+# corridor between the tile columns with the reset control, and their clock
+# crossed a tile column unbuffered, 1.2 mm from the tree's nearest buffer
+# (run C26: 239.59 ps of clock slew at typ against 150 on
+# u_reset.u_fifo_read_reset_sync.second_stage in sign-off run S32; C27 the
+# same on u_tx_reset_sync).
 proc fence_members {} {
   set block [ord::get_db_block]
   set rules {
@@ -124,6 +130,8 @@ proc fence_members {} {
     u_loader.*            band
     u_aligner.*           band
     u_tx_fifo.*           free
+    u_reset.u_tx_reset_sync.*        tx
+    u_reset.u_fifo_read_reset_sync.* tx
     u_reset.*             free
   }
 
