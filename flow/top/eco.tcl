@@ -255,6 +255,49 @@ puts [format "ECO: tile clock pins after %s ns at slow, spread %.3f ns" \
   [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 
 # -----------------------------------------------------------------------------
+# Drivers over their capacitance limit
+# -----------------------------------------------------------------------------
+
+# Sign-off reads the extracted capacitance x1.12 at slow, antenna diodes
+# included, which the placement-based repair never saw: chip run C27's
+# u_rx0.word[27] (sdfrbpq_2) drove 616.9 fF against its 600 in sign-off run
+# S34. Every core cell whose output is over its limit here, with the
+# extraction scaled as sign-off scales it, gets a buf_8 beside it for all
+# its loads. The pads' bond-side pins face the board's 8 pF and are always
+# over their table's range; they are counted, so that a report that was not
+# read fails the stage, and left alone.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -digits 3
+set text [sta::redirect_string_end]
+set eco_cap_drivers [dict create]
+set eco_cap_parsed 0
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} continue
+  incr eco_cap_parsed
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || [$inst isDoNotTouch]} continue
+  dict set eco_cap_drivers [get_full_name $pin] $pin
+}
+if {$eco_cap_parsed == 0} {
+  error "ECO: the capacitance report listed no pin, not even the pads; it may not have been read"
+}
+set eco_cap_index 0
+dict for {name pin} $eco_cap_drivers {
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  puts "ECO: buf_8 after $name over its capacitance limit, [llength $loads] loads"
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_cap_$eco_cap_index -net_name eco_cap_net_$eco_cap_index
+  incr eco_cap_index
+}
+puts "ECO: $eco_cap_index drivers over their capacitance limit buffered ($eco_cap_parsed pins over, pads included)"
+
+# -----------------------------------------------------------------------------
 # Setup: sizing in place
 # -----------------------------------------------------------------------------
 
