@@ -49,14 +49,6 @@ export TOP_TILE_FAST_LIB
 
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 
-# Repair after global routing is skipped. Its estimates read the chip's
-# setup about 1.8 to 2.2 ns worse than the extraction after routing (C27:
-# -1.447 ns at global route, +0.353 routed; C28: -1.759 and -0.836), and
-# chasing that gap it strung 30 rebuffer cells of buf_1 and buf_2 from
-# u_tile0/part_data[97] towards the combiner in C28 (3.3 ns, -0.602 ns at
-# the end). The tree stage repairs on placement estimates and takes such
-# runs out; the ECO stage sizes on the extraction.
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # -----------------------------------------------------------------------------
 # Detailed route and finish

@@ -94,7 +94,8 @@ TOP_CTS_INPUTS = $(TOP_ROOT)/flow/top/backend.mk \
                  $(TOP_ROOT)/flow/common/clock_split.tcl \
                  $(TOP_ROOT)/flow/top/report_stage.tcl
 
-TOP_GRT_INPUTS = $(TOP_ROOT)/flow/top/pre_global_route.tcl
+TOP_GRT_INPUTS = $(TOP_ROOT)/flow/top/pre_global_route.tcl \
+                 $(TOP_ROOT)/flow/top/top.mk
 
 # Without the tile's GDS the chip's layout can still be written, with an
 # empty tile cell, by naming fce_tile in GDS_ALLOW_EMPTY.
@@ -165,8 +166,17 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs $(TOP_STAMPS)/place.done
 	$(call top-stage-report,4_cts)
 	touch $@
 
+# The repair after global routing sizes, swaps and clones but adds no
+# buffers on setup paths. Its estimates read the chip's setup about 1.8 to
+# 2.2 ns worse than the routed extraction (C27: -1.447 ns at global route,
+# +0.353 routed; C28: -1.759 and -0.836), and chasing that gap it strung 30
+# rebuffer cells (buf_1, buf_2, 3.3 ns) from u_tile0/part_data[97] towards
+# the combiner in C28, which ended at -0.602 ns. With no repair there at all
+# (C30), long nets lost the buffers of its design repair (-1.624 ns routed).
+TOP_GRT_SETUP_SEQUENCE := unbuffer,sizedown,sizeup,swap,clone
+
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.inputs $(TOP_STAMPS)/cts.done
-	$(TOP_ORFS_BACKEND) do-5_1_grt
+	$(TOP_ORFS_BACKEND) do-5_1_grt SETUP_MOVE_SEQUENCE=$(TOP_GRT_SETUP_SEQUENCE)
 	$(call top-stage-report,5_1_grt)
 	touch $@
 
