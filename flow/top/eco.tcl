@@ -298,6 +298,57 @@ dict for {name pin} $eco_cap_drivers {
 puts "ECO: $eco_cap_index drivers over their capacitance limit buffered ($eco_cap_parsed pins over, pads included)"
 
 # -----------------------------------------------------------------------------
+# Slow stages of the paths near failing
+# -----------------------------------------------------------------------------
+
+# As round 3 of the tile's ECO. Chip run C31 read -0.433 ns after its ECO,
+# from u_tile1/part_data[48] into u_combiner.pair_low[67], where an xor2_1
+# (0.871 ns) and a nand3_1 (0.828 ns) each drove a long routed net to the
+# combiner, with no larger size of either to take. Every cell on a path
+# within 0.10 ns of failing at slow whose own delay there exceeds 0.28 ns
+# into more than 20 fF gets a buffer beside it for all its loads: buf_8 above
+# 70 fF, buf_4 below. Timing is read on the extraction before any change.
+# Registers, clock gates, pads and tiles are left alone.
+set eco_paths [find_timing_paths -path_delay max -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max 0.10]
+puts "ECO: [llength $eco_paths] paths within 0.10 ns of failing"
+set eco_slow_stages [dict create]
+foreach path $eco_paths {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [$pin is_driver] && ![$pin is_top_level_port]} {
+      set delay [expr {$arrival - $previous}]
+      set cap [expr {[[$pin net] capacitance slow max] * 1e15}]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {$delay > 0.28 && $cap > 20.0 && ![$master isBlock] && ![$master isPad] \
+            && ![$inst isDoNotTouch] && ![regexp {_(s?df|dl|s?lgcp)} [$master getName]]} {
+        dict set eco_slow_stages [$inst getName] [list $pin $delay $cap [$master getName]]
+      }
+    }
+    set previous $arrival
+  }
+}
+set eco_stage_index 0
+dict for {name entry} $eco_slow_stages {
+  lassign $entry driver delay cap master
+  set net [get_nets -of_objects $driver]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set cell [expr {$cap > 70.0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+  puts [format "ECO: %s after %s (%s, %.3f ns into %.1f fF, %d loads)" \
+          $cell $name $master $delay $cap [llength $loads]]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_stage_$eco_stage_index -net_name eco_stage_net_$eco_stage_index
+  incr eco_stage_index
+}
+puts "ECO: $eco_stage_index slow stages buffered"
+eco_report "after buffering slow stages"
+
+# -----------------------------------------------------------------------------
 # Setup: sizing in place
 # -----------------------------------------------------------------------------
 
