@@ -291,7 +291,8 @@ the chip grid. Table 4 gives its findings.
      - Moderate
      - The tile sizing reads the goal from the locked limits, gives up to
        eight sites of core width when rounding crosses it, and fails beyond.
-     - Tile floorplan script, shown failing at 40% growth; run T18
+     - Tile floorplan script, shown failing at 40% growth; run T18; run
+       T21, whose partial adds added 1,933 um2 of logic: die 1,499,515 um2
    * - O2
      - The chip die of 4,295 um is one 30.24 um core step from a die of
        4,325 um (18,705,625 um2) over its goal of 18,500,000 um2.
@@ -319,20 +320,23 @@ the chip grid. Table 4 gives its findings.
        taps through buffers of their own, and caps the late clocks of the
        setup repair at 0.3 ns after the median register clock. The spread is
        read on the tile before the chip run.
-     - Runs T18 and C26, flat timing
+     - Runs T18 and C26, flat timing. Not met: T21's own spread is 0.678
+       ns at slow, and in C28 and C31 the top's transmit FIFO registers come
+       earliest, for a chip-wide 1.098 and 1.056 ns (runs/T21.rst)
    * - O5
      - core_clk insertion grows with the trunk (3,357 to 3,538 um) and the
        arms (932 to 960 um) by about 0.05 to 0.07 ns, to about 4.6 ns against
        6.0 ns. No fault.
      - None
      - None needed.
-     - Run C26, flat timing
+     - Run C26, flat timing; runs C28 and C31: 4.527 and 4.536 ns at slow
    * - O6
      - The top's IR share grows by 0.3% to 2.6% of itself on the larger die,
        to about 1.12% against 1.5%. No fault.
      - None
      - None needed.
-     - Run C26, IR check
+     - Run C26, IR check; run C28 (clean make signoff): top 1.396% VDD,
+       0.977% VSS
    * - O7
      - A tile abstract with the new size but the old pins, used for a chip
        run, puts the west H leaves inside the tiles and misses each clock pin

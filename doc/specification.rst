@@ -449,8 +449,8 @@ OpenROAD reports. The target is 53% in the tile and 50% at the top.
 8.2 Tile
 --------
 
-The tile is an upright rectangle of 1.5:1 with a core of 980.64 x 1,470.42 um
-and a die of 1,000.80 x 1,493.10 um (section 10.3). All macros sit against the outer long edge. Table 8 gives the
+The tile is an upright rectangle of 1.5:1 with a core of 981.60 x 1,474.20 um
+and a die of 1,001.76 x 1,496.88 um (section 10.3). All macros sit against the outer long edge. Table 8 gives the
 stack from south to north.
 
 .. table:: Table 8. Tile macro stack, south to north
@@ -685,7 +685,10 @@ grew. The tile core now allows the 27.4% that T15 grew from the scan netlist
 (370,090 um2 without synthesis buffers) to routing, so 471,347 um2 of cells
 and 293,512 um2 of macros give 53% in a core of 980.64 x 1,470.42 um. With
 the margins of 10.08 um and 11.34 um the die is 1,000.80 x 1,493.10 um, or
-1,494,294 um2 against a goal of 1,500,000 um2. The channel beside the banks
+1,494,294 um2 against a goal of 1,500,000 um2. The partial adds mapped
+apart (section 3.5, commit 845bf41) add 1,933 um2 of logic, and the same
+sizing gives a core of 981.60 x 1,474.20 um and a die of 1,001.76 x
+1,496.88 um, or 1,499,515 um2 (run T21). The channel beside the banks
 is then about 268 um and beside coefficient RAM 1 about 186 um. The chip core
 allows the 63% that the top's cells grew in run C25 (222,704 to 363,076 um2),
 which with four tiles gives a core of 3,568.32 um square at 49.8% and a die

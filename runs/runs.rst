@@ -108,6 +108,20 @@ record, where it has one, is the file of the same name.
    T20    fce_tile     9c6443f   route     -1.701     -16.968   +0.054     0      767,183       Metal4 clock wires in the tree
    T20    fce_tile     9c6443f   eco       -0.138     -1.084    +0.054     34     767,462       Round 2, clock net over bank 0
    T20    fce_tile     9c6443f   eco       -0.058     -0.139    +0.054     55     767,744       Round 4, stopped before final
+   C27    fce_top      f28b123   cts       stopped    n/a       n/a        n/a    n/a           T18 views, DPL-0036 in a channel
+   C27    fce_top      c6e6fde   final     +0.228     0.000     +0.140     0      n/a           T18 views, wider reach in the tree
+   S34    fce_top      c6e6fde   signoff   met        n/a       n/a        n/a    n/a           C27, stopped before DRC and LVS
+   T21    fce_tile     90da819   final     +0.184     0.000     +0.071     0      769,582       Clean make signoff, adds apart
+   C28    fce_top      90da819   final     -0.602     -1.258    +0.038     0      n/a           Clean make signoff, rebuffer run
+   S35    fce_tile     90da819   signoff   +0.184     n/a       +0.071     0      769,582       T21 without record, stale rows
+   S36    fce_tile     90da819   signoff   +0.184     n/a       +0.071     0      769,582       Clean make signoff, stale rows only
+   S37    fce_top      90da819   signoff   -0.819     n/a       +0.051     1      n/a           Clean make signoff, setup, M3Fil.h
+   C29    fce_top      90da819   place     stopped    n/a       n/a        n/a    n/a           T18 views, stopped for C30
+   C30    fce_top      0e7f1ba   route     -1.624     -21.956   -0.053     0      n/a           No repair after global routing
+   C31    fce_top      1ab11ae   eco       -0.433     -4.261    +0.039     0      n/a           Global-route repair without buffers
+   C31    fce_top      e9f826a   final     -0.120     -0.120    +0.039     0      n/a           ECO again, slow stages buffered
+   S38    fce_tile     e9f826a   signoff   +0.184     n/a       +0.071     0      769,582       T21 release run, SIGNOFF PASS
+   S39    fce_top      e9f826a   signoff   -0.218     n/a       n/a        n/a    n/a           C31, setup, slew, density, no tile run
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
