@@ -54,8 +54,9 @@ DEVICE_GAP = 0.8
 # 1 um wide), since their 800 um windows over the tiles fell short of 25%
 # with 0.6 um spaces and 1.2 um squares (chip run C10: 18.3 to 24.9%).
 # Squares on one grid still left Metal2 at 19 to 22% over the tiles' logic
-# (chip run C12, sign-off run S17), where the router's wires leave channels
-# between 1.9 and 4 um wide that a square seldom fits. Metal2 is therefore
+# (chip run C12, sign-off run S17), and Metal3 at 24.6% (chip run C28,
+# sign-off run S37), where the router's wires leave channels between 1.9
+# and 4 um wide that a square seldom fits. Metal2 and Metal3 are therefore
 # filled with what is left of the free area once every part narrower than
 # the 1 um minimum is cut away, chopped by a grid of 4.2 um cells at a 5 um
 # pitch (at most 71% in an empty window, against the 75% maximum). A piece
@@ -65,7 +66,8 @@ METALS = {
     "Metal1":    {"layer": 8,   "space": 0.5, "big": (4.4, 5.0),  "small": (1.2, 1.7)},
     "Metal2":    {"layer": 10,  "space": 0.45, "big": (4.55, 5.0), "small": (1.0, 1.45),
                   "chop": (4.2, 5.0)},
-    "Metal3":    {"layer": 30,  "space": 0.45, "big": (4.55, 5.0), "small": (1.0, 1.45)},
+    "Metal3":    {"layer": 30,  "space": 0.45, "big": (4.55, 5.0), "small": (1.0, 1.45),
+                  "chop": (4.2, 5.0)},
     "Metal4":    {"layer": 50,  "space": 0.45, "big": (4.55, 5.0), "small": (1.0, 1.45)},
     "Metal5":    {"layer": 67,  "space": 0.6, "big": (3.8, 5.0),  "small": (1.2, 1.8)},
     "TopMetal1": {"layer": 126, "space": 3.2, "big": (8.0, 11.2), "small": (5.0, 8.2)},
