@@ -11,8 +11,17 @@
 # recovery on the reset fanout into u_spi and -0.189 ns from the tiles into
 # the combiner in the flow's own extraction.
 
+# Round 1 reads the detailed router's database, round 2 round 1's result.
+set eco_round [expr {[info exists ::env(TOP_ECO_ROUND)] ? $::env(TOP_ECO_ROUND) : 1}]
+set eco_input [expr {[info exists ::env(TOP_ECO_INPUT)] ? $::env(TOP_ECO_INPUT) : "5_route_pre_eco.odb"}]
+set eco_spef [expr {[info exists ::env(TOP_ECO_SPEF)] ? $::env(TOP_ECO_SPEF) : "before"}]
+puts "ECO round $eco_round on $eco_input"
+
+# Cells that round 2 adds are named apart from round 1's.
+set eco_prefix [expr {$eco_round == 1 ? "eco" : "eco$eco_round"}]
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route.sdc
+load_design $eco_input 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -59,7 +68,7 @@ proc eco_report {title} {
   puts "hold endpoints failing: [sta::endpoint_violation_count min]"
 }
 
-eco_parasitics before
+eco_parasitics $eco_spef
 eco_report "before the ECO (extracted, sign-off scaling)"
 report_checks -path_delay max -group_path_count 3 -digits 3 -fields {fanout cap slew}
 report_checks -path_delay min -group_path_count 3 -digits 3
@@ -112,7 +121,7 @@ foreach pin [all_registers -clock_pins] {
   puts [format "ECO: buf_8 before %s, %.3f ns of slew from %s" [get_full_name $pin] $slew [get_full_name $driver]]
   insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins [list $pin] \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name eco_pad_clock_$eco_pad_clocks -net_name eco_pad_clock_net_$eco_pad_clocks
+    -buffer_name ${eco_prefix}_pad_clock_$eco_pad_clocks -net_name ${eco_prefix}_pad_clock_net_$eco_pad_clocks
   incr eco_pad_clocks
 }
 puts "ECO: $eco_pad_clocks clock pins fed from a pad buffered"
@@ -194,65 +203,423 @@ proc eco_tile_clock_unbuffer {leaf iterm buffer} {
   odb::dbNet_destroy $net
 }
 
-set tile_clock_pins [eco_tile_clock_pins]
-set tile_clock_masters {"" sg13g2_buf_16 sg13g2_buf_8}
-set options {}
-foreach entry $tile_clock_pins {
-  lassign $entry leaf iterm
-  set tile [[$iterm getInst] getName]
-  set figures {}
-  foreach master $tile_clock_masters {
-    set buffer [eco_tile_clock_buffer $leaf $iterm $master eco_tile_clock_$tile]
-    set value [eco_pin_arrival $iterm max]
-    set slew [get_property [eco_sta_pin $iterm] slew_max]
-    puts [format "ECO: %s clock pin with %s: %.3f ns, slew %.3f ns (slow)" $tile \
-      [expr {$master eq "" ? "no buffer" : $master}] $value $slew]
-    if {$buffer ne "NULL"} {
-      eco_tile_clock_unbuffer $leaf $iterm $buffer
+# The pins are chosen once, in round 1; round 2 finds them buffered.
+if {$eco_round == 1} {
+  set tile_clock_pins [eco_tile_clock_pins]
+  set tile_clock_masters {"" sg13g2_buf_16 sg13g2_buf_8}
+  set options {}
+  foreach entry $tile_clock_pins {
+    lassign $entry leaf iterm
+    set tile [[$iterm getInst] getName]
+    set figures {}
+    foreach master $tile_clock_masters {
+      set buffer [eco_tile_clock_buffer $leaf $iterm $master eco_tile_clock_$tile]
+      set value [eco_pin_arrival $iterm max]
+      set slew [get_property [eco_sta_pin $iterm] slew_max]
+      puts [format "ECO: %s clock pin with %s: %.3f ns, slew %.3f ns (slow)" $tile \
+        [expr {$master eq "" ? "no buffer" : $master}] $value $slew]
+      if {$buffer ne "NULL"} {
+        eco_tile_clock_unbuffer $leaf $iterm $buffer
+      }
+      lappend figures [expr {$slew <= 0.150 ? $value : ""}]
     }
-    lappend figures [expr {$slew <= 0.150 ? $value : ""}]
+    lappend options $figures
   }
-  lappend options $figures
+  set best ""
+  set count [llength $tile_clock_masters]
+  for {set code 0} {$code < $count ** 4} {incr code} {
+    set choice {}
+    set values {}
+    set buffers 0
+    for {set pin 0} {$pin < 4} {incr pin} {
+      set index [expr {($code / ($count ** $pin)) % $count}]
+      lappend choice $index
+      lappend values [lindex $options $pin $index]
+      incr buffers [expr {$index > 0}]
+    }
+    if {"" in $values} {
+      continue
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    if {$best eq "" || $spread < [lindex $best 0] - 0.001 || \
+        (abs($spread - [lindex $best 0]) <= 0.001 && $buffers < [lindex $best 2])} {
+      set best [list $spread $choice $buffers]
+    }
+  }
+  lassign $best spread choice buffers
+  puts [format "ECO: tile clock pins %s ns at slow, spread %.3f ns; best choice spread %.3f ns with %d buffers" \
+    [join [lmap figures $options {format %.3f [lindex $figures 0]}] " "] \
+    [expr {[tcl::mathfunc::max {*}[lmap figures $options {lindex $figures 0}]] - [tcl::mathfunc::min {*}[lmap figures $options {lindex $figures 0}]]}] \
+    $spread $buffers]
+  foreach entry $tile_clock_pins index $choice {
+    lassign $entry leaf iterm
+    if {$index > 0} {
+      set tile [[$iterm getInst] getName]
+      set master [lindex $tile_clock_masters $index]
+      eco_tile_clock_buffer $leaf $iterm $master eco_tile_clock_$tile
+      puts "ECO: $master between [$leaf getName] and $tile"
+    }
+  }
+  set arrivals [lmap entry $tile_clock_pins {eco_pin_arrival [lindex $entry 1] max}]
+  puts [format "ECO: tile clock pins after %s ns at slow, spread %.3f ns" \
+    [join [lmap value $arrivals {format %.3f $value}] " "] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
 }
-set best ""
-set count [llength $tile_clock_masters]
-for {set code 0} {$code < $count ** 4} {incr code} {
-  set choice {}
-  set values {}
-  set buffers 0
-  for {set pin 0} {$pin < 4} {incr pin} {
-    set index [expr {($code / ($count ** $pin)) % $count}]
-    lappend choice $index
-    lappend values [lindex $options $pin $index]
-    incr buffers [expr {$index > 0}]
+
+# -----------------------------------------------------------------------------
+# Delay chains for measured clock moves
+# -----------------------------------------------------------------------------
+
+# A chain of the given masters ahead of a clock pin, placed at its cell;
+# returns the chain's cells and nets.
+proc eco_chain_insert {iterm masters label} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set feed [$iterm getNet]
+  lassign [$inst getLocation] x y
+  set cells {}
+  set nets {}
+  set index 0
+  foreach master $masters {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${label}_$index]
+    set net [odb::dbNet_create $block ${label}_${index}_net]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend cells $cell
+    lappend nets $net
+    set feed $net
+    incr index
   }
-  if {"" in $values} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $feed
+  $inst setDoNotTouch $held
+  return [list $cells $nets]
+}
+
+proc eco_chain_remove {iterm chain} {
+  lassign $chain cells nets
+  if {[llength $cells] == 0} {
+    return
+  }
+  set feed [[[lindex $cells 0] findITerm A] getNet]
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $feed
+  $inst setDoNotTouch $held
+  foreach cell $cells {
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+set eco_clock_chains {
+  {}
+  {sg13g2_buf_2}
+  {sg13g2_dlygate4sd1_1}
+  {sg13g2_dlygate4sd2_1}
+  {sg13g2_dlygate4sd3_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+}
+
+# -----------------------------------------------------------------------------
+# core_clk: top registers against the tiles' registers
+# -----------------------------------------------------------------------------
+
+# The top's tree was balanced against the tiles on placement estimates,
+# which read it about 0.7 ns later than routed: in chip run C31 the tree
+# step put the ungated top registers at 4.515 ns after the pad (slow), and
+# routed they came 3.448 to 4.207 ns, against 3.784 to 4.536 ns for the
+# tiles' registers. That gave 1.056 ns of chip-wide skew, and the combiner's
+# pair registers took the tiles' sums 0.5 ns early (sign-off run S39,
+# -0.218 ns). The latest tile register is the latest tile pin plus the
+# tile's longest clock tree path in its slow view. Each subtree of the top
+# whose registers start more than TOP_ECO_SKEW before that gets the delay
+# chain, measured here, that brings its earliest register closest above
+# that floor without its latest passing the tiles' latest. A subtree whose
+# own spread is too wide for the window is split at its children.
+proc eco_clock_below {net} {
+  set pins {}
+  set blocked 0
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set front [lassign $front net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      set output NULL
+      if {[$master isBlock]} {
+        set blocked 1
+      } elseif {[string match *lgcp* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $name] && [[$inst findITerm Y] getNet] eq "NULL"} {
+        # the tree builder's dummy loads
+      } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
+        # antenna diodes
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *df* $name]} {
+        lappend pins "[$inst getName]/CLK"
+      } else {
+        set blocked 1
+      }
+      if {$output ne "NULL"} {
+        lappend front $output
+      }
+    }
+  }
+  return [list $blocked $pins]
+}
+
+proc eco_clock_window {pins} {
+  clock_update
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [clock_arrival [sta::find_pin $pin] max rise]
+    if {$arrival eq ""} {
+      error "ECO: no clock arrival at $pin"
+    }
+    lappend arrivals $arrival
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc eco_clock_lift {net floor ceiling} {
+  global eco_clock_chains eco_lifted eco_prefix
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[string match *lgcp* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+    } elseif {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+      set output [[$inst findITerm X] getNet]
+    } else {
+      continue
+    }
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [eco_clock_below $output] blocked pins
+    if {$blocked} {
+      eco_clock_lift $output $floor $ceiling
+      continue
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    lassign [eco_clock_window $pins] low high
+    if {$low >= $floor} {
+      continue
+    }
+    if {$high - $low > $ceiling - $floor} {
+      eco_clock_lift $output $floor $ceiling
+      continue
+    }
+    set best ""
+    foreach masters $eco_clock_chains {
+      set chain [eco_chain_insert $iterm $masters eco_clock_trial]
+      lassign [eco_clock_window $pins] new_low new_high
+      eco_chain_remove $iterm $chain
+      if {$new_high > $ceiling} {
+        continue
+      }
+      set score [expr {$new_low >= $floor ? $new_low - $floor : 10.0 + $floor - $new_low}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $masters $new_low $new_high]
+      }
+    }
+    if {$best eq "" || [llength [lindex $best 1]] == 0} {
+      puts [format "ECO: %s (%d registers, %.3f to %.3f ns) left as it was" [$inst getName] [llength $pins] $low $high]
+      continue
+    }
+    lassign $best score masters new_low new_high
+    eco_chain_insert $iterm $masters ${eco_prefix}_clock_lift_$eco_lifted
+    incr eco_lifted
+    puts [format "ECO: %s before %s (%d registers): %.3f to %.3f ns, now %.3f to %.3f ns (slow)" \
+      [join $masters +] [$inst getName] [llength $pins] $low $high $new_low $new_high]
+  }
+}
+
+set file [open $::env(TOP_TILE_SLOW_LIB)]
+set text [read $file]
+close $file
+set pattern {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+if {![regexp $pattern $text -> tile_longest]} {
+  error "ECO: no max clock tree path in $::env(TOP_TILE_SLOW_LIB)"
+}
+set tile_pin_arrivals {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend tile_pin_arrivals [eco_pin_arrival [$inst findITerm core_clk] max]
+  }
+}
+if {[llength $tile_pin_arrivals] != 4} {
+  error "ECO: [llength $tile_pin_arrivals] tile clock pins, not 4"
+}
+set ceiling [expr {[tcl::mathfunc::max {*}$tile_pin_arrivals] + $tile_longest}]
+set floor [expr {$ceiling - $::env(TOP_ECO_SKEW)}]
+puts [format "ECO: tile registers at most %.3f ns (slow), top registers lifted to %.3f ns" $ceiling $floor]
+set eco_lifted 0
+eco_clock_lift [[[$block findInst u_pad_core_clk] findITerm p2c] getNet] $floor $ceiling
+puts "ECO: $eco_lifted core_clk subtrees delayed"
+set core_sinks [top_clock_sinks u_pad_core_clk]
+set top_registers [lmap sink $core_sinks {
+  if {[[[lindex $sink 0] getMaster] isBlock]} continue
+  format %s/%s [[lindex $sink 0] getName] [lindex $sink 1]
+}]
+lassign [eco_clock_window $top_registers] low high
+puts [format "ECO: top registers %.3f to %.3f ns (slow), tile registers up to %.3f ns" $low $high $ceiling]
+
+# -----------------------------------------------------------------------------
+# Transmit lanes: data registers against the forwarded clock
+# -----------------------------------------------------------------------------
+
+# The forwarded clock's pad edges come after the data's, and the output
+# pads' rise is 0.3 to 0.4 ns slower than their fall into 8 pF: in chip run
+# C31 tx0_clk rose at 7.125 ns and the data and frame pins changed from
+# 6.057 to 6.723 ns (slow), a pad-time spread of 1.068 ns against 1.0. The
+# divider already sits on the tx_ref root, so each lane's data registers
+# take the delay chain ahead of their clock buffer that gives the smallest
+# spread at slow.
+foreach lane {0 1} {
+  set pin [[$block findInst tx${lane}_port_clock] findITerm A]
+  set best ""
+  foreach masters $eco_clock_chains {
+    set chain [eco_chain_insert $pin $masters eco_tx_trial]
+    set slow [clock_spread [dict values [top_lane_pad_times $lane max]]]
+    set fast [clock_spread [dict values [top_lane_pad_times $lane min]]]
+    eco_chain_remove $pin $chain
+    puts [format "ECO: tx lane %d with %s: pad-time spread %.3f ns slow, %.3f ns fast" $lane \
+      [expr {[llength $masters] ? [join $masters +] : "no delay"}] $slow $fast]
+    if {$best eq "" || $slow < [lindex $best 0] - 0.005} {
+      set best [list $slow $masters]
+    }
+  }
+  set masters [lindex $best 1]
+  if {[llength $masters]} {
+    eco_chain_insert $pin $masters ${eco_prefix}_tx${lane}_delay
+    puts "ECO: [join $masters +] before tx${lane}_port_clock"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Hold cells that routing made needless
+# -----------------------------------------------------------------------------
+
+# Hold was repaired after global routing on estimates that read the top's
+# tree late. In sign-off run S39 the worst path (-0.218 ns) ran through
+# hold6023 (dlygate4sd3_1, 0.722 ns at slow) between the tile's partial and
+# the combiner, whose worst hold path at fast had 1.02 ns to spare once
+# routed. Each delay cell on a path within 0.3 ns of failing setup, whose
+# worst hold slack exceeds its own delay at fast by 0.10 ns, is taken out.
+set eco_hold_cells [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.3] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match sg13g2_dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      dict set eco_hold_cells [$inst getName] $inst
+    }
+  }
+}
+set eco_hold_removed 0
+dict for {name inst} $eco_hold_cells {
+  set hold [lindex [find_timing_paths -through [get_pins $name/X] -path_delay min] 0]
+  if {$hold eq ""} {
     continue
   }
-  set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-  if {$best eq "" || $spread < [lindex $best 0] - 0.001 || \
-      (abs($spread - [lindex $best 0]) <= 0.001 && $buffers < [lindex $best 2])} {
-    set best [list $spread $choice $buffers]
+  set slack [get_property $hold slack]
+  set delay ""
+  set previous ""
+  foreach point [get_property $hold points] {
+    set pin [get_property $point pin]
+    if {[get_full_name $pin] eq "$name/X" && $previous ne ""} {
+      set delay [expr {[get_property $point arrival] - $previous}]
+    }
+    set previous [get_property $point arrival]
+  }
+  if {$delay eq "" || $slack - $delay < 0.10} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr eco_hold_removed
+  puts [format "ECO: %s taken out, hold slack %.3f ns, %.3f ns of delay at fast" $name $slack $delay]
+}
+puts "ECO: $eco_hold_removed hold cells taken out"
+
+# -----------------------------------------------------------------------------
+# Slow edges
+# -----------------------------------------------------------------------------
+
+# Sign-off run S39 failed max slew at slow on _15682_ (nand2_1 of the
+# combiner's index match), 2.571 ns against 2.507 into two loads 700 um
+# away, on no path near failing. Every core cell output over 1.5 ns of slew
+# here gets a buffer beside it for all its loads: buf_8 above 70 fF, buf_4
+# below.
+set eco_slow_edges [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || [$inst isDoNotTouch] || [$master getType] ne "CORE"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > 1.5} {
+      dict set eco_slow_edges [get_full_name $pin] [list $pin $slew]
+    }
   }
 }
-lassign $best spread choice buffers
-puts [format "ECO: tile clock pins %s ns at slow, spread %.3f ns; best choice spread %.3f ns with %d buffers" \
-  [join [lmap figures $options {format %.3f [lindex $figures 0]}] " "] \
-  [expr {[tcl::mathfunc::max {*}[lmap figures $options {lindex $figures 0}]] - [tcl::mathfunc::min {*}[lmap figures $options {lindex $figures 0}]]}] \
-  $spread $buffers]
-foreach entry $tile_clock_pins index $choice {
-  lassign $entry leaf iterm
-  if {$index > 0} {
-    set tile [[$iterm getInst] getName]
-    set master [lindex $tile_clock_masters $index]
-    eco_tile_clock_buffer $leaf $iterm $master eco_tile_clock_$tile
-    puts "ECO: $master between [$leaf getName] and $tile"
-  }
+set eco_edge_index 0
+dict for {name entry} $eco_slow_edges {
+  lassign $entry pin slew
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set cap [expr {[$net capacitance slow max] * 1e15}]
+  set cell [expr {$cap > 70.0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  puts [format "ECO: %s after %s, %.3f ns of slew into %.1f fF, %d loads" $cell $name $slew $cap [llength $loads]]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name ${eco_prefix}_edge_$eco_edge_index -net_name ${eco_prefix}_edge_net_$eco_edge_index
+  incr eco_edge_index
 }
-set arrivals [lmap entry $tile_clock_pins {eco_pin_arrival [lindex $entry 1] max}]
-puts [format "ECO: tile clock pins after %s ns at slow, spread %.3f ns" \
-  [join [lmap value $arrivals {format %.3f $value}] " "] \
-  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+puts "ECO: $eco_edge_index slow edges buffered"
+eco_report "after the clock moves, hold cells and slow edges"
 
 # -----------------------------------------------------------------------------
 # Drivers over their capacitance limit
@@ -292,7 +659,7 @@ dict for {name pin} $eco_cap_drivers {
   puts "ECO: buf_8 after $name over its capacitance limit, [llength $loads] loads"
   insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name eco_cap_$eco_cap_index -net_name eco_cap_net_$eco_cap_index
+    -buffer_name ${eco_prefix}_cap_$eco_cap_index -net_name ${eco_prefix}_cap_net_$eco_cap_index
   incr eco_cap_index
 }
 puts "ECO: $eco_cap_index drivers over their capacitance limit buffered ($eco_cap_parsed pins over, pads included)"
@@ -342,7 +709,7 @@ dict for {name entry} $eco_slow_stages {
           $cell $name $master $delay $cap [llength $loads]]
   insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name eco_stage_$eco_stage_index -net_name eco_stage_net_$eco_stage_index
+    -buffer_name ${eco_prefix}_stage_$eco_stage_index -net_name ${eco_prefix}_stage_net_$eco_stage_index
   incr eco_stage_index
 }
 puts "ECO: $eco_stage_index slow stages buffered"

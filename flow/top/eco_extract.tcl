@@ -8,9 +8,11 @@
 # only the parasitics; eco.tcl reads them into a fresh copy of the database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_pre_eco.odb 5_route.sdc
+set eco_input [expr {[info exists ::env(TOP_ECO_INPUT)] ? $::env(TOP_ECO_INPUT) : "5_route_pre_eco.odb"}]
+set eco_spef [expr {[info exists ::env(TOP_ECO_SPEF)] ? $::env(TOP_ECO_SPEF) : "before"}]
+load_design $eco_input 5_route.sdc
 file mkdir $::env(RESULTS_DIR)/eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco/before.spef
+write_spef $::env(RESULTS_DIR)/eco/$eco_spef.spef
 puts "ECO parasitics written"

@@ -188,10 +188,26 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	touch $@
 
+# One ECO round: $(1) the round, $(2) the database it reads, $(3) the name of
+# its parasitics, $(4) its log stem. The extraction runs in a session of
+# its own, then the ECO, then the stage report. The ECO lifts the top's
+# register subtrees to TOP_ECO_SKEW (ns, slow) before the tiles' latest
+# register, 0.1 ns inside the 0.8 ns chip-wide skew.
+TOP_ECO_SKEW := 0.70
+
+define top-eco-round
+	$(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract \
+	    TOP_ECO_INPUT=$(2) TOP_ECO_SPEF=$(3)
+	$(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=$(4) \
+	    TOP_ECO_INPUT=$(2) TOP_ECO_SPEF=$(3) TOP_ECO_ROUND=$(1) TOP_ECO_SKEW=$(TOP_ECO_SKEW)
+	$(call top-stage-report,5_route,$(4))
+endef
+
+# Two rounds, the second on the first's routed result, as the tile's.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/route.done
-	$(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(call top-stage-report,5_route,5_4_eco)
+	$(call top-eco-round,1,5_route_pre_eco.odb,before,5_4_eco)
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco1.odb
+	$(call top-eco-round,2,5_route_eco1.odb,round2,5_5_eco)
 	touch $@
 
 # Decap cells then take the place of fillers where the chip's cells hold
