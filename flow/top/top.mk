@@ -190,10 +190,15 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 
 # One ECO round: $(1) the round, $(2) the database it reads, $(3) the name of
 # its parasitics, $(4) its log stem. The extraction runs in a session of
-# its own, then the ECO, then the stage report. The ECO lifts the top's
-# register subtrees to TOP_ECO_SKEW (ns, slow) before the tiles' latest
-# register, 0.1 ns inside the 0.8 ns chip-wide skew.
-TOP_ECO_SKEW := 0.70
+# its own, then the ECO, then the stage report.
+#
+# The ECO lifts the top's register subtrees to TOP_ECO_SKEW (ns, slow)
+# before the tiles' latest register, as it reads them: the latest tile pin
+# plus the tile view's longest clock tree path. Flat timing reads the
+# chip-wide skew about 0.12 ns wider than that frame, with the tile's own
+# registers in full: 0.70 gave 0.804 ns flat (chip run C32), 0.60 gave
+# 0.738 ns (C33), where the tiles' own spread sets the figure.
+TOP_ECO_SKEW := 0.60
 
 define top-eco-round
 	$(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract \
