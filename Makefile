@@ -73,14 +73,20 @@ ci:
 
 # Both levels from the checkout to GDS, the tile's views from its final
 # database one corner a session, then the signoff command at both levels and
-# the project's own checks. Every step runs after a failure, the figures go
-# to runs/signoff.csv, and the target fails if any step did.
+# the project's own checks. The tile's sign-off runs beside the chip flow,
+# its output in build/signoff/fce_tile.log, and is shown when both end.
+# Every step runs after a failure, the figures go to runs/signoff.csv, and
+# the target fails if any step did.
 signoff:
 	@failed=0; \
 	$(MAKE) tile-final || failed=1; \
 	TILE_ABSTRACT_SOURCE=6_final $(MAKE) tile-abstract || failed=1; \
+	mkdir -p $(BUILD)/signoff; \
+	$(SIGNOFF) run signoff/fce_tile.toml --record --out $(BUILD)/signoff/fce_tile \
+	    > $(BUILD)/signoff/fce_tile.log 2>&1 & tile_signoff=$$!; \
 	$(MAKE) top-final || failed=1; \
-	$(SIGNOFF) run signoff/fce_tile.toml --record --out $(BUILD)/signoff/fce_tile || failed=1; \
+	wait $$tile_signoff || failed=1; \
+	cat $(BUILD)/signoff/fce_tile.log; \
 	$(SIGNOFF) run signoff/fce_top.toml --record --out $(BUILD)/signoff/fce_top || failed=1; \
 	$(MAKE) targets || failed=1; \
 	scripts/scan_flush/scan_flush.sh --top fce_tile --chains 2 --hold scan_en=1 --hold test_mode=1 --hold rst_n=1 \

@@ -537,6 +537,16 @@ to the tile registers to hold 0.8 ns of skew chip-wide. The SRAM clock pins
 take their clock about 0.5 ns ahead of the registers around them (section
 9.4).
 
+The tree is built and balanced on placement estimates, which read the top's
+register tree about 0.7 ns later than the routed extraction does. The final
+balance is therefore made by the chip's ECO on the routed database: each top
+register subtree that starts more than 0.60 ns before the latest tile
+register (the latest tile clock pin plus the tile view's longest clock tree
+path, at slow) gets a delay cell ahead of its root, chosen by measurement.
+The chip-wide skew is then set by the tiles' own register spread (0.738 ns
+flat at slow in chip run C33, tile registers 3.784 to 4.522 ns after the
+pad).
+
 Each receive lane has its own small tree beside its pads, with at most 3.5 ns
 of insertion and 0.8 ns of arrival spread at the lane's capture registers.
 The transmit lanes share one tx_ref tree beside their pads.
@@ -606,6 +616,16 @@ both corners. Table 11 shares it out.
    Launch and routing mismatch                          0.2
    Total                                                1.0
    ===================================================  =========
+
+The output pads' rise into 8 pF is 0.3 to 0.4 ns slower than their fall, more
+than the table allows, and with one dlygate4sd3_1 as its matched delay the
+forwarded clock reaches its pad after the data (tx0_clk rising 7.125 ns after
+tx_ref against data and frame at 6.057 to 6.723 ns at slow in chip run C31,
+a spread of 1.068 ns). Delaying the data registers instead met the spread
+(0.670 ns, chip run C33) but took them 0.88 ns from the tx_ref tree's mean,
+where sign-off allows port registers 0.5 ns (run S41). The chip's ECO
+therefore swaps each lane's delay stage for a dlygate4sd2_1, about 0.3 ns
+shorter at slow.
 
 9.4 SRAM timing
 ---------------

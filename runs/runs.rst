@@ -122,6 +122,9 @@ record, where it has one, is the file of the same name.
    C31    fce_top      e9f826a   final     -0.120     -0.120    +0.039     0      n/a           ECO again, slow stages buffered
    S38    fce_tile     e9f826a   signoff   +0.184     n/a       +0.071     0      769,582       T21 release run, SIGNOFF PASS
    S39    fce_top      e9f826a   signoff   -0.218     n/a       n/a        n/a    n/a           C31, setup, slew, density, no tile run
+   C32    fce_top      6bc529b   final     +0.196     0.000     +0.040     0      n/a           Two ECO rounds, top registers lifted
+   S40    fce_tile     f801c56   signoff   +0.184     n/a       +0.071     0      769,582       T21 with Metal3 chopped, PASS
+   C33    fce_top      880e67d   final     +0.247     0.000     +0.040     0      n/a           ECO lift to 0.60 ns, flat targets met
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired

@@ -487,35 +487,37 @@ lassign [eco_clock_window $top_registers] low high
 puts [format "ECO: top registers %.3f to %.3f ns (slow), tile registers up to %.3f ns" $low $high $ceiling]
 
 # -----------------------------------------------------------------------------
-# Transmit lanes: data registers against the forwarded clock
+# Transmit lanes: the forwarded clock's delay
 # -----------------------------------------------------------------------------
 
-# The forwarded clock's pad edges come after the data's, and the output
-# pads' rise is 0.3 to 0.4 ns slower than their fall into 8 pF: in chip run
-# C31 tx0_clk rose at 7.125 ns and the data and frame pins changed from
-# 6.057 to 6.723 ns (slow), a pad-time spread of 1.068 ns against 1.0. The
-# divider already sits on the tx_ref root, so each lane's data registers
-# take the delay chain ahead of their clock buffer that gives the smallest
-# spread at slow.
+# The forwarded clock's matched delay (one dlygate4sd3_1 a lane, 1.05 ns at
+# slow) brings its pad edges after the data's, and the output pads' rise is
+# 0.3 to 0.4 ns slower than their fall into 8 pF: in chip run C31 tx0_clk
+# rose at 7.125 ns and the data and frame pins changed from 6.057 to 6.723
+# ns (slow), a pad-time spread of 1.068 ns against 1.0. Delaying the data
+# registers instead (chip run C32) met the spread but took them 0.88 ns
+# from the tx_ref tree's mean, against the 0.5 ns that sign-off allows port
+# registers (run S41). Each delay stage therefore takes TOP_ECO_FWD_STAGE,
+# about 0.3 ns shorter at slow into its 53 fF by the kit's Liberty. With
+# both corners loaded, a generated clock's latency mixes them, so the swap
+# is not judged here but by flat timing, one corner at a time.
+set eco_fwd_stages 0
+foreach inst [$block getInsts] {
+  if {![string match {u_tx.u_fwd_delay[01].gen_stage*} [$inst getName]]} {
+    continue
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $::env(TOP_ECO_FWD_STAGE)]
+  $inst setDoNotTouch $held
+  incr eco_fwd_stages
+}
+if {$eco_fwd_stages != 2} {
+  error "ECO: $eco_fwd_stages delay stages of the forwarded clocks, not 2"
+}
 foreach lane {0 1} {
-  set pin [[$block findInst tx${lane}_port_clock] findITerm A]
-  set best ""
-  foreach masters $eco_clock_chains {
-    set chain [eco_chain_insert $pin $masters eco_tx_trial]
-    set slow [clock_spread [dict values [top_lane_pad_times $lane max]]]
-    set fast [clock_spread [dict values [top_lane_pad_times $lane min]]]
-    eco_chain_remove $pin $chain
-    puts [format "ECO: tx lane %d with %s: pad-time spread %.3f ns slow, %.3f ns fast" $lane \
-      [expr {[llength $masters] ? [join $masters +] : "no delay"}] $slow $fast]
-    if {$best eq "" || $slow < [lindex $best 0] - 0.005} {
-      set best [list $slow $masters]
-    }
-  }
-  set masters [lindex $best 1]
-  if {[llength $masters]} {
-    eco_chain_insert $pin $masters ${eco_prefix}_tx${lane}_delay
-    puts "ECO: [join $masters +] before tx${lane}_port_clock"
-  }
+  puts [format "ECO: tx lane %d pad-time spread %.3f ns slow (both corners loaded)" $lane \
+    [clock_spread [dict values [top_lane_pad_times $lane max]]]]
 }
 
 # -----------------------------------------------------------------------------

@@ -200,11 +200,15 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 # 0.738 ns (C33), where the tiles' own spread sets the figure.
 TOP_ECO_SKEW := 0.60
 
+# The delay stage of each forwarded clock after the ECO (eco.tcl)
+TOP_ECO_FWD_STAGE := sg13g2_dlygate4sd2_1
+
 define top-eco-round
 	$(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract \
 	    TOP_ECO_INPUT=$(2) TOP_ECO_SPEF=$(3)
 	$(TOP_ORFS_BACKEND) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=$(4) \
-	    TOP_ECO_INPUT=$(2) TOP_ECO_SPEF=$(3) TOP_ECO_ROUND=$(1) TOP_ECO_SKEW=$(TOP_ECO_SKEW)
+	    TOP_ECO_INPUT=$(2) TOP_ECO_SPEF=$(3) TOP_ECO_ROUND=$(1) TOP_ECO_SKEW=$(TOP_ECO_SKEW) \
+	    TOP_ECO_FWD_STAGE=$(TOP_ECO_FWD_STAGE)
 	$(call top-stage-report,5_route,$(4))
 endef
 
