@@ -125,6 +125,8 @@ record, where it has one, is the file of the same name.
    C32    fce_top      6bc529b   final     +0.196     0.000     +0.040     0      n/a           Two ECO rounds, top registers lifted
    S40    fce_tile     f801c56   signoff   +0.184     n/a       +0.071     0      769,582       T21 with Metal3 chopped, PASS
    C33    fce_top      880e67d   final     +0.247     0.000     +0.040     0      n/a           ECO lift to 0.60 ns, flat targets met
+   S41    fce_top      6bc529b   signoff   +0.052     n/a       +0.052     0      n/a           C32, tx_ref port skew, stale rows
+   C34    fce_top      1426d19   final     +0.248     0.000     +0.039     0      n/a           Forwarded clock stage shortened
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
