@@ -99,7 +99,11 @@ Table 1 gives the findings of the first review.
        at both corners. Each lane's pads side by side, launch registers on
        one leaf with equal routes. The spread budget is shared out.
      - Flat timing of the routed chip C25: pad-time spread 0.565 and 0.528 ns
-       at slow, 0.479 and 0.492 ns at fast, against 0.8 ns
+       at slow, 0.479 and 0.492 ns at fast, against 0.8 ns. On the larger die
+       the forwarded clock reached its pad about 0.4 ns after the data at
+       slow (C31: 1.070 and 1.022 ns); with a dlygate4sd2_1 as its delay
+       stage after the ECO, C34 reads 0.720 and 0.673 ns at slow,
+       0.566 and 0.543 ns at fast (runs/C34.rst)
    * - R7
      - Four-entry partial FIFOs for each tile need 3,344 scan flops, about
        212,000 um2, nearly all of the top's planned 220,000 um2.
@@ -320,9 +324,12 @@ the chip grid. Table 4 gives its findings.
        taps through buffers of their own, and caps the late clocks of the
        setup repair at 0.3 ns after the median register clock. The spread is
        read on the tile before the chip run.
-     - Runs T18 and C26, flat timing. Not met: T21's own spread is 0.678
-       ns at slow, and in C28 and C31 the top's transmit FIFO registers come
-       earliest, for a chip-wide 1.098 and 1.056 ns (runs/T21.rst)
+     - Runs T18 and C26, flat timing. T21's own spread is 0.678 ns at
+       slow; in C28 and C31 the top's transmit FIFO registers came earliest,
+       for a chip-wide 1.098 and 1.056 ns (runs/T21.rst). Met in C33 and C34
+       after the chip ECO lifts the top's registers into the tiles' window:
+       0.738 ns at slow, the tiles' own registers from 3.784 to 4.522 ns
+       (runs/C34.rst)
    * - O5
      - core_clk insertion grows with the trunk (3,357 to 3,538 um) and the
        arms (932 to 960 um) by about 0.05 to 0.07 ns, to about 4.6 ns against
