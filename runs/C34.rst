@@ -103,9 +103,50 @@ slack (setup +0.051616 ns, hold +0.05228 ns), electrical, DRC, LVS, levels,
 IR and the goals. It failed clocks on the transmit port skew above and on
 the record and pending rows that no longer had anything to fail.
 
+The clean make signoff
+======================
+
+``make signoff`` ran in one invocation in a fresh clone of commit 1426d19
+with an empty build folder, from 02:14 UTC (log: make_signoff.log of that
+build folder, not committed). The tile sign-off ran beside the chip flow.
+The tile T22 repeated T21 and the chip C35 repeated C34 in every stage
+figure. The signoff command ended::
+
+    SIGNOFF PASS fce_tile: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS fce_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The lock check was not applicable in the clone, which has no locked limits
+beside it; the limits files of the checkout are the locked ones. The record
+check wrote the figures to runs/signoff.csv instead of comparing them.
+Flat timing of the same invocation::
+
+    flat_timing: PASS every mode and corner meets setup and hold
+    flat_timing: PASS every clock and lane target met
+
+Table 2 compares the clean run at 90da819 with this one.
+
+.. table:: Table 2. Clean make signoff at 90da819 against 1426d19
+
+   ==============================  =================  =================  =======
+   Figure                          C28 (S37)          C35 (S43)          Limit
+   ==============================  =================  =================  =======
+   Chip setup, slow (ns)           -0.81883           +0.14863           0
+   Chip hold, fast (ns)            +0.05097           +0.05528           0
+   Chip DRC                        1 window M3Fil.h   pass               none
+   Chip verdict                    FAIL               PASS
+   Flat setup / hold (ns)          -0.422 / +0.008    +0.180 / +0.021    0
+   core_clk skew, slow (ns)        1.098              0.738              0.8
+   tx pad-time spread, slow (ns)   1.083 / 1.017      0.720 / 0.673      1.0
+   ==============================  =================  =================  =======
+
+The release runs were made on the same databases in the same clone: S44 for
+the tile ended SIGNOFF PASS. The chip's is S45.
+
 Not run
 =======
 
-No sign-off run was made on C33 or C34; the clean make signoff below is
-the first on this ECO. The transmit spread of the ECO log is the two-corner
-figure, which the flat timing replaces.
+No sign-off run was made on C33 or C34; S43 is the first on this ECO. The
+transmit spread of the ECO log is the two-corner figure, which the flat
+timing replaces. The chip's levels check read the tile's release run S44
+("build/signoff/fce_tile_release/report.json says PASS"), made before S43 on
+the same GDS; S42 passed on it too.

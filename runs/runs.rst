@@ -127,6 +127,11 @@ record, where it has one, is the file of the same name.
    C33    fce_top      880e67d   final     +0.247     0.000     +0.040     0      n/a           ECO lift to 0.60 ns, flat targets met
    S41    fce_top      6bc529b   signoff   +0.052     n/a       +0.052     0      n/a           C32, tx_ref port skew, stale rows
    C34    fce_top      1426d19   final     +0.248     0.000     +0.039     0      n/a           Forwarded clock stage shortened
+   T22    fce_tile     1426d19   final     +0.184     0.000     +0.071     0      769,582       Clean make signoff, repeats T21
+   C35    fce_top      1426d19   final     +0.248     0.000     +0.039     0      n/a           Clean make signoff, repeats C34
+   S42    fce_tile     1426d19   signoff   +0.184     n/a       +0.071     0      769,582       Clean make signoff, SIGNOFF PASS
+   S44    fce_tile     1426d19   signoff   +0.184     n/a       +0.071     0      769,582       T22 release run, SIGNOFF PASS
+   S43    fce_top      1426d19   signoff   +0.149     n/a       +0.055     0      n/a           Clean make signoff, SIGNOFF PASS
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
