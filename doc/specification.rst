@@ -625,7 +625,8 @@ a spread of 1.068 ns). Delaying the data registers instead met the spread
 (0.670 ns, chip run C33) but took them 0.88 ns from the tx_ref tree's mean,
 where sign-off allows port registers 0.5 ns (run S41). The chip's ECO
 therefore swaps each lane's delay stage for a dlygate4sd2_1, about 0.3 ns
-shorter at slow.
+shorter at slow (0.720 and 0.673 ns at slow, 0.566 and 0.543 ns at fast,
+flat timing of chip run C35).
 
 9.4 SRAM timing
 ---------------
