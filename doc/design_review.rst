@@ -102,8 +102,9 @@ Table 1 gives the findings of the first review.
        at slow, 0.479 and 0.492 ns at fast, against 0.8 ns. On the larger die
        the forwarded clock reached its pad about 0.4 ns after the data at
        slow (C31: 1.070 and 1.022 ns); with a dlygate4sd2_1 as its delay
-       stage after the ECO, C34 reads 0.720 and 0.673 ns at slow,
-       0.566 and 0.543 ns at fast (runs/C34.rst)
+       stage after the ECO, C34 and C35 (the clean make signoff at 1426d19)
+       read 0.720 and 0.673 ns at slow, 0.566 and 0.543 ns at fast
+       (runs/C34.rst)
    * - R7
      - Four-entry partial FIFOs for each tile need 3,344 scan flops, about
        212,000 um2, nearly all of the top's planned 220,000 um2.
@@ -326,8 +327,9 @@ the chip grid. Table 4 gives its findings.
        read on the tile before the chip run.
      - Runs T18 and C26, flat timing. T21's own spread is 0.678 ns at
        slow; in C28 and C31 the top's transmit FIFO registers came earliest,
-       for a chip-wide 1.098 and 1.056 ns (runs/T21.rst). Met in C33 and C34
-       after the chip ECO lifts the top's registers into the tiles' window:
+       for a chip-wide 1.098 and 1.056 ns (runs/T21.rst). Met in C33, C34
+       and C35 after the chip ECO lifts the top's registers into the tiles'
+       window:
        0.738 ns at slow, the tiles' own registers from 3.784 to 4.522 ns
        (runs/C34.rst)
    * - O5
@@ -336,14 +338,16 @@ the chip grid. Table 4 gives its findings.
        6.0 ns. No fault.
      - None
      - None needed.
-     - Run C26, flat timing; runs C28 and C31: 4.527 and 4.536 ns at slow
+     - Run C26, flat timing; runs C28, C31 and C35: 4.527, 4.536 and 4.522
+       ns at slow
    * - O6
      - The top's IR share grows by 0.3% to 2.6% of itself on the larger die,
        to about 1.12% against 1.5%. No fault.
      - None
      - None needed.
      - Run C26, IR check; run C28 (clean make signoff): top 1.396% VDD,
-       0.977% VSS
+       0.977% VSS; run C35 (clean make signoff at 1426d19): top 1.425% VDD,
+       0.988% VSS
    * - O7
      - A tile abstract with the new size but the old pins, used for a chip
        run, puts the west H leaves inside the tiles and misses each clock pin
