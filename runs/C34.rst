@@ -3,9 +3,9 @@
    C34.rst : chip runs C32 to C34, tile fill, and the chip's ECO balance
    ===========================================================================
 
-=====================================================
+========================================================
 Chip runs C32 to C34: the ECO balance of the routed chip
-=====================================================
+========================================================
 
 What called for it
 ==================
@@ -139,8 +139,12 @@ Table 2 compares the clean run at 90da819 with this one.
    tx pad-time spread, slow (ns)   1.083 / 1.017      0.720 / 0.673      1.0
    ==============================  =================  =================  =======
 
-The release runs were made on the same databases in the same clone: S44 for
-the tile ended SIGNOFF PASS. The chip's is S45.
+The release runs were made on the same databases in the same clone::
+
+    SIGNOFF PASS fce_tile: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS fce_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+(S44, tile, and S45, chip).
 
 Not run
 =======

@@ -132,6 +132,7 @@ record, where it has one, is the file of the same name.
    S42    fce_tile     1426d19   signoff   +0.184     n/a       +0.071     0      769,582       Clean make signoff, SIGNOFF PASS
    S44    fce_tile     1426d19   signoff   +0.184     n/a       +0.071     0      769,582       T22 release run, SIGNOFF PASS
    S43    fce_top      1426d19   signoff   +0.149     n/a       +0.055     0      n/a           Clean make signoff, SIGNOFF PASS
+   S45    fce_top      1426d19   signoff   +0.149     n/a       +0.055     0      n/a           C35 release run, SIGNOFF PASS
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
