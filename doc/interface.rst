@@ -241,42 +241,45 @@ transfers.
 7.2 Register map
 ----------------
 
-Table 5 lists the registers. All registers are 16 bits wide. Unmapped
-addresses read as zero, and writes to them or to read-only registers are
-ignored. Fields not listed read as zero.
+Table 5 lists the registers of both releases. All registers are 16 bits
+wide. Unmapped addresses read as zero, and writes to them or to read-only
+registers are ignored. Fields not listed read as zero. The Release column
+gives the first release with each field. Release 1.0 has the same map except
+STATUS, whose bits 11:8 read as zero and ignore writes there.
 
 .. table:: Table 5. Registers
 
-   =======  ===========  ====  ======  ==================================================
-   Address  Name         Type  Reset   Fields
-   =======  ===========  ====  ======  ==================================================
-   0x00     ID           RO    0xFCE4  Chip identifier
-   0x01     CTRL         RW    0x0000  [0] RX0_EN, [1] RX1_EN
-   0x02     RESET        W1P   0x0000  [0] CORE, [1] RX0, [2] RX1, [3] TX. Reads give
-                                       the soft resets whose 32-cycle pulse is
-                                       still running
-   0x03     STATUS       W1C   0x0000  [0] SLIP0, [1] SLIP1, [2] OVERRUN, [3] TX_EMPTY,
-                                       [4] TX_FULL, [5] APPEND_REFUSED,
-                                       [6] CLEAR_REFUSED, [7] SWAP_REFUSED
-   0x04     INDEX        RO    0xFFFF  Index of the last sample handed to the tiles
-   0x05     SWAP         RW    0x0000  Write: arm the page swap at this sample index.
-                                       Read: the last target accepted
-   0x06     PAGE         RO    0x0000  [0] ACTIVE page, [1] ARMED
-   0x07     MONITOR      W1P   0x0000  [0] CLEAR: clears every tile's monitor
-   0x08     ENTRY_SEL    RW    0x0000  [1:0] TILE, [2] PAGE
-   0x09     ENTRY0       RW    0x0000  Tap entry bits 15:0
-   0x0A     ENTRY1       RW    0x0000  Tap entry bits 31:16
-   0x0B     ENTRY2       RW    0x0000  Tap entry bits 47:32
-   0x0C     ENTRY3       RW    0x0000  Tap entry bits 63:48. A write appends the entry
-   0x0D     CLEAR        W1P   0x0000  Any write clears page ENTRY_SEL.PAGE of tile
-                                       ENTRY_SEL.TILE
-   0x10+4t  CYCLES_t     RO    0x0000  Tile t: largest sample occupancy since CLEAR
-   0x11+4t  LATENCY_t    RO    0x0000  Tile t: largest write-to-partial latency since
-                                       CLEAR
-   0x12+4t  TILE_t       RO    0x0000  Tile t: [0] OVERRUN, [1] ACTIVE, [2] ARMED,
-                                       [8:4] lane 0 taps and [14:10] lane 1 taps of
-                                       page ENTRY_SEL.PAGE
-   =======  ===========  ====  ======  ==================================================
+   =======  ===========  ====  ======  =======  ==================================================
+   Address  Name         Type  Reset   Release  Fields
+   =======  ===========  ====  ======  =======  ==================================================
+   0x00     ID           RO    0xFCE4  1.0      Chip identifier
+   0x01     CTRL         RW    0x0000  1.0      [0] RX0_EN, [1] RX1_EN
+   0x02     RESET        W1P   0x0000  1.0      [0] CORE, [1] RX0, [2] RX1, [3] TX. Reads give
+                                                the soft resets whose 32-cycle pulse is
+                                                still running
+   0x03     STATUS       W1C   0x0000  1.0      [0] SLIP0, [1] SLIP1, [2] OVERRUN, [3] TX_EMPTY,
+                                                [4] TX_FULL, [5] APPEND_REFUSED,
+                                                [6] CLEAR_REFUSED, [7] SWAP_REFUSED
+                                       1.1      [8] CLIP0, [9] CLIP1, [10] CLIP2, [11] CLIP3
+   0x04     INDEX        RO    0xFFFF  1.0      Index of the last sample handed to the tiles
+   0x05     SWAP         RW    0x0000  1.0      Write: arm the page swap at this sample index.
+                                                Read: the last target accepted
+   0x06     PAGE         RO    0x0000  1.0      [0] ACTIVE page, [1] ARMED
+   0x07     MONITOR      W1P   0x0000  1.0      [0] CLEAR: clears every tile's monitor
+   0x08     ENTRY_SEL    RW    0x0000  1.0      [1:0] TILE, [2] PAGE
+   0x09     ENTRY0       RW    0x0000  1.0      Tap entry bits 15:0
+   0x0A     ENTRY1       RW    0x0000  1.0      Tap entry bits 31:16
+   0x0B     ENTRY2       RW    0x0000  1.0      Tap entry bits 47:32
+   0x0C     ENTRY3       RW    0x0000  1.0      Tap entry bits 63:48. A write appends the entry
+   0x0D     CLEAR        W1P   0x0000  1.0      Any write clears page ENTRY_SEL.PAGE of tile
+                                                ENTRY_SEL.TILE
+   0x10+4t  CYCLES_t     RO    0x0000  1.0      Tile t: largest sample occupancy since CLEAR
+   0x11+4t  LATENCY_t    RO    0x0000  1.0      Tile t: largest write-to-partial latency since
+                                                CLEAR
+   0x12+4t  TILE_t       RO    0x0000  1.0      Tile t: [0] OVERRUN, [1] ACTIVE, [2] ARMED,
+                                                [8:4] lane 0 taps and [14:10] lane 1 taps of
+                                                page ENTRY_SEL.PAGE
+   =======  ===========  ====  ======  =======  ==================================================
 
 W1P bits start an action when written with 1 and read as described. W1C bits
 are set by hardware and cleared by writing 1. Tile t's OVERRUN bit is cleared
@@ -296,6 +299,28 @@ A write of SWAP arms a page swap at the given sample index. Every tile applies
 it to the sample with that index, so all sixteen links change on one sample,
 and k restarts at 0. After a reset the active page is 0 and both pages are
 empty, so every output is zero.
+
+7.4 Output clip flags
+---------------------
+
+From Release 1.1 each output channel has a sticky clip flag, STATUS.CLIPj for
+channel j. CLIPj is set when the combiner computes a sample of channel j whose
+I or Q value is clamped by sat(12, ...) of section 3.3, that is, when
+(P0[j] + P1[j] + P2[j] + P3[j] + 8) >> 4 is above 2047 or below -2048. It is
+set in the core_clk cycle in which the sample is completed, one cycle before
+the sample is offered to the transmit FIFO, so a sample that the FIFO drops
+(TX_FULL) or discards during a reset of its sides still sets the flag.
+
+A flag stays set until the host writes 1 to it. A clip in the same core_clk
+cycle as that write keeps the flag set, so no clip is lost between a read and
+the clear that follows it. rst_n clears the flags with the other STATUS bits.
+RESET.CORE, RESET.RX0, RESET.RX1 and RESET.TX leave them as they are. The
+register file takes a clip in every core_clk cycle in which it is out of
+reset, the first one included. The combiner is in reset whenever the register
+file is, and it completes no sample until a sample has passed through the
+tiles, so no flag is set in the first cycles after rst_n or RESET.CORE ends.
+After RESET.RX0, RESET.RX1 or RESET.TX a sample that the combiner completes
+in the first cycle sets its flag as in any other cycle.
 
 8 Requests That Meet
 ====================
@@ -324,6 +349,11 @@ resource. A refused request changes nothing except its STATUS bit.
    SPI read during a register update              The read returns the value before or after the update;
                                                   either is correct, and no mixed value is returned
    Write of a W1C bit while hardware sets it      The bit stays set
+   Clip in the cycle of the write that clears     The flag stays set (Release 1.1)
+   its CLIP flag
+   Clip in the first core_clk cycle after a       Cannot come after rst_n or RESET.CORE, whose
+   reset ends                                     reset holds the combiner. After RESET.RXn or
+                                                  RESET.TX it sets its flag (Release 1.1)
    Second word waiting in a receive FIFO          SLIPn set, both FIFOs emptied, pairing restarts
    Transmit FIFO full                             Newest word dropped, TX_FULL set
    Transmit FIFO empty at a word boundary         Idle word sent, TX_EMPTY set, restart at four words
@@ -356,8 +386,8 @@ counter and shift register. Table 7 gives what each reset clears.
    RESET.TX        Divider, serializers and both sides of the transmit FIFO
    ==============  ==============================================================================
 
-Registers CTRL, SWAP, ENTRY_SEL and ENTRY0 to ENTRY3 keep their values through
-soft resets.
+Registers CTRL, SWAP, ENTRY_SEL and ENTRY0 to ENTRY3 and the bits of STATUS
+keep their values through soft resets.
 
 9.2 Reset lengths
 -----------------

@@ -235,6 +235,13 @@ ripple, and sign-off run S32 read setup -0.013 ns from a tile's partial to
 the pair register. A SAT miter proved the carry select equal to the plain
 add (commit 845bf41).
 
+From Release 1.1 the second stage also flags saturation. Output channel j
+signals a clip in the cycle in which the pair registers hold a valid sample
+and its I or Q total lies outside the 12-bit range, the same compare that
+selects the clamp. The four clip signals go to the register file, which sets
+STATUS.CLIP0 to CLIP3 at the edge at which the word register takes the
+sample (section 12).
+
 4.5 Transmit FIFO and lanes
 ---------------------------
 
@@ -944,3 +951,102 @@ that synthesis can map it apart (run S33), and the combiner's pair sums
 became a carry select, proved equal to the plain add by a SAT miter (run
 S32). The chip testbench passed at both levels after the change (make
 bench: 15 and 19 items).
+
+12 Release 1.1
+==============
+
+12.1 Change
+-----------
+
+Release 1.1 adds the output clip flags STATUS.CLIP0 to CLIP3 of the
+Petzite-FCE Interface Specification, section 7.4. Release 1.0 is signed off
+and frozen, so the change is made as a functional ECO on the routed 1.0 chip
+database, and the tiles stay exactly as in 1.0 (GDS, LEF and Liberty). The
+RTL and testbench changes are kept as patches in ``eco/clip``, which the
+build applies to a copy of the frozen files. Three chip files change:
+
+- fce_combiner gives one clip signal per output channel, high in a cycle in
+  which pair_valid is high and the I or Q total of that channel lies outside
+  the 12-bit range. It uses the compare that selects the clamp.
+- fce_regfile widens STATUS to twelve bits. The clip signals are set terms
+  of bits 11:8, which clear on a write of 1 like bits 7:0, and a set term
+  wins over the clearing write in the same cycle.
+- fce_top joins the two.
+
+The patched RTL is synthesized with the 1.0 scripts and settings. Table 15
+gives the registers whose next state differs from 1.0, found by simulating
+both netlists on random values of their registers, ports and tile pins
+(``flow/clip/cones.py``). Synthesis rebuilds much of the unchanged logic
+differently, so a structural comparison marks 936 registers as changed,
+where the functional one finds eight.
+
+.. table:: Table 15. Registers changed by Release 1.1
+
+   ===============================  =========  ==============================================
+   Register                         Change     Fan-in cone
+   ===============================  =========  ==============================================
+   u_regfile.status[11:8]           New        Saturation of both totals of one channel,
+                                               pair_valid, the STATUS write decode
+   u_spi.response[11:8]             D input    Read multiplexer bits 11:8, now with STATUS
+   ===============================  =========  ==============================================
+
+12.2 ECO plan
+-------------
+
+The ECO stage (``make clip-final``) copies the fan-in cones of the Table 15
+registers from the 1.1 netlist into the routed 1.0 database. Gate and net
+names differ between the two netlists, so each net of a cone is first looked
+for in the 1.0 logic by its function on the same random values. A net found
+there is tapped, from its 1.0 driver or, where the routed database has lost
+that driver (a buffer removed), from a pin that it fed. The rest of the cone
+is copied as new cells. On the preliminary netlists (tiles from placement)
+this gave 448 new gates and 289 tapped nets. Most of the new gates are the
+upper carry logic of the eight totals, which 1.0 merged into its clamp and
+does not drive as a net of its own.
+
+The stage then runs these steps, every 1.0 cell held in place:
+
+1. The flow's fill cells are taken out. Decap cells stay.
+2. The new gates and the four status flops are created, the flops as the
+   scan twins (``sg13g2_sdfrbpq_1``) that the chip's scan swap uses. The D
+   pins of u_spi.response[11:8] move to the new read multiplexer, and the
+   1.0 gates left without a load are removed.
+3. Each new cell starts at the mean position of the placed pins that it
+   joins, and detailed placement legalizes the new cells alone into free
+   sites beside the register file and the combiner.
+4. Each new flop joins the nearest leaf of the register file's core_clk tree
+   that drives fewer than eight sinks, so no clock buffer is added and the
+   flop's arrival lies within a few picoseconds of the status flops beside
+   it, inside the chip-wide skew window of 0.8 ns (0.738 ns in 1.0, a margin
+   of 0.062 ns).
+5. The flops are stitched into the top scan chain that holds
+   u_regfile.status[7], right after it, so that chain grows by four flops and
+   keeps its scan_in and scan_out.
+6. The new logic is repaired for slew, capacitance, setup and hold on
+   placement parasitics, with every 1.0 cell and every untouched 1.0 net held
+   by dont_touch.
+7. Every net whose pins changed loses its wires and is routed again by
+   incremental global and detailed routing. Fill cells return, and the GDS
+   gets its density fill and seal ring as in 1.0.
+
+The sign-off configuration of the 1.1 chip (``signoff/fce_top_clip.toml``)
+compares the result with the 1.0 database: ports, pins, pin order, outline
+and placement stay. The cells that step 2 removes are its only placement
+exceptions.
+
+12.3 Base layers and spare cells
+--------------------------------
+
+Release 1.0 has no spare cells, so this ECO places new cells and changes the
+base layers as well as the metal. A later base that must take a change of
+this kind in metal alone needs two things. First, the saturation of each
+output must stay a net of its own (a keep attribute on the compare), so that
+a flag costs a flop and a few gates rather than a copy of the carry logic.
+Second, it needs spare cells with tied inputs in groups of two scan flops
+(``sg13g2_sdfrbpq_1``), two each of ``nand2``, ``nor2`` and ``inv``, one
+each of ``xor2``, ``mux2``, ``a21oi`` and ``o21ai``, one ``buf_2`` and a tie
+cell pair, about fifteen cells a group. Twenty-four groups would serve the
+top: eight among the register file and SPI logic, eight around the
+combiner, and eight spread over the aligner, receive and transmit logic,
+about 360 cells in all. The gates are held by dont_touch. The flops are left
+free, because a held flop stops the clock tree builder.
