@@ -363,3 +363,116 @@ the chip grid. Table 4 gives its findings.
      - Sections 8.2, 8.3 and 10.3 give the new outline, 45 slots an edge and
        the runs that made them.
      - Specification, sections 8.2, 8.3 and 10.3
+
+6 Release 1.1 Review
+====================
+
+Before the first layout run of Release 1.1, the requirements, the
+specification with its section 12 (the ECO plan), the interface
+specification and the RTL patch were given to a reviewer with no other part
+in the work, for failing cases only. The reviewer simulated the patched
+combiner alone (12,294 checks at and around both thresholds, which failed
+with the threshold moved by one) and the patched register file, and read
+the ECO scripts. No layout or sign-off was run for the review. Table 5
+gives the findings.
+
+.. list-table:: Table 5. Release 1.1 review
+   :header-rows: 1
+   :widths: 5 38 9 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The hop from u_regfile.status[7] to the next flop of its chain may
+       pass a hold delay cell, so the ECO finds no scan input on the
+       anchor's output net and stops.
+     - Major
+     - The hop is followed through buffers and delay cells, and the new
+       flops go in at its far end.
+     - ECO stage, scan report
+   * - C2
+     - The new flops' scan enable joins a held leaf of the scan_en tree,
+       whose fanout then passes the limit of 8.
+     - Major
+     - Scan enable and reset come from nets with room, and tapped nets may
+       take buffers.
+     - Sign-off, electrical check
+   * - C3
+     - The first new scan hop sits on a held net and cannot be repaired for
+       hold, and the other hops are repaired to 0.05 ns only, where the
+       chip lost 0.131 ns between estimate and sign-off.
+     - Major
+     - The hop is left free for repair, and hold is repaired to 0.2 ns as
+       in the chip's own flow.
+     - ECO timing check, flat timing and sign-off at fast in both modes
+   * - C4
+     - A new flop may join a clock leaf at any distance.
+     - Minor
+     - Only leaves whose sinks lie within 60 um are taken, and the stage
+       stops otherwise.
+     - ECO stage, clock report; flat timing skew
+   * - C5
+     - The 1.1 configuration has no [frozen] table, and fill cells and the
+       removed gates would fail its placement item.
+     - Major
+     - [frozen] with start, keep and the fill and dead gates as exceptions.
+     - Sign-off, frozen check
+   * - C6
+     - Nothing times the routed ECO before sign-off, and the antenna loop
+       does not stop on violations left.
+     - Minor
+     - The stage extracts and times the result at both corners and fails on
+       negative slack or remaining antenna violations.
+     - ECO timing check
+   * - C7
+     - The router may move the core_clk trunk, against a skew margin of
+       0.062 ns.
+     - Minor
+     - The wires of every untouched clock net are compared before and after
+       routing.
+     - ECO stage, clock wire report; flat timing skew
+   * - C8
+     - The interface text said that no clip is lost between a read and the
+       clear that follows it. A clip after a read that found the flag set
+       is merged into the flag that the write clears.
+     - Minor
+     - Interface specification, section 7.4, says what the flag tells.
+     - Text only
+   * - C9
+     - Section 5 of the interface and Table 5 of the specification said that
+       discarded words set no status bit, while a clipped one sets its flag.
+     - Minor
+     - Both say that such words set no TX_FULL and may set a clip flag.
+     - Text only
+   * - C10
+     - A sample being completed when RESET.CORE takes effect sets its flag
+       or not depending on an asynchronous clear path that the flow does
+       not time.
+     - Minor
+     - Interface section 7.4 says it sets no flag. The path from the soft
+       reset request through the combiner's reset to the flag is left
+       untimed, as the 1.0 paths of the same form are.
+     - Not covered: no timing run with the clear arcs enabled
+   * - C11
+     - The interface said that the combiner is in reset whenever the
+       register file is, which two synchronizers taking one rst_n edge can
+       break for a cycle.
+     - Minor
+     - Reworded. No flag depends on it.
+     - Text only
+   * - C12
+     - Random values never reach the clamp threshold, so a tapped net that
+       means "at least 2047" would pass. A load pin of the synthesized 1.0
+       netlist may be another net in the routed database.
+     - Major
+     - Directed patterns set each total within 32 of both thresholds, and
+       the ECO matches against the routed 1.0 netlist.
+     - Sign-off, equivalence check; bench clip run on the netlist
+   * - C13
+     - Nets that fed a removed gate keep wires that end on its empty site.
+     - Minor
+     - Those nets are routed again.
+     - Sign-off, routing and DRC checks

@@ -177,8 +177,9 @@ word, and starts again when the FIFO next holds four words. A word that finds
 the FIFO full is dropped and sets TX_FULL. TX_EMPTY is set only when a
 running stream finds the FIFO empty, never during the first fill after a
 reset. While the tx domain is in reset, txN_clk, txN_frame and txN_data are
-low. After a core or tx reset, combiner words are discarded without a status
-bit until both sides of the FIFO have left reset.
+low. After a core or tx reset, combiner words are discarded without TX_FULL
+until both sides of the FIFO have left reset. A clipped sample among them
+still sets its clip flag (section 7.4).
 
 6 Sample Alignment
 ==================
@@ -311,16 +312,21 @@ set in the core_clk cycle in which the sample is completed, one cycle before
 the sample is offered to the transmit FIFO, so a sample that the FIFO drops
 (TX_FULL) or discards during a reset of its sides still sets the flag.
 
-A flag stays set until the host writes 1 to it. A clip in the same core_clk
-cycle as that write keeps the flag set, so no clip is lost between a read and
-the clear that follows it. rst_n clears the flags with the other STATUS bits.
-RESET.CORE, RESET.RX0, RESET.RX1 and RESET.TX leave them as they are. The
-register file takes a clip in every core_clk cycle in which it is out of
-reset, the first one included. The combiner is in reset whenever the register
-file is, and it completes no sample until a sample has passed through the
-tiles, so no flag is set in the first cycles after rst_n or RESET.CORE ends.
-After RESET.RX0, RESET.RX1 or RESET.TX a sample that the combiner completes
-in the first cycle sets its flag as in any other cycle.
+A flag stays set until the host writes 1 to it, so it tells that at least
+one sample of the channel clipped since the flag was last cleared. A clip in
+the same core_clk cycle as the clearing write, or later, keeps the flag set.
+A clip that comes after a read that found the flag set, and before the write
+that clears it, is merged into that flag and leaves no trace of its own.
+rst_n clears the flags with the other STATUS bits. RESET.CORE, RESET.RX0,
+RESET.RX1 and RESET.TX leave them as they are, and a sample that the combiner
+is completing in the cycle in which RESET.CORE takes effect sets no flag.
+
+The register file takes a clip in every core_clk cycle in which it is out of
+reset, the first one included. rst_n resets both the register file and the
+combiner, and the combiner completes no sample until one has passed through
+the tiles, so no flag is set in the first cycles after rst_n or RESET.CORE
+ends. After RESET.RX0, RESET.RX1 or RESET.TX a sample that the combiner
+completes in the first cycle sets its flag as in any other cycle.
 
 8 Requests That Meet
 ====================

@@ -381,9 +381,9 @@ No port accepts a transfer while the logic behind it is in reset.
                their partials, and the transmit FIFO runs empty, sets TX_EMPTY
                and restarts at half full when samples flow again
    RESET.TX    Divider and serializers clear, and the lane pins are low. Both
-               FIFO sides clear, and combiner words are discarded without a
-               status bit until the write side has seen the read side leave
-               reset
+               FIFO sides clear, and combiner words are discarded without
+               TX_FULL until the write side has seen the read side leave
+               reset. From Release 1.1 a clipped one still sets its flag
    ==========  ====================================================================
 
 TX_EMPTY is set only when a running stream finds the FIFO empty, and not when
@@ -996,13 +996,16 @@ where the functional one finds eight.
 The ECO stage (``make clip-final``) copies the fan-in cones of the Table 15
 registers from the 1.1 netlist into the routed 1.0 database. Gate and net
 names differ between the two netlists, so each net of a cone is first looked
-for in the 1.0 logic by its function on the same random values. A net found
-there is tapped, from its 1.0 driver or, where the routed database has lost
-that driver (a buffer removed), from a pin that it fed. The rest of the cone
-is copied as new cells. On the preliminary netlists (tiles from placement)
-this gave 448 new gates and 289 tapped nets. Most of the new gates are the
-upper carry logic of the eight totals, which 1.0 merged into its clamp and
-does not drive as a net of its own.
+for in the routed 1.0 netlist (the database's own) by its function on the
+same values. A net found there is tapped, from its driver or from a pin that
+it feeds, and the rest of the cone is copied as new cells. Random values
+almost never put a total at the clamp threshold, so the last patterns set
+each pair of pair_low and pair_high registers to totals within 32 of both
+thresholds. A false match would make the flag differ from the RTL, which the
+sign-off's equivalence check proves. On the preliminary netlists (tiles from
+placement) this gave 448 new gates and 289 tapped nets. Most of the new
+gates are the upper carry logic of the eight totals, which 1.0 merged into
+its clamp and does not drive as a net of its own.
 
 The stage then runs these steps, every 1.0 cell held in place:
 
@@ -1010,29 +1013,37 @@ The stage then runs these steps, every 1.0 cell held in place:
 2. The new gates and the four status flops are created, the flops as the
    scan twins (``sg13g2_sdfrbpq_1``) that the chip's scan swap uses. The D
    pins of u_spi.response[11:8] move to the new read multiplexer, and the
-   1.0 gates left without a load are removed.
+   1.0 gates left without a load are removed. Nets that fed them and keep
+   other loads are routed again.
 3. Each new cell starts at the mean position of the placed pins that it
    joins, and detailed placement legalizes the new cells alone into free
    sites beside the register file and the combiner.
 4. Each new flop joins the nearest leaf of the register file's core_clk tree
-   that drives fewer than eight sinks, so no clock buffer is added and the
-   flop's arrival lies within a few picoseconds of the status flops beside
-   it, inside the chip-wide skew window of 0.8 ns (0.738 ns in 1.0, a margin
-   of 0.062 ns).
+   whose sinks lie within the tree's cluster diameter of 60 um and which
+   drives fewer than eight of them, so no clock buffer is added. Its scan
+   enable and reset come from nets with room under the same limit of eight.
 5. The flops are stitched into the top scan chain that holds
-   u_regfile.status[7], right after it, so that chain grows by four flops and
-   keeps its scan_in and scan_out.
-6. The new logic is repaired for slew, capacitance, setup and hold on
-   placement parasitics, with every 1.0 cell and every untouched 1.0 net held
-   by dont_touch.
+   u_regfile.status[7], at the far end of its hop to the next flop, after
+   any hold delay cells on that hop. The chain grows by four flops and keeps
+   its scan_in and scan_out.
+6. The tapped nets take buffers for fanout, capacitance and slew. Setup
+   (margin 0.1 ns) and hold (margin 0.2 ns, as the chip's own repair) are
+   then repaired on placement parasitics with every 1.0 cell and every 1.0
+   net held, the hop into the first new flop aside.
 7. Every net whose pins changed loses its wires and is routed again by
-   incremental global and detailed routing. Fill cells return, and the GDS
-   gets its density fill and seal ring as in 1.0.
+   incremental global and detailed routing, with antenna repair. The wires
+   of every clock net that the ECO does not touch are compared before and
+   after. Fill cells return, and the GDS gets its density fill and seal ring
+   as in 1.0.
+8. The routed result is extracted and timed at slow and fast, with the
+   capacitance scaled as the chip's own ECO reads it, and the stage fails on
+   negative slack.
 
 The sign-off configuration of the 1.1 chip (``signoff/fce_top_clip.toml``)
 compares the result with the 1.0 database: ports, pins, pin order, outline
-and placement stay. The cells that step 2 removes are its only placement
-exceptions.
+and placement stay. Its exceptions are the fill cells, which step 1 removes
+and step 7 places again, and the dead gates of step 2, named after the run
+that found them.
 
 12.3 Base layers and spare cells
 --------------------------------
