@@ -810,14 +810,27 @@ The reference model (``model/fce_model.py``) computes the outputs bit-exactly
 from the interface arithmetic, by sample index, starting from a delay line of
 zeros and applying page swaps at their target index.
 
+The model takes a release, 1.0 by default. With Release 1.1 it also sets
+CLIPj for every sample whose rounded sum of channel j lies outside the 12-bit
+range in I or Q. The case generator places each flag in time, between 100 and
+450 ns after its sample's tick. In a scratch simulation of every 1.1 run,
+with a monitor bound to the aligner and the combiner, the flag followed its
+tick by 18 to 39 core cycles (129 to 279 ns). A STATUS read checks a flag only
+where every clip of its channel falls wholly before or after the read's
+100 ns window, and masks it otherwise. With Release 1.0 the generator writes
+the committed cases byte for byte, which the model's unit checks confirm on
+every call.
+
 11.2 Chip testbench
 -------------------
 
 The chip testbench drives the pins of ``fce_top`` with receive lanes, an SPI
 host and a transmit receiver, and checks every output word against the
 reference model. It is written from this specification and the interface
-specification, independently of the RTL. Table 13 lists its twelve runs. All
-of them passed at both levels at the commit that added this table.
+specification, independently of the RTL. Table 13 lists its runs. Release
+1.0 has the first twelve, which all passed at both levels at the commit that
+added this table. Release 1.1 has twelve too, because sign-off allows no more.
+It runs pause_lag and pause_lead as one run, pauses, and adds clip.
 
 .. table:: Table 13. Testbench runs
 
@@ -847,7 +860,51 @@ of them passed at both levels at the commit that added this table.
    events        Overrun, transmit FIFO empty and full, lanes disabled
    test_mode     Soft resets of the core and tx domains masked in test mode
    test_mode_rx  Soft resets of the receive lanes masked in test mode
+   pauses        Release 1.1: pause_lag, then pause_lead, in one run
+   clip          Release 1.1: each output clipped alone in I and Q at both
+                 signs, outputs exactly at and one past full scale, a
+                 clear during clips on consecutive samples, a read and a
+                 clearing write swept over 28 core cycles around one clip,
+                 clips that the full transmit FIFO drops or that its reset
+                 discards, the flags and the other STATUS bits cleared
+                 apart, flags kept through every soft reset and cleared by
+                 rst_n
    ============  ==========================================================
+
+In Release 1.1 every run of Release 1.0 reads the same cases as in 1.0 except
+for its STATUS reads, which check the clip flags that the model expects. The
+model expects a flag set at some STATUS read of workload, review, lanes,
+pages, events, test_mode and test_mode_rx.
+
+The clip run's pages make output j the sum of input j and input j + 1 at
+1/16, and its stream keeps every output within 1,063 of zero, so that a word
+with one large input clips one chosen output or takes it exactly to full
+scale. The run simulates 1.29 ms in 1.6 s (run clip_function).
+
+To meet a clip with its clearing write in one cycle, the bench locks both
+receive clocks to core_clk at six periods to 28, so that every word arrives
+in the same core cycle of its slot. One sample then clips all four outputs,
+and a STATUS access is placed on each of 28 consecutive core cycles after
+that sample's last beat, once as a read and once as a clearing write, whose
+result a later read records. A read is requested on its 16th SCLK rise and a
+write on its 32nd, so the read starts 1,600 ns later. The bench takes both
+requests to reach the core in the same cycle, where the read returns the
+value before the write acts. The interface specification does not state
+this, and it holds where reads and writes share one request path. Because
+the hardware set wins, a write must then keep the flag exactly at the steps
+at which the read does not see it yet, and the bench checks this for each
+flag, with steps on both sides of the clip. If the clear won instead, one
+step would show the flag neither read nor kept. The check uses no internal
+signal and no fixed latency, so nothing in it changes on a netlist or with
+the phase of the clocks. In 24 scratch runs of the clip case with seeds 1 to
+24, which move the clock phases, the clip fell between steps 12 and 13 or
+between 13 and 14.
+
+One weakness of the events run was found while the clip run was written. An
+end operation stands where its program meant to switch the checker, so the
+run stops at its 140th operation. The part that holds tx_ref for 3 us, reads
+TX_FULL and then resets the tx domain has not been simulated in either
+release. The clip run fills the transmit FIFO and reads TX_FULL instead.
 
 The workload run reads every tile's monitor over SPI and prints
 ``FIGURE sample_cycles N``, the largest occupancy, which must not exceed 28,
@@ -934,6 +991,38 @@ core_clk was not simulated, because the bench keeps core_clk running.
                                                           above the pin rate for as long, since a sample
                                                           takes at most 27 of its 28 core cycles
    =======  ============================================  ===================================================
+
+For Release 1.1 the function checks ran on the patched sources on 26
+December 2026 (sign-off run build/signoff/clip_function: bench, mutants and
+coverage). At the chip level 26 of 30 mutants are killed, as in run S27, and
+19 of 20 in control logic, after one proved equivalent was drawn again. Line
+and branch coverage over all runs is 99.35% and 98.80%. The five survivors
+are the chip rows of Table 14 (the tile append and clear registers, the
+aligner's searching condition, the clock gate's test enable and the SPI
+request synchronizer), for the reasons given there, and none of the 50
+mutants lies in the clip logic. The branches that the 1.1 runs do not reach
+are the saturation of k and of the tile partial, as in 1.0, and the
+combiner's pair sum with a lower carry of two, which came with the carry
+select of commit 845bf41, after run S27.
+
+The clip logic was therefore also mutated by hand, in scratch copies of the
+patched RTL, and each copy failed the clip run: the clearing write winning
+over the clip, the Q saturation left out, each threshold compare made
+inclusive, the clip taken without pair_valid, channel 0's flag taken from
+channel 1, the W1C mask cut to bits 7:0, bits 15:12 reading 1, the flags
+cleared by RESET.CORE, by RESET.TX or not by rst_n, and bit 3, 5 or 7 of the
+STATUS write result stuck at 0. A second draw (sign-off run
+build/signoff/clip_mutants_seed2, seed 2) first left the last of these and a
+tile's clear refusal with its page stuck at 0 as survivors. The clip run
+then gained its part that clears the clip flags and the other STATUS bits
+apart, with a refused append, clear and swap, and the same draw now kills
+27 of 30 and 18 of 20. Its remaining survivors lie in Release 1.0 logic and
+were not examined: a tile's entry bit 34 inverted, the transmit frame
+register without its reset, a tile's append page stuck at 0, and two
+conditions on a tile's end-of-sample marker.
+
+No gate-level run of Release 1.1 was made, because its netlists did not exist
+yet.
 
 11.4 RTL freeze
 ---------------

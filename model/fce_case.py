@@ -5,14 +5,23 @@
 import copy
 import random
 
-from fce_model import Chip, Tap, pack_sample, REG_CTRL, REG_ENTRY0, REG_ENTRY_SEL, \
-    REG_INDEX, REG_RESET, REG_SWAP
+from fce_model import Chip, Tap, pack_sample, CLIP0, CLIP_FLAGS, REG_CTRL, REG_ENTRY0, \
+    REG_ENTRY_SEL, REG_INDEX, REG_RESET, REG_STATUS, REG_SWAP
 
 SLOTS = 16384
 SLOT_NS = 200.0
 RX_PERIOD_NS = 100.0 / 3.0
 WRITE_WINDOW_NS = 100.0
 TICK_DELAY_NS = (5.0, 80.0)
+CORE_NS = 1000.0 / 140.0
+
+# A sample's clip flag is set between these times after its tick. The span
+# covers a wait in the tile's buffer, 8 to 26 issue slots, the lane pipeline
+# and the combiner's two cycles.
+CLIP_DELAY_NS = (100.0, 450.0)
+
+# A core reset holds the combiner within this time of the write's window
+RESET_REACH_NS = 60.0
 
 # Program operations, as decoded by the testbench
 OP_END = 0x00
@@ -40,6 +49,9 @@ OP_WATCH = 0x16
 OP_ALIGN_TX = 0x18
 OP_TEST_MODE = 0x19
 OP_RX_STOP = 0x1A
+OP_LOCK = 0x1C
+OP_SWEEP = 0x1D
+OP_SWEEP_CHECK = 0x1E
 
 MAGIC = 0xFCE00001
 
@@ -57,12 +69,13 @@ class Case:
     refused here, or its check is widened to both outcomes.
     """
 
-    def __init__(self, name, seed, watchdog_us):
+    def __init__(self, name, seed, watchdog_us, release="1.0"):
         self.name = name
+        self.release = release
         self.rng = random.Random(seed)
         self.watchdog_us = watchdog_us
         self.ops = []
-        self.chip = Chip()
+        self.chip = Chip(release)
         self.stimulus = [0] * SLOTS
         self.send = [[False] * SLOTS for _ in range(2)]
         self.outputs = {}
@@ -83,6 +96,16 @@ class Case:
         self.spi_half = 50.0
         self.spi_early = False
         self.notes = []
+
+        # Clip flags, timed here rather than at the tick. A pending clip is
+        # (earliest, latest, flags, certain), where an uncertain one comes
+        # from a sample that may or may not have been delivered.
+        self.chip.flag_clips = False
+        self.flags = 0
+        self.unsure = 0
+        self.pending = []
+        self.clipped = {}
+        self.check_clips = False
 
     # -------------------------------------------------------------------------
     # Timing estimates
@@ -155,14 +178,19 @@ class Case:
             else:
                 self.silent.add(slot)
                 if slot in self.shadow and self.ticks(slot, lost=False):
-                    self.outputs[slot] = copy.deepcopy(self.chip).tick(self.channels(slot))
+                    shadow = copy.deepcopy(self.chip)
+                    self.outputs[slot] = shadow.tick(self.channels(slot))
                     self.care[slot] = True
+                    if shadow.clipped:
+                        self.clip_at(slot, shadow.clipped, certain=False)
             self.next_slot += 1
 
     def tick(self, slot):
         self.outputs[slot] = self.chip.tick(self.channels(slot))
         self.required[slot] = True
         self.care[slot] = True
+        if self.chip.clipped:
+            self.clip_at(slot, self.chip.clipped, certain=True)
 
     def uncertain_ticks(self, moment, span):
         """Slots whose tick may or may not come before a time in the span."""
@@ -177,6 +205,63 @@ class Case:
     def channels(self, slot):
         word = self.stimulus[slot]
         return [(word >> (72 - 24 * channel)) & 0xFFFFFF for channel in range(4)]
+
+    # -------------------------------------------------------------------------
+    # Clip flags
+    # -------------------------------------------------------------------------
+
+    def clip_at(self, slot, channels, certain):
+        first, last = self.tick_window(slot)
+        flags = channels * CLIP0
+        self.pending.append((first + CLIP_DELAY_NS[0], last + CLIP_DELAY_NS[1], flags, certain))
+        if certain:
+            self.clipped[slot] = channels
+
+    def settle(self, moment):
+        """Clips that are set by this time."""
+        for clip in [clip for clip in self.pending if clip[1] <= moment]:
+            _, _, flags, certain = clip
+            if certain:
+                self.flags |= flags
+                self.unsure &= ~flags
+            else:
+                self.unsure |= flags & ~self.flags
+            self.pending.remove(clip)
+
+    def clip_status(self, moment):
+        """Clip flags read in the window from this time, and those unsure."""
+        self.settle(moment)
+        possible = 0
+        for first, _, flags, _ in self.pending:
+            if first <= moment + WRITE_WINDOW_NS:
+                possible |= flags
+        return self.flags, self.unsure | (possible & ~self.flags)
+
+    def clip_written(self, address, data, start, meets=False):
+        """A write's effect on the clip flags, taken in the window from start."""
+        if self.release == "1.0":
+            return
+        self.settle(start)
+        if address == REG_STATUS:
+            cleared = data & CLIP_FLAGS
+            self.flags &= ~cleared
+            self.unsure &= ~cleared
+            if meets:
+                self.unsure |= cleared
+            kept = []
+            for first, last, flags, certain in self.pending:
+                if first <= start + WRITE_WINDOW_NS:
+                    self.unsure |= flags & cleared
+                    flags &= ~cleared
+                if flags:
+                    kept.append((first, last, flags, certain))
+            self.pending = kept
+        elif address == REG_RESET and data & 1:
+            # samples still in the tiles or the combiner are lost
+            for first, _, flags, _ in self.pending:
+                if first <= start + WRITE_WINDOW_NS + RESET_REACH_NS:
+                    self.unsure |= flags & ~self.flags
+            self.pending = []
 
     # -------------------------------------------------------------------------
     # Program
@@ -199,6 +284,9 @@ class Case:
         self.time += length_ns
         self.chip.reset_pin()
         self.enabled = [False, False]
+        self.flags = 0
+        self.unsure = 0
+        self.pending = []
 
     def start_lanes(self, skew_ns=0.0):
         self.op(OP_START_LANES, int(skew_ns * 1000))
@@ -236,8 +324,15 @@ class Case:
         tail = 50.0 if self.spi_early else 2 * self.spi_half
         return last_rise, last_rise + tail + max(self.spi_half, 60.0)
 
-    def write(self, address, data, strict=True):
-        """Register write. Its effect is placed within 100 ns of the 32nd rise."""
+    def lock_lanes(self):
+        """The bench runs both receive clocks at six periods to 28 of
+        core_clk, so every word arrives in the same core cycle of its slot.
+        The model keeps the nominal period, which that matches."""
+        self.op(OP_LOCK)
+
+    def write(self, address, data, strict=True, meets=False):
+        """Register write. Its effect is placed within 100 ns of the 32nd rise.
+        With meets, the write may meet clips, and their flags are left open."""
         last_rise, length = self.transfer_end(32)
         self.op(OP_SPI_WRITE, address, data)
         start = self.time + last_rise
@@ -264,6 +359,7 @@ class Case:
                 self.maybe.update((slot - 1, slot, slot + 1))
         self.advance(start + WRITE_WINDOW_NS, by_start=True)
         self.chip.write(address, data)
+        self.clip_written(address, data, start, meets)
         if address == REG_CTRL:
             self.enabled = [bool(data & 1), bool(data & 2)]
         self.time += length
@@ -283,6 +379,20 @@ class Case:
         early = self.chip.read(address)
         self.advance(sample + WRITE_WINDOW_NS, by_start=True)
         late = self.chip.read(address)
+        unsure = 0
+        if address == REG_STATUS and self.release != "1.0":
+            flags, unsure = self.clip_status(sample)
+            early |= flags
+            late |= flags
+            if not self.check_clips:
+                # runs written before the clip flags take them from the model
+                mask |= CLIP_FLAGS
+                if expected is not None:
+                    expected = (expected & ~CLIP_FLAGS) | flags
+            elif expected is not None and unsure & mask:
+                raise CaseError(f"{self.name}: clip flags {unsure:#x} may or may not be set "
+                                f"at the read at {sample:.0f} ns")
+            mask &= ~unsure
         if expected is not None:
             if early != late or (late & mask) != (expected & mask):
                 raise CaseError(f"{self.name}: register {address:#x} reads {early:#x} or {late:#x} "
@@ -295,6 +405,16 @@ class Case:
             self.op(OP_SPI_READ, address, late, mask & ~(early ^ late))
         self.time += length
         return late
+
+    def sweep_read(self, address, mask, table, step):
+        """Register read that the bench records as step of a sweep table."""
+        _, length = self.transfer_end(40)
+        self.op(OP_SWEEP, address, mask, table << 8 | step)
+        self.advance(self.time + self.spi_half * 31)
+        self.time += length
+
+    def sweep_check(self, steps, mask):
+        self.op(OP_SWEEP_CHECK, steps, mask)
 
     def event(self, bits):
         """STATUS bits that the scenario makes the hardware set."""
@@ -327,6 +447,7 @@ class Case:
         if command == 0x02 and rises >= 32:
             self.advance(self.time + self.spi_half * 63 + WRITE_WINDOW_NS, by_start=True)
             self.chip.write(address, data)
+            self.clip_written(address, data, self.time + self.spi_half * 63)
         self.time += last_rise + self.spi_half + max(self.spi_half, 60.0)
 
     # -------------------------------------------------------------------------
@@ -364,13 +485,14 @@ class Case:
             if not care:
                 self.dont_care.add(slot)
 
-    def align(self, lane, delay_ns):
-        """Wait for the next word boundary of a receive lane, then a delay."""
-        self.op(OP_ALIGN, lane, int(round(delay_ns * 1000)))
+    def align(self, lane, delay_ns, cycles=0):
+        """Wait for the next word boundary of a receive lane, then a delay
+        and a number of the bench's own core_clk periods."""
+        self.op(OP_ALIGN, lane, int(round(delay_ns * 1000)), cycles)
         slot = self.slot_at(self.time) - 1
         while self.slot_end(lane, slot) <= self.time:
             slot += 1
-        self.time = self.slot_end(lane, slot) + self.lane_period[lane] / 2.0 + delay_ns
+        self.time = self.slot_end(lane, slot) + self.lane_period[lane] / 2.0 + delay_ns + cycles * CORE_NS
         return slot
 
     def align_tx(self, delay_ns):
@@ -398,6 +520,8 @@ class Case:
         self.last_slot = last
 
     def write_files(self, directory, generator):
+        if self.release != "1.0":
+            generator = f"{generator} --release {self.release}"
         header = f"// generated by {generator} for the {self.name} run; do not edit"
         words = [MAGIC, self.watchdog_us, len(self.ops), 0]
         for operation in self.ops:

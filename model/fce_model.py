@@ -34,6 +34,10 @@ TX_FULL        = 1 << 4
 APPEND_REFUSED = 1 << 5
 CLEAR_REFUSED  = 1 << 6
 SWAP_REFUSED   = 1 << 7
+CLIP0          = 1 << 8
+CLIP_FLAGS     = 0xF << 8
+
+RELEASES = ("1.0", "1.1")
 
 
 # -----------------------------------------------------------------------------
@@ -65,8 +69,16 @@ def tile_partial(sum_lane0, sum_lane1):
     return saturate(24, (sum_lane0 + sum_lane1 + 512) >> 10)
 
 
+def rounded_sum(partials):
+    return (sum(partials) + 8) >> 4
+
+
 def combine(partials):
-    return saturate(12, (sum(partials) + 8) >> 4)
+    return saturate(12, rounded_sum(partials))
+
+
+def clips(partials):
+    return saturate(12, rounded_sum(partials)) != rounded_sum(partials)
 
 
 def pack_sample(i, q):
@@ -190,8 +202,16 @@ class Tile:
 # -----------------------------------------------------------------------------
 
 class Chip:
-    def __init__(self):
+    def __init__(self, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError(f"release {release!r} is none of {', '.join(RELEASES)}")
+        self.release = release
         self.tiles = [Tile() for _ in range(4)]
+        # From Release 1.1 a tick sets the CLIP flags of its clamped outputs.
+        # A caller that times the flags itself turns this off and reads
+        # clipped, the channels that the last tick clamped.
+        self.flag_clips = release != "1.0"
+        self.clipped = 0
         self.reset_pin()
 
     def reset_pin(self):
@@ -228,10 +248,15 @@ class Chip:
             inputs[2] = inputs[3] = 0
         partials = [tile.process(sample) for tile, sample in zip(self.tiles, inputs)]
         outputs = []
+        self.clipped = 0
         for link in range(4):
-            out_i = combine([partials[t][link][0] for t in range(4)])
-            out_q = combine([partials[t][link][1] for t in range(4)])
-            outputs.append(pack_sample(out_i, out_q))
+            sums_i = [partials[t][link][0] for t in range(4)]
+            sums_q = [partials[t][link][1] for t in range(4)]
+            outputs.append(pack_sample(combine(sums_i), combine(sums_q)))
+            if self.release != "1.0" and (clips(sums_i) or clips(sums_q)):
+                self.clipped |= 1 << link
+        if self.flag_clips:
+            self.status |= self.clipped * CLIP0
         return outputs
 
     def write(self, address, data):

@@ -3,23 +3,24 @@
 # gen_cases.py : writes the testbench case files in tests/cases
 # =============================================================================
 
+import argparse
 import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fce_case import (Case, OP_CENTER, OP_FIGURES, OP_FIRST_SLOT, OP_MATCH, OP_RX_PERIOD,
-                      OP_TOLERANCE, OP_TEST_MODE, OP_TX_LOW, OP_TX_REF, OP_WATCH, RX_PERIOD_NS,
-                      SLOTS, SLOT_NS, TICK_DELAY_NS, WRITE_WINDOW_NS)
-from fce_model import (Tap, APPEND_REFUSED, CLEAR_REFUSED, CHIP_ID, OVERRUN, SLIP0, SLIP1,
-                       SWAP_REFUSED, TX_EMPTY, TX_FULL, REG_CLEAR, REG_CTRL, REG_CYCLES,
-                       REG_ENTRY0, REG_ENTRY3, REG_ENTRY_SEL, REG_ID, REG_INDEX, REG_LATENCY,
-                       REG_MONITOR, REG_PAGE, REG_RESET, REG_STATUS, REG_SWAP, REG_TILE)
+from fce_case import (Case, CaseError, CORE_NS, OP_CENTER, OP_FIGURES, OP_FIRST_SLOT, OP_MATCH,
+                      OP_RX_PERIOD, OP_TOLERANCE, OP_TEST_MODE, OP_TX_LOW, OP_TX_REF, OP_WATCH,
+                      RX_PERIOD_NS, SLOTS, SLOT_NS, TICK_DELAY_NS, WRITE_WINDOW_NS)
+from fce_model import (Tap, pack_sample, unpack_sample, APPEND_REFUSED, CLEAR_REFUSED, CHIP_ID,
+                       CLIP0, CLIP_FLAGS, OVERRUN, RELEASES, SLIP0, SLIP1, SWAP_REFUSED, TX_EMPTY,
+                       TX_FULL, REG_CLEAR, REG_CTRL, REG_CYCLES, REG_ENTRY0, REG_ENTRY3,
+                       REG_ENTRY_SEL, REG_ID, REG_INDEX, REG_LATENCY, REG_MONITOR, REG_PAGE,
+                       REG_RESET, REG_STATUS, REG_SWAP, REG_TILE)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 GENERATOR = "model/gen_cases.py"
 UNITY = 16384
-CORE_NS = 1000.0 / 140.0
 MATCH_LATENCY = 0
 MATCH_SEARCH = 1
 
@@ -162,8 +163,8 @@ def set_period(case, lane, ppm=None, period=None):
 # Runs
 # -----------------------------------------------------------------------------
 
-def workload():
-    case = Case("workload", seed=101, watchdog_us=2600)
+def workload(release="1.0"):
+    case = Case("workload", seed=101, watchdog_us=2600, release=release)
     begin(case, skew_ns=12.0)
     start_stream(case)
 
@@ -235,8 +236,8 @@ def workload():
     return case
 
 
-def review():
-    case = Case("review", seed=202, watchdog_us=1200)
+def review(release="1.0"):
+    case = Case("review", seed=202, watchdog_us=1200, release=release)
     begin(case)
 
     # deep taps from reset read zero until the history holds them
@@ -286,8 +287,8 @@ def review():
     return case
 
 
-def spi():
-    case = Case("spi", seed=303, watchdog_us=700)
+def spi(release="1.0"):
+    case = Case("spi", seed=303, watchdog_us=700, release=release)
     begin(case)
     case.spi_early_release(True)
     case.read(REG_ID, CHIP_ID)
@@ -330,8 +331,8 @@ def spi():
     return case
 
 
-def lanes():
-    case = Case("lanes", seed=404, watchdog_us=800)
+def lanes(release="1.0"):
+    case = Case("lanes", seed=404, watchdog_us=800, release=release)
     set_period(case, 0, -100.0)
     set_period(case, 1, 100.0)
     begin(case, skew_ns=80.0)
@@ -377,8 +378,8 @@ def lanes():
     finish(case)
     return case
 
-def resets_soft():
-    case = Case("resets_soft", seed=505, watchdog_us=2600)
+def resets_soft(release="1.0"):
+    case = Case("resets_soft", seed=505, watchdog_us=2600, release=release)
     begin(case, skew_ns=25.0)
     case.load(0, 1, [Tap(0, 0, UNITY, 0), Tap(0, 1, 6000, -3000)])
     case.load(1, 1, [Tap(0, 1, UNITY, 0)])
@@ -487,8 +488,8 @@ def resets_soft():
     finish(case)
     return case
 
-def resets_pin():
-    case = Case("resets_pin", seed=606, watchdog_us=700)
+def resets_pin(release="1.0"):
+    case = Case("resets_pin", seed=606, watchdog_us=700, release=release)
 
     # no reset at time zero: traffic and register writes reach a chip in no
     # defined state, then rst_n at its minimum length must define it
@@ -578,8 +579,8 @@ def resets_pin():
     finish(case)
     return case
 
-def pages():
-    case = Case("pages", seed=707, watchdog_us=900)
+def pages(release="1.0"):
+    case = Case("pages", seed=707, watchdog_us=900, release=release)
     begin(case)
 
     # refusals while no sample has arrived, so INDEX is fixed at 0xFFFF
@@ -664,8 +665,8 @@ def pages():
     return case
 
 
-def events():
-    case = Case("events", seed=808, watchdog_us=800)
+def events(release="1.0"):
+    case = Case("events", seed=808, watchdog_us=800, release=release)
     begin(case)
     case.load(0, 1, [Tap(0, link % 4, case.rng.randint(-1500, 1500),
                          case.rng.randint(-1500, 1500)) for link in range(20)])
@@ -748,10 +749,11 @@ def events():
     return case
 
 
-def pauses(name, seed, lane):
-    """One lane pauses for 1, 2 and 3 samples. The lane that keeps sending
-    slips, and no word pairs two samples. Lane 1 lags lane 0 by 40 ns."""
-    case = Case(name, seed=seed, watchdog_us=500)
+def pauses(name, seed, lanes, release="1.0", watchdog_us=500):
+    """Each lane of lanes in turn pauses for 1, 2 and 3 samples. The lane
+    that keeps sending slips, and no word pairs two samples. Lane 1 lags
+    lane 0 by 40 ns."""
+    case = Case(name, seed=seed, watchdog_us=watchdog_us, release=release)
     begin(case, skew_ns=40.0)
     for tile in range(4):
         case.load(tile, 1, [Tap(0, tile, UNITY, 0)])
@@ -759,37 +761,44 @@ def pauses(name, seed, lane):
     start_stream(case)
     wait_slots(case, 12)
 
-    slip = SLIP0 if lane == 1 else SLIP1
-    for length in (1, 2, 3):
-        here = case.slot_at(case.time) + 2
-        case.op(OP_MATCH, MATCH_SEARCH, here + length + 3)
-        pause(case, here, here + length, lanes=(lane,))
-        # the word that shows the slip may go with the emptied FIFOs
-        if lane == 1:
-            case.loosen(here + 1, here + 2, care=True)
-        else:
-            case.loosen(here + length, here + length + 2, care=True)
-        case.wait_slot(here + length + 12)
-        case.event(slip)
-        case.read(REG_STATUS, slip, SLIP0 | SLIP1 if lane == 1 else SLIP1)
-        case.write(REG_STATUS, 0xFF)
-        case.read(REG_STATUS, 0x0000, SLIP0 | SLIP1)
+    for lane in lanes:
+        slip = SLIP0 if lane == 1 else SLIP1
+        for length in (1, 2, 3):
+            here = case.slot_at(case.time) + 2
+            case.op(OP_MATCH, MATCH_SEARCH, here + length + 3)
+            pause(case, here, here + length, lanes=(lane,))
+            # the word that shows the slip may go with the emptied FIFOs
+            if lane == 1:
+                case.loosen(here + 1, here + 2, care=True)
+            else:
+                case.loosen(here + length, here + length + 2, care=True)
+            case.wait_slot(here + length + 12)
+            case.event(slip)
+            case.read(REG_STATUS, slip, SLIP0 | SLIP1 if lane == 1 else SLIP1)
+            case.write(REG_STATUS, 0xFF)
+            case.read(REG_STATUS, 0x0000, SLIP0 | SLIP1)
     finish(case)
     return case
 
 
-def pause_lag():
-    return pauses("pause_lag", 909, 1)
+def pause_lag(release="1.0"):
+    return pauses("pause_lag", 909, (1,), release)
 
 
-def pause_lead():
-    return pauses("pause_lead", 1010, 0)
+def pause_lead(release="1.0"):
+    return pauses("pause_lead", 1010, (0,), release)
 
 
-def test_mode(name="test_mode", seed=1111, soft=(0x1, 0x8, 0x9)):
+def pause_both(release="1.1"):
+    """pause_lag and then pause_lead in one run. The clip run would be the
+    bench's thirteenth, over the twelve that sign-off allows."""
+    return pauses("pauses", 909, (1, 0), release, watchdog_us=800)
+
+
+def test_mode(release="1.0", name="test_mode", seed=1111, soft=(0x1, 0x8, 0x9)):
     """test_mode high with scan_en low: resets follow rst_n alone and the
     soft resets are masked, while the data path runs as usual."""
-    case = Case(name, seed=seed, watchdog_us=400)
+    case = Case(name, seed=seed, watchdog_us=400, release=release)
     case.op(OP_TEST_MODE, 1)
     begin(case, skew_ns=20.0)
     for tile in range(4):
@@ -818,20 +827,298 @@ def test_mode(name="test_mode", seed=1111, soft=(0x1, 0x8, 0x9)):
     return case
 
 
-def test_mode_rx():
-    return test_mode("test_mode_rx", 1212, (0x2, 0x4, 0x6))
+def test_mode_rx(release="1.0"):
+    return test_mode(release, "test_mode_rx", 1212, (0x2, 0x4, 0x6))
+
+
+# -----------------------------------------------------------------------------
+# Release 1.1: clip flags
+# -----------------------------------------------------------------------------
+
+# Output j is input j at unity gain plus input j + 1 at 1/16, so that one
+# input word takes any output past full scale, or exactly to it, while the
+# calm stream keeps every output within 1,063 of zero.
+CALM = 1000
+SWEEP_STEPS = 28
+
+# The 32nd rise of a clearing write at step 0 of the sweep follows the last
+# beat of the clipping sample on lane 0 by this time, which puts the clip
+# near the middle of the 28 steps in simulation. The bench finds the exact
+# step of the clip on its own.
+MEET_NS = 65.0
+
+
+def clip_pages(case):
+    for tile in range(4):
+        case.load(tile, 1, [Tap(0, tile, UNITY, 0), Tap(0, (tile - 1) % 4, UNITY // 16, 0)])
+
+
+def with_samples(word, samples):
+    """The input word with some values replaced, {(channel, part): value},
+    where part 0 is I and 1 is Q."""
+    channels = [list(unpack_sample((word >> (72 - 24 * channel)) & 0xFFFFFF)) for channel in range(4)]
+    for (channel, part), value in samples.items():
+        channels[channel][part] = value
+    result = 0
+    for i, q in channels:
+        result = (result << 24) | pack_sample(i, q)
+    return result
+
+
+def past_full_scale(channel, part, sign):
+    """Output channel 31 past full scale, the next input adding to it."""
+    return {(channel, part): 2047 if sign > 0 else -2048, ((channel + 1) % 4, part): 500 * sign}
+
+
+def at_full_scale(channel, part, sign, over):
+    """Output channel exactly at full scale after rounding, or one past it."""
+    if sign > 0:
+        return {(channel, part): 2046, ((channel + 1) % 4, part): 24 if over else 23}
+    return {(channel, part): -2048, ((channel + 1) % 4, part): -9 if over else -8}
+
+
+# I+ on channel 0, Q- on 1, I- on 2 and Q+ on 3, all in one word
+EVERY_CHANNEL = {(0, 0): 2047, (1, 0): 500, (1, 1): -2048, (2, 1): -500,
+                 (2, 0): -2048, (3, 0): -500, (3, 1): 2047, (0, 1): 500}
+
+
+def resume_stream(case, first):
+    for slot in range(first, SLOTS - 8):
+        case.send[0][slot] = case.send[1][slot] = True
+
+
+def clip(release="1.1"):
+    case = Case("clip", seed=1313, watchdog_us=1600, release=release)
+    case.check_clips = True
+    intended = {}
+
+    def place(slot, samples, channels):
+        if slot < case.next_slot:
+            raise RuntimeError(f"clip: slot {slot} has already been sent")
+        case.stimulus[slot] = with_samples(case.stimulus[slot], samples)
+        intended[slot] = channels
+        return slot
+
+    def clip_soon(samples, channels):
+        slot = place(case.slot_at(case.time) + 3, samples, channels)
+        case.wait_slot(slot + 1)
+        return slot
+
+    def meet(step, table):
+        """A read (table 0) or a clearing write (table 1) of STATUS step core
+        cycles into the sweep around a sample that clips every channel. The
+        read is made on the 16th rise and the write on the 32nd, and both
+        rises fall at the same time relative to the clip."""
+        lead = case.spi_half * (2 * (16 if table == 0 else 32) - 1)
+        half = case.lane_period[0] / 2.0
+        ahead = 1
+        while True:
+            slot = case.slot_at(case.time) + ahead
+            start = case.slot_end(0, slot) + MEET_NS - lead
+            boundary = slot
+            while case.slot_end(0, boundary) + half > start:
+                boundary -= 1
+            if case.slot_end(0, boundary) > case.time + 50.0:
+                break
+            ahead += 1
+        place(slot, EVERY_CHANNEL, 0xF)
+        case.wait_slot(boundary - 1)
+        case.align(0, start - case.slot_end(0, boundary) - half, cycles=step)
+        if table == 0:
+            case.sweep_read(REG_STATUS, CLIP_FLAGS, 0, step)
+        else:
+            case.write(REG_STATUS, CLIP_FLAGS, meets=True)
+            case.wait_slot(slot + 4)
+            case.sweep_read(REG_STATUS, CLIP_FLAGS, 1, step)
+            case.write(REG_STATUS, CLIP_FLAGS)
+
+    case.lock_lanes()
+    begin(case, skew_ns=10.0)
+    case.op(OP_TOLERANCE, 3000, 150)
+    clip_pages(case)
+    case.arm(0x0001)
+    first = start_stream(case)
+    for slot in range(first, SLOTS - 8):
+        case.stimulus[slot] = case.random_word(CALM)
+    wait_slots(case, 6)
+    case.read(REG_STATUS, 0x0000)
+
+    # each channel past full scale alone, I and Q at both signs
+    for channel in range(4):
+        flag = CLIP0 << channel
+        for part, sign in ((0, 1), (0, -1), (1, 1), (1, -1)):
+            clip_soon(past_full_scale(channel, part, sign), 1 << channel)
+            case.read(REG_STATUS, flag)
+            if (part, sign) == (0, 1):
+                # every other bit, bits 15:12 included, leaves the flag
+                case.write(REG_STATUS, 0xFFFF & ~flag)
+                case.read(REG_STATUS, flag)
+            case.write(REG_STATUS, flag)
+            case.read(REG_STATUS, 0x0000)
+
+    # exactly full scale sets nothing, one past it sets the flag, on
+    # consecutive samples
+    here = case.slot_at(case.time) + 3
+    number = 0
+    for channel in range(4):
+        for part in (0, 1):
+            for sign in (1, -1):
+                place(here + number, at_full_scale(channel, part, sign, False), 0)
+                number += 1
+    case.wait_slot(here + number + 1)
+    case.read(REG_STATUS, 0x0000)
+    for part, sign in ((0, 1), (1, -1), (0, -1), (1, 1)):
+        here = case.slot_at(case.time) + 3
+        for channel in range(4):
+            place(here + channel, at_full_scale(channel, part, sign, True), 1 << channel)
+        case.wait_slot(here + 5)
+        case.read(REG_STATUS, CLIP_FLAGS)
+        case.write(REG_STATUS, CLIP_FLAGS)
+        case.read(REG_STATUS, 0x0000)
+
+    # a flag cleared during a run of clips on consecutive samples is set
+    # again by the next one
+    here = case.slot_at(case.time) + 3
+    for number in range(80):
+        place(here + number, past_full_scale(1, number % 2, 1 - 2 * (number // 2 % 2)), 0x2)
+    case.wait_slot(here + 6)
+    case.read(REG_STATUS, CLIP0 << 1)
+    case.write(REG_STATUS, CLIP0 << 1)
+    case.read(REG_STATUS, CLIP0 << 1)
+    case.wait_slot(here + 82)
+    case.write(REG_STATUS, CLIP0 << 1)
+    case.read(REG_STATUS, 0x0000)
+
+    # a write of 1 to the clip flags leaves every other STATUS bit, and a
+    # write of 1 to those leaves the clip flags
+    here = case.slot_at(case.time)
+    pause(case, here + 2, here + 12)
+    case.wait_slot(here + 12)
+    case.event(TX_EMPTY)
+    case.load(0, 1, [Tap(0, 0, UNITY, 0)])
+    case.write(REG_CLEAR, 1)
+    case.advance(case.time)
+    case.arm(case.chip.index - 100)
+    clip_soon(EVERY_CHANNEL, 0xF)
+    others = TX_EMPTY | APPEND_REFUSED | CLEAR_REFUSED | SWAP_REFUSED
+    case.read(REG_STATUS, others | CLIP_FLAGS)
+    case.write(REG_STATUS, CLIP_FLAGS)
+    case.read(REG_STATUS, others)
+    clip_soon(EVERY_CHANNEL, 0xF)
+    case.write(REG_STATUS, 0x00FF)
+    case.read(REG_STATUS, CLIP_FLAGS)
+    case.write(REG_STATUS, CLIP_FLAGS)
+    case.read(REG_STATUS, 0x0000)
+
+    # a read or a clearing write on each core cycle around one clip
+    for step in range(SWEEP_STEPS):
+        meet(step, 0)
+        meet(step, 1)
+    case.sweep_check(SWEEP_STEPS, CLIP_FLAGS)
+    case.read(REG_STATUS, 0x0000)
+
+    # clips dropped by the full transmit FIFO, then discarded by the FIFO
+    # held in reset while tx_ref is stopped
+    case.op(OP_CENTER, 0)
+    stop = case.slot_at(case.time)
+    case.op(OP_TX_REF, 0)
+    wait_slots(case, 12)
+    clip_soon(past_full_scale(0, 0, 1), 0x1)
+    case.event(TX_FULL)
+    case.read(REG_STATUS, TX_FULL | CLIP0)
+    case.write(REG_STATUS, CLIP0)
+    case.read(REG_STATUS, 0x0000, CLIP_FLAGS)
+    case.write(REG_RESET, 8, strict=False)
+    wait_slots(case, 4)
+    case.write(REG_STATUS, 0xFF)
+    clip_soon(past_full_scale(2, 1, -1), 0x4)
+    case.read(REG_STATUS, CLIP0 << 2)
+    case.op(OP_TX_REF, 1)
+    wait_slots(case, 12)
+    case.loosen(stop - 10, case.slot_at(case.time), care=True)
+    case.op(OP_CENTER, 1)
+    case.write(REG_STATUS, CLIP_FLAGS)
+
+    # the flags stay through every soft reset
+    clip_soon(EVERY_CHANNEL, 0xF)
+    case.read(REG_STATUS, CLIP_FLAGS)
+    case.op(OP_CENTER, 0)
+    start = case.write(REG_RESET, 8, strict=False)
+    case.op(OP_TX_LOW, 130000, 90000)
+    reset_slot = case.slot_at(start)
+    case.loosen(reset_slot - 10, reset_slot + 4, care=True)
+    wait_slots(case, 10)
+    case.op(OP_CENTER, 1)
+    case.read(REG_STATUS, CLIP_FLAGS, CLIP_FLAGS)
+    receive_reset(case, 6)
+    wait_slots(case, 10)
+    case.read(REG_STATUS, CLIP_FLAGS, CLIP_FLAGS)
+
+    hold = case.slot_at(case.time) + 1
+    pause(case, hold, SLOTS - 8)
+    case.wait_slot(hold + 10)
+    case.write(REG_RESET, 1)
+    case.wait_ns(400.0)
+    case.read(REG_STATUS, CLIP_FLAGS, CLIP_FLAGS)
+    clip_pages(case)
+    case.arm(0x0001)
+    resume = case.slot_at(case.time) + 3
+    resume_stream(case, resume)
+    case.wait_slot(resume + 10)
+    case.read(REG_STATUS, CLIP_FLAGS, CLIP_FLAGS)
+
+    # rst_n clears them, and they work again after it
+    hold = case.slot_at(case.time) + 1
+    pause(case, hold, SLOTS - 8)
+    case.wait_slot(hold + 10)
+    case.reset_pin(250.0)
+    case.read(REG_STATUS, 0x0000)
+    case.write(REG_CTRL, 3)
+    clip_pages(case)
+    case.arm(0x0001)
+    resume = case.slot_at(case.time) + 3
+    resume_stream(case, resume)
+    case.wait_slot(resume + 10)
+    clip_soon(past_full_scale(3, 1, 1), 0x8)
+    case.read(REG_STATUS, CLIP0 << 3)
+    finish(case)
+
+    clipped = {slot: channels for slot, channels in case.clipped.items() if channels}
+    planned = {slot: channels for slot, channels in intended.items() if channels}
+    if clipped != planned:
+        wrong = sorted(set(clipped.items()) ^ set(planned.items()))[:4]
+        raise CaseError(f"clip: the model clips other samples than the run intends: {wrong}")
+    return case
 
 
 RUNS = [workload, review, spi, lanes, resets_soft, resets_pin, pages, events, pause_lag, pause_lead,
         test_mode, test_mode_rx]
 
+# Runs added by each release
+ADDED = {"1.0": [], "1.1": [pause_both, clip]}
+
+
+def runs(release):
+    added = [run for number in RELEASES[:RELEASES.index(release) + 1] for run in ADDED[number]]
+    return RUNS + added
+
+
+def generate(release, directory):
+    os.makedirs(directory, exist_ok=True)
+    cases = []
+    for run in runs(release):
+        case = run(release)
+        case.write_files(directory, GENERATOR)
+        cases.append(case)
+    return cases
 
 
 def main():
-    os.makedirs(CASES, exist_ok=True)
-    for run in RUNS:
-        case = run()
-        case.write_files(CASES, GENERATOR)
+    parser = argparse.ArgumentParser(description="Writes the testbench case files.")
+    parser.add_argument("--release", choices=RELEASES, default="1.0")
+    parser.add_argument("--out", default=CASES, help="case folder (default tests/cases)")
+    arguments = parser.parse_args()
+    for case in generate(arguments.release, arguments.out):
         print(f"{case.name}: {len(case.ops)} operations, {case.time / 1000.0:.0f} us, "
               f"last slot {case.last_slot}")
 

@@ -2,18 +2,23 @@
 # test_model.py : arithmetic and page checks of the reference model
 # =============================================================================
 
+import filecmp
 import os
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from fce_case import Case, CaseError
 from fce_model import (Chip, Tap, Tile, combine, gain, pack_sample, saturate,
                        tile_partial, wrap, unpack_sample, APPEND_REFUSED,
-                       CLEAR_REFUSED, SWAP_REFUSED, REG_CLEAR, REG_CTRL,
-                       REG_ENTRY0, REG_ENTRY3, REG_ENTRY_SEL, REG_PAGE,
+                       CLEAR_REFUSED, CLIP0, SWAP_REFUSED, REG_CLEAR, REG_CTRL,
+                       REG_ENTRY0, REG_ENTRY3, REG_ENTRY_SEL, REG_PAGE, REG_RESET,
                        REG_STATUS, REG_SWAP, REG_TILE)
+import gen_cases
 
 UNITY = 16384
+COMMITTED = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 
 def load(chip, tile, page, entry):
@@ -137,10 +142,105 @@ def check_lane_disable():
     assert [unpack_sample(word) for word in outputs] == [(1, -1), (2, -2), (0, 0), (0, 0)]
 
 
+# -----------------------------------------------------------------------------
+# Release 1.1 clip flags
+# -----------------------------------------------------------------------------
+
+def clip_chip(release):
+    """Output j is input j plus input j + 1 at 1/16."""
+    chip = Chip(release)
+    for tile in range(4):
+        chip.tiles[tile].pages[0] = [Tap(0, tile, UNITY, 0).encode(),
+                                     Tap(0, (tile - 1) % 4, UNITY // 16, 0).encode()]
+    chip.write(REG_CTRL, 3)
+    return chip
+
+
+def samples(values):
+    return [pack_sample(i, q) for i, q in values]
+
+
+def check_clip_flags():
+    chip = clip_chip("1.1")
+    outputs = chip.tick(samples([(2046, 0), (23, -2048), (-8, 0), (0, 0)]))
+    assert unpack_sample(outputs[0])[0] == 2047 and unpack_sample(outputs[1])[1] == -2048, outputs
+    assert chip.read(REG_STATUS) == 0 and chip.clipped == 0
+
+    outputs = chip.tick(samples([(2046, 0), (24, -2048), (-9, -9), (0, 0)]))
+    assert unpack_sample(outputs[0])[0] == 2047 and unpack_sample(outputs[1])[1] == -2048, outputs
+    assert chip.clipped == 0b0011 and chip.read(REG_STATUS) == CLIP0 * 0b0011
+
+    chip.tick(samples([(0, 0), (0, 0), (-2048, 0), (-100, 500)]))
+    assert chip.clipped == 0b0100 and chip.read(REG_STATUS) == CLIP0 * 0b0111
+    chip.write(REG_STATUS, 0xF0FF & ~(CLIP0 * 0b0001))
+    assert chip.read(REG_STATUS) == CLIP0 * 0b0111
+    chip.write(REG_STATUS, CLIP0)
+    assert chip.read(REG_STATUS) == CLIP0 * 0b0110
+    chip.write(REG_RESET, 0xF)
+    assert chip.read(REG_STATUS) == CLIP0 * 0b0110
+    chip.reset_pin()
+    assert chip.read(REG_STATUS) == 0
+
+
+def check_clip_release_switch():
+    old, new = clip_chip("1.0"), clip_chip("1.1")
+    new.flag_clips = False
+    for values in ([(2047, 2047)] * 4, [(-2048, -2048)] * 4, [(1, -1)] * 4):
+        assert old.tick(samples(values)) == new.tick(samples(values))
+    assert old.clipped == 0 and old.read(REG_STATUS) == 0
+    assert new.read(REG_STATUS) == 0
+    try:
+        Chip("1.2")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an unknown release was accepted")
+
+
+def check_case_clip_timing():
+    """A read just after a clipping sample cannot be judged, one two samples
+    later sees the flag."""
+    case = Case("timing", seed=1, watchdog_us=100, release="1.1")
+    case.check_clips = True
+    case.reset_pin()
+    case.start_lanes()
+    case.write(REG_CTRL, 3)
+    first = case.slot_at(case.time) + 2
+    case.stream(first, first + 400, value=0)
+    clip_slot = first + 30
+    case.stimulus[clip_slot] = (pack_sample(2047, 0) << 72) | pack_sample(2047, 0) << 48
+    for tile in range(4):
+        case.chip.tiles[tile].pages[0] = clip_chip("1.1").tiles[tile].pages[0]
+    case.wait_slot(clip_slot - 7)
+    try:
+        case.read(REG_STATUS, CLIP0)
+    except CaseError as error:
+        assert "may or may not" in str(error), error
+    else:
+        raise AssertionError("a read in the clip's window was judged")
+    case.wait_slot(clip_slot + 2)
+    case.read(REG_STATUS, CLIP0)
+    assert case.clipped == {clip_slot: 0b0001}, case.clipped
+
+
+# -----------------------------------------------------------------------------
+# Release 1.0 cases
+# -----------------------------------------------------------------------------
+
+def check_release_10_cases():
+    """The generator writes the committed Release 1.0 cases byte for byte."""
+    with tempfile.TemporaryDirectory() as folder:
+        names = [case.name for case in gen_cases.generate("1.0", folder)]
+        files = [f"{name}.{kind}.hex" for name in names for kind in ("prog", "stim", "exp")]
+        _, differ, missing = filecmp.cmpfiles(folder, COMMITTED, files, shallow=False)
+    assert len(names) == 12 and not differ and not missing, (differ, missing)
+
+
 CHECKS = [check_unity_pass_through, check_saturation_corners, check_accumulator_wrap,
           check_complex_product, check_history_zero_rule, check_invalid_tap_and_empty_link,
           check_gain_interpolation, check_page_refusals, check_swap_distance_wraps,
-          check_lane_disable]
+          check_lane_disable, check_clip_flags, check_clip_release_switch,
+          check_case_clip_timing, check_release_10_cases]
 
 
 def main():

@@ -3,12 +3,24 @@
 # =============================================================================
 
 HANDOFF_ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-HANDOFF_DIR          ?= $(HANDOFF_ROOT)/build/handoff
 HANDOFF_TILE_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/fce_tile
-HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_ROOT)/build/signoff/fce_top
 HANDOFF_PYTHON       ?= python3
 TILE_WORK            ?= $(HANDOFF_ROOT)/build/tile
 TOP_WORK             ?= $(HANDOFF_ROOT)/build/top
+
+# Release 1.1 is the ECO chip on 1.0's tile, with its own sign-off
+# configuration and run. RELEASE=1.0 hands off the chip flow's database.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
+HANDOFF_TOP_WORK     ?= $(TOP_WORK)
+HANDOFF_TOP_CONFIG   ?= signoff/fce_top.toml
+HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_ROOT)/build/signoff/fce_top
+else
+HANDOFF_TOP_WORK     ?= $(HANDOFF_ROOT)/build/clip/eco
+HANDOFF_TOP_CONFIG   ?= signoff/fce_top_clip.toml
+HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_ROOT)/build/signoff/fce_top_clip
+endif
+HANDOFF_DIR          ?= $(HANDOFF_ROOT)/build/handoff/$(RELEASE)
 
 # The tile's port budgets are taken against the register nearest the mean
 # clock arrival, which is another register at the fast corner, so the
@@ -18,7 +30,8 @@ HANDOFF_TILE_SDC_CORNERS ?= slow,fast
 HANDOFF_TOP_SDC_CORNERS  ?= slow
 
 HANDOFF_PY := $(HANDOFF_PYTHON) $(HANDOFF_ROOT)/scripts/handoff/handoff.py
-HANDOFF_ARGS = --tile-work $(TILE_WORK) --top-work $(TOP_WORK) \
+HANDOFF_ARGS = --release $(RELEASE) --top-config $(HANDOFF_TOP_CONFIG) \
+               --tile-work $(TILE_WORK) --top-work $(HANDOFF_TOP_WORK) \
                --tile-signoff $(HANDOFF_TILE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
                --tile-sdc-corners $(HANDOFF_TILE_SDC_CORNERS) --top-sdc-corners $(HANDOFF_TOP_SDC_CORNERS) \
                --out $(HANDOFF_DIR)

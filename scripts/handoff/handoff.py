@@ -5,6 +5,7 @@
 
 import argparse
 import hashlib
+import importlib.util
 import json
 import os
 import re
@@ -18,10 +19,12 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 WRITE_VIEWS_TCL = ROOT / "scripts" / "handoff" / "write_views.tcl"
+PROVENANCE_MODULE = ROOT / "scripts" / "lane_timing" / "provenance.py"
 SESSION_LIMIT_S = 1800
 MANIFEST = "MANIFEST.tsv"
 RESULTS = {"tile": "results/ihp-sg13g2/fce_tile/base", "top": "results/ihp-sg13g2/fce_top/base"}
 DESIGNS = {"tile": "fce_tile", "top": "fce_top"}
+RELEASES = ["1.0", "1.1"]
 
 # Sign-off corners, with the SRAM's own temperature at the fast one
 CORNERS = {
@@ -70,6 +73,11 @@ def sha256(path):
 # -----------------------------------------------------------------------------
 # Sign-off configuration
 # -----------------------------------------------------------------------------
+
+# Each release has a chip configuration of its own, and both share the tile's
+def config_path(args, level):
+    return ROOT / (args.top_config if level == "top" else "signoff/fce_tile.toml")
+
 
 def read_config(path, seen=()):
     if path in seen:
@@ -154,10 +162,10 @@ def plan(args):
             add("spef", pvt, f"{design}_{pvt}.spef", signoff[level] / "parasitics" / f"{pvt}.spef")
 
         # A missing configuration is reported by the collect step
-        config_path = ROOT / "signoff" / f"{design}.toml"
-        if not config_path.is_file():
+        configuration = config_path(args, level)
+        if not configuration.is_file():
             continue
-        config = read_config(config_path)
+        config = read_config(configuration)
         variables = {**config["vars"], "tile_work": work["tile"], "top_work": work["top"]}
         for mode in config["mode"]:
             files = [expand(sdc, variables) for sdc in mode.get("sdc", [])]
@@ -178,7 +186,7 @@ def inputs(args, views):
     needed = {}
     for level, signoff in (("tile", args.tile_signoff), ("top", args.top_signoff)):
         needed[Path(signoff) / "report.json"] = f"{level} sign-off report"
-        needed[ROOT / "signoff" / f"{DESIGNS[level]}.toml"] = f"{level} sign-off configuration"
+        needed[config_path(args, level)] = f"{level} sign-off configuration"
     for view in views:
         if view.source is not None:
             needed.setdefault(view.source, view.name)
@@ -224,7 +232,16 @@ def signoff_report(folder):
 
 # The parasitics were extracted from the database that the sign-off judged.
 # A file that the sign-off read under the same place in a work folder must
-# be the same file now.
+# be the same file now. Where a report names the file by its own path, only
+# that entry counts, because the ECO chip's report can also name the 1.0
+# database that it started from, which has the same place in its folder.
+def judged_entries(source, work, judged_inputs):
+    suffix = "/" + os.path.relpath(source, work)
+    entries = {key: digest for key, digest in judged_inputs.items() if ("/" + key).endswith(suffix)}
+    exact = {key: digest for key, digest in entries.items() if shown(ROOT / key) == shown(source)}
+    return exact or entries
+
+
 def check_provenance(args, views):
     work = {"tile": Path(args.tile_work), "top": Path(args.top_work)}
     reports = {}
@@ -239,19 +256,15 @@ def check_provenance(args, views):
     faults = []
     hashes = {}
     for source, level in sources.items():
-        suffix = "/" + os.path.relpath(source, work[level])
         for judged, (verdict, judged_inputs) in reports.items():
-            for key, digest in judged_inputs.items():
-                if not ("/" + key).endswith(suffix):
-                    continue
+            for key, digest in judged_entries(source, work[level], judged_inputs).items():
                 hashes.setdefault(source, sha256(source))
                 if hashes[source] != digest:
                     folder = args.tile_signoff if judged == "tile" else args.top_signoff
                     faults.append(f"{shown(source)} is not the {key} that {shown(folder)} judged")
     for level in ("tile", "top"):
         database = work[level] / RESULTS[level] / "6_final.odb"
-        suffix = "/" + os.path.relpath(database, work[level])
-        if not any(("/" + key).endswith(suffix) for key in reports[level][1]):
+        if not judged_entries(database, work[level], reports[level][1]):
             folder = args.tile_signoff if level == "tile" else args.top_signoff
             faults.append(f"{shown(folder)} did not judge {shown(database)}")
     if faults:
@@ -394,15 +407,20 @@ def git(*words):
     return run
 
 
-def commit():
-    head = git("rev-parse", "--short", "HEAD")
-    if head.returncode != 0 or not head.stdout.strip():
-        raise HandoffError(f"git rev-parse failed: {head.stderr.strip()}")
-    # As git describe --dirty, untracked files aside
-    changes = git("diff", "--quiet", "HEAD", "--")
-    if changes.returncode not in (0, 1):
-        raise HandoffError(f"git diff failed: {changes.stderr.strip()}")
-    return head.stdout.strip() + ("-dirty" if changes.returncode == 1 else "")
+# As git describe --dirty, untracked files aside, except that figures that
+# the two sign-off runs recorded in runs/signoff.csv leave the commit clean.
+# The changed files are listed in a column of their own.
+def commit(args):
+    spec = importlib.util.spec_from_file_location("provenance", PROVENANCE_MODULE)
+    provenance = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(provenance)
+    reports = [Path(args.tile_signoff) / "report.json", Path(args.top_signoff) / "report.json"]
+    try:
+        head, changed, figures = provenance.state(ROOT, reports)
+    except provenance.ProvenanceError as error:
+        raise HandoffError(str(error))
+    changes = changed + ([f"{provenance.RECORD} (figures of the sign-off runs)"] if figures else [])
+    return head + ("-dirty" if changed else ""), ", ".join(changes) or "none"
 
 
 def write_manifest(args):
@@ -417,13 +435,14 @@ def write_manifest(args):
     work = {"tile": Path(args.tile_work), "top": Path(args.top_work)}
     signoff = {"tile": Path(args.tile_signoff), "top": Path(args.top_signoff)}
     verdicts = {level: signoff_report(folder)[0] for level, folder in signoff.items()}
-    version = commit()
+    version, changes = commit(args)
     runs = {}
     for level in ("tile", "top"):
         database = work[level] / RESULTS[level] / "6_final.odb"
         runs[level] = f"{shown(database)} {time.strftime('%Y-%m-%d %H:%M', time.localtime(database.stat().st_mtime))}"
 
-    rows = [["file", "bytes", "sha256", "level", "view", "corner_mode", "source", "run", "signoff", "commit"]]
+    rows = [["file", "bytes", "sha256", "level", "view", "corner_mode", "source", "run", "signoff", "release",
+             "commit", "changes"]]
     for view in views:
         path = staging / view.name
         if view.source is not None:
@@ -432,13 +451,13 @@ def write_manifest(args):
             source = f"write_views.tcl on {shown(view.session['db'])}"
         rows.append([view.name, str(path.stat().st_size), sha256(path), DESIGNS[view.level], view.kind,
                      view.condition.replace(" ", "/") or "-", source, runs[view.level],
-                     f"{shown(signoff[view.level])} {verdicts[view.level]}", version])
+                     f"{shown(signoff[view.level])} {verdicts[view.level]}", args.release, version, changes])
     (staging / MANIFEST).write_text("".join("\t".join(row) + "\n" for row in rows))
 
     (staging / ".handoff").unlink()
     remove(out, MANIFEST)
     staging.rename(out)
-    print(f"handoff: {len(views)} views and {MANIFEST} in {shown(out)} at {version}")
+    print(f"handoff: {len(views)} views and {MANIFEST} of release {args.release} in {shown(out)} at {version}")
     return 0
 
 
@@ -453,6 +472,8 @@ def main():
     parser.add_argument("--top-work", required=True)
     parser.add_argument("--tile-signoff", required=True)
     parser.add_argument("--top-signoff", required=True)
+    parser.add_argument("--top-config", default="signoff/fce_top.toml", help="the chip's sign-off configuration")
+    parser.add_argument("--release", required=True, choices=RELEASES)
     parser.add_argument("--tile-sdc-corners", default="slow,fast")
     parser.add_argument("--top-sdc-corners", default="slow")
     parser.add_argument("--out", required=True)

@@ -7,11 +7,18 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 export TMPDIR=/tmp
 
+# The chip of either release, 1.1 (the ECO chip) unless given
+release=${HANDOFF_SELFTEST_RELEASE:-1.1}
+case $release in
+  1.0) chip_work=build/top chip_signoff=build/signoff/fce_top ;;
+  1.1) chip_work=build/clip/eco chip_signoff=build/signoff/fce_top_clip ;;
+  *)   echo "handoff selftest: FAIL unknown release $release"; exit 1 ;;
+esac
 out=${HANDOFF_SELFTEST_OUT:-build/checks/handoff_selftest}
 tile_work=$(realpath -ms "${HANDOFF_SELFTEST_TILE:-build/tile}")
-top_work=$(realpath -ms "${HANDOFF_SELFTEST_TOP:-build/top}")
+top_work=$(realpath -ms "${HANDOFF_SELFTEST_TOP:-$chip_work}")
 tile_signoff=${HANDOFF_SELFTEST_TILE_SIGNOFF:-build/signoff/fce_tile}
-top_signoff=${HANDOFF_SELFTEST_TOP_SIGNOFF:-build/signoff/fce_top}
+top_signoff=${HANDOFF_SELFTEST_TOP_SIGNOFF:-$chip_signoff}
 base=results/ihp-sg13g2/fce_top/base
 
 rm -rf "$out"
@@ -92,7 +99,7 @@ while IFS='|' read -r name expected path chip signoff says; do
   esac
   echo "== $name"
   log="$out/$name.log"
-  PATH=$path make --no-print-directory handoff TILE_WORK="$tile_work" TOP_WORK="$chip" \
+  PATH=$path make --no-print-directory handoff RELEASE="$release" TILE_WORK="$tile_work" HANDOFF_TOP_WORK="$chip" \
       HANDOFF_TILE_SIGNOFF="$tile_signoff" HANDOFF_TOP_SIGNOFF="$signoff" \
       HANDOFF_DIR="$out/handoff_$name" > "$log" 2>&1
   status=$?
@@ -118,12 +125,17 @@ crash             | 1 | crash   | $top_work              | $top_signoff         
 good              | 0 | normal  | $top_work              | $top_signoff           | 20 views and MANIFEST.tsv
 EOF
 
-# The good hand-off holds every view once in its manifest
+# The good hand-off holds every view once in its manifest, each row with
+# the release
 if [[ -f $out/handoff_good/MANIFEST.tsv ]]; then
   rows=$(($(wc -l < "$out/handoff_good/MANIFEST.tsv") - 1))
   files=$(find "$out/handoff_good" -type f ! -name MANIFEST.tsv | wc -l)
-  if [[ $rows -ne 20 || $files -ne 20 ]]; then
-    echo "handoff selftest: the good hand-off lists $rows views and holds $files files, expected 20"
+  releases=$(awk -F '\t' 'NR == 1 { for (i = 1; i <= NF; i++) if ($i == "release") column = i; next }
+                           column && $column == release { count++ } END { print count + 0 }' \
+             release="$release" "$out/handoff_good/MANIFEST.tsv")
+  if [[ $rows -ne 20 || $files -ne 20 || $releases -ne 20 ]]; then
+    echo "handoff selftest: the good hand-off lists $rows views, $releases of release $release," \
+         "and holds $files files, expected 20"
     failed=1
   fi
 fi

@@ -17,6 +17,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SCRIPT = os.path.join(ROOT, "scripts", "lane_timing", "lane_timing.tcl")
 FLAT_SCRIPT = os.path.join(ROOT, "scripts", "flat_timing", "flat_timing.tcl")
 FLAT_MODULE = os.path.join(ROOT, "scripts", "flat_timing", "flat_timing.py")
+PROVENANCE_MODULE = os.path.join(ROOT, "scripts", "lane_timing", "provenance.py")
 SESSION_LIMIT_S = 3600
 SPEF_NAMES = {"slow": "slow_1p08V_125C.spef", "fast": "fast_1p32V_m40C.spef"}
 SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
@@ -30,11 +31,15 @@ class CheckError(Exception):
     pass
 
 
-def load_flat_timing():
-    spec = importlib.util.spec_from_file_location("flat_timing", FLAT_MODULE)
+def load_module(name, path):
+    spec = importlib.util.spec_from_file_location(name, path)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
     return module
+
+
+def load_flat_timing():
+    return load_module("flat_timing", FLAT_MODULE)
 
 
 # ----------------------------------------------------------------------------
@@ -467,15 +472,16 @@ def run_session(args, mode, corner, diodes):
     return mode, corner, log_path, status
 
 
-def git_commit():
+# The commit, with the tracked files changed since. Rows that the given
+# sign-off runs recorded in runs/signoff.csv are named apart from them.
+def git_commit(args):
+    provenance = load_module("provenance", PROVENANCE_MODULE)
+    labels = [label for label in (args.top_signoff, args.tile_signoff) if label != "unrecorded"]
+    runs = f"sign-off runs {' and '.join(labels)}" if labels else "the sign-off runs read here"
     try:
-        commit = subprocess.run(["git", "-C", ROOT, "rev-parse", "--short", "HEAD"], capture_output=True,
-                                text=True, check=True).stdout.strip()
-        dirty = subprocess.run(["git", "-C", ROOT, "status", "--porcelain", "--untracked-files=no"],
-                               capture_output=True, text=True, check=True).stdout.strip()
-    except (OSError, subprocess.CalledProcessError):
-        raise CheckError("cannot read the checkout's commit")
-    return commit + (" with local changes" if dirty else "")
+        return provenance.describe(*provenance.state(ROOT, args.signoff_reports), runs=runs)
+    except provenance.ProvenanceError as error:
+        raise CheckError(f"cannot read the checkout's state: {error}")
 
 
 # ----------------------------------------------------------------------------
@@ -662,6 +668,8 @@ def main():
     parser.add_argument("--tile-commit", default="unrecorded")
     parser.add_argument("--top-signoff", default="unrecorded")
     parser.add_argument("--tile-signoff", default="unrecorded")
+    parser.add_argument("--signoff-reports", nargs="*", default=[],
+                        help="report.json of the sign-off runs whose figures runs/signoff.csv may hold")
     args = parser.parse_args()
     args.corners = args.corners.split(",")
 
@@ -702,7 +710,7 @@ def main():
             with ThreadPoolExecutor(max_workers=args.threads) as pool:
                 runs = list(pool.map(lambda pair: run_session(args, *pair, diodes), sessions))
 
-        commit = git_commit()
+        commit = git_commit(args)
         results = {}
         for mode, corner, log_path, status in runs:
             if isinstance(status, str):

@@ -230,6 +230,114 @@ check pads_unbonded 2 "on net rx0_clk faces 0 bond"   $pads "$out/unbonded.odb"
 check pads_missing  2 "missing database"              $pads "$out/none.odb"
 }
 
+# ----------------------------------------------------------------------------
+# Power table runs
+# ----------------------------------------------------------------------------
+
+# Reports with the figures of the chip and tile sign-off runs S43 and S42,
+# then one fault each
+python3 - "$out/power" <<'EOF'
+import json, os, sys
+folder = sys.argv[1]
+os.makedirs(folder, exist_ok=True)
+chip = {"power_mw": 136.256, "clock_power_mw": 9.50, "sequential_power_mw": 3.23,
+        "combinational_power_mw": 0.67, "macro_power_mw": 107.6948, "pad_power_mw": 15.17,
+        "leakage_power_mw": 0.15, "workload_energy_nj": 307990.0}
+tile = {"power_mw": 26.9237, "clock_power_mw": 15.76, "sequential_power_mw": 8.93,
+        "combinational_power_mw": 1.95, "macro_power_mw": 0.29, "leakage_power_mw": 0.05,
+        "workload_energy_nj": 60840.0}
+
+def report(name, top, figures, status="pass"):
+    return {"name": name, "top": top, "verdict": "PASS",
+            "figures": {key: {"value": value, "recorded": True, "scale": None} for key, value in figures.items()},
+            "checks": {"power": {"status": status, "items": [], "figures": {}, "notes": []}}}
+
+def write(name, content):
+    json.dump(content, open(os.path.join(folder, name + ".json"), "w"))
+
+write("top", report("fce_top_clip", "fce_top", chip))
+write("tile", report("fce_tile", "fce_tile", tile))
+write("top_no_pads", report("fce_top_clip", "fce_top", {k: v for k, v in chip.items() if k != "pad_power_mw"}))
+write("top_uneven", report("fce_top_clip", "fce_top", dict(chip, clock_power_mw=12.0)))
+write("top_failed", report("fce_top_clip", "fce_top", chip, status="fail"))
+write("tile_other", report("fce_tile", "fce_tile", {k: v * 1.1 for k, v in tile.items()}))
+EOF
+[[ $? -eq 0 ]] || failed=1
+
+power="python3 scripts/lane_timing/power.py"
+# shellcheck disable=SC2086
+{
+check power_good     0 "power: PASS table 13"     $power --top-report "$out/power/top.json" --tile-report "$out/power/tile.json" \
+                                                  --top-run S43 --tile-run S42 --table 13 --rst "$out/power/good.rst"
+check power_swapped  2 "not fce_top"              $power --top-report "$out/power/tile.json" --tile-report "$out/power/top.json"
+check power_missing  2 "cannot read"              $power --top-report "$out/power/none.json" --tile-report "$out/power/tile.json"
+check power_no_pads  2 "has no figure pad_power"  $power --top-report "$out/power/top_no_pads.json" --tile-report "$out/power/tile.json"
+check power_uneven   2 "add up to"                $power --top-report "$out/power/top_uneven.json" --tile-report "$out/power/tile.json"
+check power_failed   2 "not pass"                 $power --top-report "$out/power/top_failed.json" --tile-report "$out/power/tile.json"
+check power_other    2 "a tile, not the"          $power --top-report "$out/power/top.json" --tile-report "$out/power/tile_other.json"
+}
+for text in "Table 13. Power at the typical corner" "Four tiles               107.69" "Total                    136.26" \
+            "sign-off run S43 (fce_top_clip)" "308.0 uJ."; do
+  if ! grep -qF "$text" "$out/power/good.rst"; then
+    echo "lane_timing selftest: the good power table lacks '$text'"
+    failed=1
+  fi
+done
+
+# ----------------------------------------------------------------------------
+# Provenance
+# ----------------------------------------------------------------------------
+
+# A small checkout with the record committed. Rows that the given sign-off
+# report recorded count as its figures. Every other change is named: a
+# changed script, a row that no report gave, a removed row.
+checkout=$out/checkout
+mkdir -p "$checkout/scripts/lane_timing" "$checkout/runs"
+cp scripts/lane_timing/lane_timing.py "$checkout/scripts/lane_timing/"
+cp runs/signoff.csv "$checkout/runs/"
+git -C "$checkout" init -q && git -C "$checkout" add -A \
+  && git -C "$checkout" -c user.name=selftest -c user.email=selftest@localhost commit -q -m checkout \
+  || { echo "lane_timing selftest: FAIL the small checkout"; exit 1; }
+commit=$(git -C "$checkout" rev-parse --short HEAD)
+echo '{"name": "fce_top_clip", "figures": {"setup_slack_ns": {"value": 0.1512}, "power_mw": {"value": 137.104}}}' \
+  > "$out/recording.json"
+
+# Name and expected text, then the arguments
+provenance() {
+  local name=$1 expected=$2
+  shift 2
+  echo "== provenance_$name"
+  local text
+  text=$(python3 scripts/lane_timing/provenance.py --root "$checkout" "$@" 2>&1)
+  echo "$text"
+  if [[ $text != "$expected" ]]; then
+    echo "lane_timing selftest: provenance_$name gives '$text' against the expected '$expected'"
+    failed=1
+  fi
+}
+record="--report $out/recording.json"
+recorded="plus the figures that this run recorded in runs/signoff.csv"
+
+# shellcheck disable=SC2086
+{
+provenance clean "$commit" $record
+printf 'fce_top_clip,power_mw,137.104\nfce_top_clip,setup_slack_ns,0.1512\n' >> "$checkout/runs/signoff.csv"
+provenance recorded "$commit $recorded" $record
+provenance recorded_named "$commit plus the figures that runs S46 recorded in runs/signoff.csv" $record --runs "runs S46"
+provenance no_report "$commit with local changes to runs/signoff.csv"
+echo "# changed" >> "$checkout/scripts/lane_timing/lane_timing.py"
+provenance changed_script "$commit with local changes to scripts/lane_timing/lane_timing.py, $recorded" $record
+git -C "$checkout" checkout -q -- scripts/lane_timing/lane_timing.py
+sed -i 's/^fce_top,power_mw,.*/fce_top,power_mw,140.1/' "$checkout/runs/signoff.csv"
+provenance other_figure "$commit with local changes to runs/signoff.csv" $record
+git -C "$checkout" checkout -q -- runs/signoff.csv
+sed -i '/^fce_tile,power_mw,/d' "$checkout/runs/signoff.csv"
+printf 'fce_top_clip,power_mw,137.104\n' >> "$checkout/runs/signoff.csv"
+provenance removed_row "$commit with local changes to runs/signoff.csv" $record
+git -C "$checkout" checkout -q -- runs/signoff.csv
+check provenance_no_checkout 2 "provenance: FAIL git rev-parse" python3 scripts/lane_timing/provenance.py --root /
+}
+
 if [[ $failed -eq 0 ]]; then
   echo "lane_timing selftest: PASS the small chip gives every table and each fault fails"
 else

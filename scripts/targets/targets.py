@@ -228,8 +228,10 @@ def read_drops(path, design):
         report = json.loads(Path(path).read_text())
     except (OSError, ValueError) as error:
         raise CheckError(f"cannot read {path}: {error}")
-    if report.get("name") != design:
-        raise CheckError(f"{path} is a report of {report.get('name')!r}, not {design}")
+    # The report names its configuration (fce_top_clip for Release 1.1) and
+    # the design that the configuration judges
+    if report.get("top") != design:
+        raise CheckError(f"{path} is a report of {report.get('name')!r} on {report.get('top')!r}, not {design}")
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise CheckError(f"{path} has no ir check")
