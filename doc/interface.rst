@@ -318,8 +318,11 @@ the same core_clk cycle as the clearing write, or later, keeps the flag set.
 A clip that comes after a read that found the flag set, and before the write
 that clears it, is merged into that flag and leaves no trace of its own.
 rst_n clears the flags with the other STATUS bits. RESET.CORE, RESET.RX0,
-RESET.RX1 and RESET.TX leave them as they are, and a sample that the combiner
-is completing in the cycle in which RESET.CORE takes effect sets no flag.
+RESET.RX1 and RESET.TX leave them as they are. RESET.CORE takes effect in
+the second core_clk cycle after the cycle in which its write acts, which is
+the cycle in which a clearing write of STATUS sent in its place would act. A
+sample that the combiner completes before that cycle sets its flag, and none
+completed from that cycle to the end of the reset sets one.
 
 The register file takes a clip in every core_clk cycle in which it is out of
 reset, the first one included. rst_n resets both the register file and the

@@ -868,7 +868,11 @@ It runs pause_lag and pause_lead as one run, pauses, and adds clip.
                  clips that the full transmit FIFO drops or that its reset
                  discards, the flags and the other STATUS bits cleared
                  apart, flags kept through every soft reset and cleared by
-                 rst_n
+                 rst_n, RESET.CORE swept over 28 core cycles around a clip
+                 while every sample clips, rst_n while every sample clips,
+                 the end of RESET.TX swept over 28 core cycles around four
+                 clips, RESET.RX0 and RESET.RX1 swept over a word among
+                 clips
    ============  ==========================================================
 
 In Release 1.1 every run of Release 1.0 reads the same cases as in 1.0 except
@@ -879,7 +883,10 @@ pages, events, test_mode and test_mode_rx.
 The clip run's pages make output j the sum of input j and input j + 1 at
 1/16, and its stream keeps every output within 1,063 of zero, so that a word
 with one large input clips one chosen output or takes it exactly to full
-scale. The run simulates 1.29 ms in 1.6 s (run clip_function).
+scale. The parts with resets in traffic load one tap of gain 2 in each tile
+instead, so that each output follows its own input and the reload after a
+core reset takes two writes a tile. The run simulates 3.85 ms in 3.9 s
+(run h4_function).
 
 To meet a clip with its clearing write in one cycle, the bench locks both
 receive clocks to core_clk at six periods to 28, so that every word arrives
@@ -899,6 +906,62 @@ signal and no fixed latency, so nothing in it changes on a netlist or with
 the phase of the clocks. In 24 scratch runs of the clip case with seeds 1 to
 24, which move the clock phases, the clip fell between steps 12 and 13 or
 between 13 and 14.
+
+Each reset also meets clips in traffic. RESET.CORE is written while every
+sample clips output 0, on each of 28 consecutive core cycles around a sample
+that alone clips output 2. The sample before it clips output 1, and the two
+after it clip output 3. A STATUS read on the same cycle at each step, and a
+read after each reset, give a read table and a reset table as for the
+clearing write. The bench takes the reset to lose the sample that the
+combiner would complete two core cycles after the write's cycle, because the
+edge that ends that cycle registers the request, the next edge starts the
+reset pulse, and the core reset clears the pair registers at once. That
+sample is the one being completed when the reset takes effect, which sets no
+flag by section 7.4 of the interface specification. A flag must therefore be
+kept at exactly the steps at which the read two steps later sees it, and the
+bench checks this for each flag. Outputs 0 and 1 are kept at every step,
+output 3 is lost at every step, and output 2 is kept from step 11 and read
+from step 13 (run h4_bench). The interface specification does not give the
+two cycles, so they are taken from the design, and unlike the check of the
+clearing write this one depends on a fixed latency. After each reset both
+lanes pause for four samples, so that INDEX is known when the pages are
+loaded and swapped in again.
+
+rst_n is pulsed at four points of a sample while every sample clips every
+output. The flags read clear after it, still clear while the emptied pages
+run, and set again once the pages are loaded. The end of RESET.TX is swept
+over 28 core cycles around four clips on consecutive samples, one output
+each, so that at one step a clip falls in the first core cycle after the
+transmit FIFO leaves reset. Every flag must be set at every step.
+
+RESET.RX0 is swept over the 28 core cycles of a lane 0 word and RESET.RX1
+over every fourth cycle of a lane 1 word, while output 0 clips on the six
+samples before the reset and output 1 on the six after it. With both lanes
+enabled pairing stops when a receive reset begins. A sample of this run
+reaches the combiner about 25 core cycles after its last beat, as the clip in
+the clearing-write sweep shows, and the reset lasts at least 34, so no sample
+can complete in the first core cycle after the reset ends. These steps check
+instead that the first samples of the restarted pairing set their flag. The
+case model places the restart only to within four samples, so it judges the
+flag from the fifth sample after the reset. In three more receive resets
+(RX0, RX1 and both) the lanes are silent for the four samples after the
+reset, and the first sample of the restarted pairing alone clips output 2.
+
+Each of these checks was seen to fail on a scratch copy of the patched RTL,
+with the clip run alone. The soft reset pulse started one cycle early fails
+at step 11 of the RESET.CORE sweep, and the combiner's reset made one cycle
+late, so that the sample in its pair registers completes, fails at step 10.
+STATUS bits 11:8 cleared by RESET.CORE fail at every step. A clip dropped in
+the first core cycle after the transmit FIFO's write side leaves reset fails
+at one step of the RESET.TX sweep. Clips dropped within 45 core cycles of
+the aligner finding a pair fail the three resets with silent lanes, while
+every swept receive reset passes. rst_n leaving the flags fails the reads
+after each rst_n. No change was found that lets a sample pass a core reset
+and leaves the rest of the run working (one that keeps the tiles and the
+combiner out of RESET.CORE fails on the output words first), so the check
+that output 3 is lost at every step was not seen to fail alone. With bench
+seeds 1 to 12 the clip run passed, and output 2 was first read at step 13 or
+14 of the RESET.CORE sweep.
 
 One weakness of the events run was found while the clip run was written. An
 end operation stands where its program meant to switch the checker, so the

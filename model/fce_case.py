@@ -53,6 +53,10 @@ OP_LOCK = 0x1C
 OP_SWEEP = 0x1D
 OP_SWEEP_CHECK = 0x1E
 
+# Sweep rules: table 1 holds the results of clearing writes, or of core resets
+SWEEP_CLEAR = 0
+SWEEP_RESET = 1
+
 MAGIC = 0xFCE00001
 
 
@@ -69,18 +73,19 @@ class Case:
     refused here, or its check is widened to both outcomes.
     """
 
-    def __init__(self, name, seed, watchdog_us, release="1.0"):
+    def __init__(self, name, seed, watchdog_us, release="1.0", slots=None):
         self.name = name
         self.release = release
+        self.slots = SLOTS if slots is None else slots
         self.rng = random.Random(seed)
         self.watchdog_us = watchdog_us
         self.ops = []
         self.chip = Chip(release)
-        self.stimulus = [0] * SLOTS
-        self.send = [[False] * SLOTS for _ in range(2)]
+        self.stimulus = [0] * self.slots
+        self.send = [[False] * self.slots for _ in range(2)]
         self.outputs = {}
-        self.required = [False] * SLOTS
-        self.care = [False] * SLOTS
+        self.required = [False] * self.slots
+        self.care = [False] * self.slots
         self.lost = set()
         self.silent = set()
         self.shadow = set()
@@ -105,6 +110,7 @@ class Case:
         self.unsure = 0
         self.pending = []
         self.clipped = {}
+        self.ticked = set()
         self.check_clips = False
 
     # -------------------------------------------------------------------------
@@ -166,7 +172,7 @@ class Case:
 
         With by_start, a tick that may land before moment is taken as well.
         """
-        while self.lane_start is not None and self.next_slot < SLOTS:
+        while self.lane_start is not None and self.next_slot < self.slots:
             slot = self.next_slot
             if self.ticks(slot):
                 window = self.tick_window(slot)
@@ -186,6 +192,7 @@ class Case:
             self.next_slot += 1
 
     def tick(self, slot):
+        self.ticked.add(slot)
         self.outputs[slot] = self.chip.tick(self.channels(slot))
         self.required[slot] = True
         self.care[slot] = True
@@ -195,7 +202,7 @@ class Case:
     def uncertain_ticks(self, moment, span):
         """Slots whose tick may or may not come before a time in the span."""
         slots = []
-        for slot in range(self.next_slot, min(self.next_slot + 8, SLOTS)):
+        for slot in range(self.next_slot, min(self.next_slot + 8, self.slots)):
             if self.ticks(slot):
                 window = self.tick_window(slot)
                 if window[0] <= moment + span:
@@ -413,8 +420,8 @@ class Case:
         self.advance(self.time + self.spi_half * 31)
         self.time += length
 
-    def sweep_check(self, steps, mask):
-        self.op(OP_SWEEP_CHECK, steps, mask)
+    def sweep_check(self, steps, mask, rule=SWEEP_CLEAR):
+        self.op(OP_SWEEP_CHECK, steps, mask, rule)
 
     def event(self, bits):
         """STATUS bits that the scenario makes the hardware set."""
@@ -480,7 +487,7 @@ class Case:
 
     def loosen(self, first, last, care=False):
         """Outputs of these slots may be missing, and are checked only if care."""
-        for slot in range(max(first, 0), min(last, SLOTS)):
+        for slot in range(max(first, 0), min(last, self.slots)):
             self.optional.add(slot)
             if not care:
                 self.dont_care.add(slot)
@@ -512,7 +519,7 @@ class Case:
     def finish(self, drain_ns=3000.0):
         last = self.slot_at(self.time) - 1
         self.advance(self.time + 1.0e9)
-        for slot in range(SLOTS):
+        for slot in range(self.slots):
             if slot > last:
                 self.required[slot] = False
         self.op(OP_END, int(drain_ns), last)
@@ -530,7 +537,7 @@ class Case:
             handle.write(header + "\n")
             for index in range(0, len(words), 4):
                 handle.write(" ".join(f"{word:08x}" for word in words[index:index + 4]) + "\n")
-        used = max([slot for slot in range(SLOTS) if self.send[0][slot] or self.send[1][slot]] + [0]) + 1
+        used = max([slot for slot in range(self.slots) if self.send[0][slot] or self.send[1][slot]] + [0]) + 1
         with open(f"{directory}/{self.name}.stim.hex", "w") as handle:
             handle.write(header + "\n")
             for slot in range(used):

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fce_case import (Case, CaseError, CORE_NS, OP_CENTER, OP_FIGURES, OP_FIRST_SLOT, OP_MATCH,
                       OP_RX_PERIOD, OP_TOLERANCE, OP_TEST_MODE, OP_TX_LOW, OP_TX_REF, OP_WATCH,
-                      RX_PERIOD_NS, SLOTS, SLOT_NS, TICK_DELAY_NS, WRITE_WINDOW_NS)
+                      RX_PERIOD_NS, SLOTS, SLOT_NS, SWEEP_RESET, TICK_DELAY_NS, WRITE_WINDOW_NS)
 from fce_model import (Tap, pack_sample, unpack_sample, APPEND_REFUSED, CLEAR_REFUSED, CHIP_ID,
                        CLIP0, CLIP_FLAGS, OVERRUN, RELEASES, SLIP0, SLIP1, SWAP_REFUSED, TX_EMPTY,
                        TX_FULL, REG_CLEAR, REG_CTRL, REG_CYCLES, REG_ENTRY0, REG_ENTRY3,
@@ -53,7 +53,7 @@ def begin(case, skew_ns=0.0, mhz=10.0, enables=3):
 
 def start_stream(case, lead=2, value=None):
     first = case.slot_at(case.time) + lead
-    case.stream(first, SLOTS - 8, value=value)
+    case.stream(first, case.slots - 8, value=value)
     case.op(OP_FIRST_SLOT, first)
     return first
 
@@ -143,7 +143,7 @@ def wait_slots(case, count):
 
 def trim(case):
     last = case.slot_at(case.time) + 4
-    for slot in range(last, SLOTS):
+    for slot in range(last, case.slots):
         case.send[0][slot] = case.send[1][slot] = False
 
 
@@ -271,7 +271,7 @@ def review(release="1.0"):
 
     # core reset with the stream held, then deep taps again
     hold = case.slot_at(case.time) + 1
-    pause(case, hold, SLOTS - 8)
+    pause(case, hold, case.slots - 8)
     case.wait_slot(hold + 10)
     case.write(REG_RESET, 1)
     case.wait_ns(400.0)
@@ -280,7 +280,7 @@ def review(release="1.0"):
     case.load(0, 1, [Tap(7, 0, UNITY, 0), Tap(0, 1, UNITY, UNITY), Tap(12, 1, -UNITY, 0)])
     case.arm(0x0001)
     resume = case.slot_at(case.time) + 3
-    case.stream(resume, SLOTS - 8)
+    case.stream(resume, case.slots - 8)
     case.wait_slot(resume + 30)
     case.read(REG_STATUS, 0x0000, 0x00E7)
     finish(case)
@@ -458,7 +458,7 @@ def resets_soft(release="1.0"):
 
     def restart():
         hold = case.slot_at(case.time) + 1
-        pause(case, hold, SLOTS - 8)
+        pause(case, hold, case.slots - 8)
         case.wait_slot(hold + 10)
         case.write(REG_RESET, 1)
         case.wait_ns(400.0)
@@ -467,7 +467,7 @@ def resets_soft(release="1.0"):
             case.load(tile, 1, pages[tile])
         case.arm(0x0001)
         resume = case.slot_at(case.time) + 3
-        case.stream(resume, SLOTS - 8)
+        case.stream(resume, case.slots - 8)
         case.wait_slot(resume + 30)
 
     # 16 core cycles into a transmit word the reset falls while the sums are
@@ -476,14 +476,14 @@ def resets_soft(release="1.0"):
     restart()
     case.align_tx(16 * CORE_NS)
     reset_slot = core_reset(case, 1)
-    pause(case, reset_slot + 1, SLOTS - 8)
+    pause(case, reset_slot + 1, case.slots - 8)
     case.wait_slot(reset_slot + 12)
     case.read(REG_INDEX, 0xFFFF)
     for tile in range(4):
         case.load(tile, 1, pages[tile])
     case.arm(0x0001)
     resume = case.slot_at(case.time) + 3
-    case.stream(resume, SLOTS - 8)
+    case.stream(resume, case.slots - 8)
     case.wait_slot(resume + 30)
     finish(case)
     return case
@@ -848,9 +848,46 @@ SWEEP_STEPS = 28
 MEET_NS = 65.0
 
 
+# A soft reset lasts 32 core cycles from its write, and its domain leaves
+# reset two cycles after that
+SOFT_RESET_CYCLES = 34
+
+# RESET.CORE loses the sample that the combiner would complete two core
+# cycles after the cycle of its write. The edge that ends the write's cycle
+# registers the request, the next edge starts the reset pulse, and the core
+# reset clears the pair registers at once from that edge.
+RESET_LEAD = 2
+
+# The 32nd rise of the CTRL write that starts the lanes again after rst_n
+# follows the last beat of a word on lane 0 by this time. Its 100 ns window
+# then falls between that word's tick and the next one's.
+ENABLE_NS = 92.0
+
+# A gain of 2.0 takes an input of full scale past full scale at the output,
+# and keeps the calm stream within range
+GAIN = 32767
+
+
 def clip_pages(case):
     for tile in range(4):
         case.load(tile, 1, [Tap(0, tile, UNITY, 0), Tap(0, (tile - 1) % 4, UNITY // 16, 0)])
+
+
+def gain_pages(case):
+    """Output j is input j at gain 2, from one tap in each tile, loaded into
+    the page that is not running. ENTRY0 to ENTRY2 are the same for every
+    tile and keep their values through soft resets, so only the entry words
+    that differ from the registers are written."""
+    page = case.chip.active ^ 1
+    for tile in range(4):
+        if case.chip.tiles[tile].pages[page]:
+            raise RuntimeError(f"{case.name}: page {page} of tile {tile} is not empty")
+        case.select(tile, page)
+        entry = Tap(0, tile, GAIN, 0).encode()
+        for word in range(4):
+            value = (entry >> (16 * word)) & 0xFFFF
+            if word == 3 or case.chip.regs[REG_ENTRY0 + word] != value:
+                case.write(REG_ENTRY0 + word, value)
 
 
 def with_samples(word, samples):
@@ -883,47 +920,69 @@ EVERY_CHANNEL = {(0, 0): 2047, (1, 0): 500, (1, 1): -2048, (2, 1): -500,
 
 
 def resume_stream(case, first):
-    for slot in range(first, SLOTS - 8):
+    for slot in range(first, case.slots - 8):
         case.send[0][slot] = case.send[1][slot] = True
 
 
 def clip(release="1.1"):
-    case = Case("clip", seed=1313, watchdog_us=1600, release=release)
+    case = Case("clip", seed=1313, watchdog_us=5000, release=release, slots=2 * SLOTS)
     case.check_clips = True
     intended = {}
+    background = {}
 
-    def place(slot, samples, channels):
+    def place(slot, samples, channels, table=intended):
         if slot < case.next_slot:
             raise RuntimeError(f"clip: slot {slot} has already been sent")
         case.stimulus[slot] = with_samples(case.stimulus[slot], samples)
-        intended[slot] = channels
+        table[slot] = table.get(slot, 0) | channels
         return slot
+
+    def clip_every(samples, channels):
+        """Every sample from the next few on clips, over the calm stream."""
+        for slot in range(case.slot_at(case.time) + 3, case.slots - 8):
+            place(slot, samples(slot), channels, background)
+
+    def calm_again():
+        for slot in range(case.slot_at(case.time) + 3, case.slots - 8):
+            case.stimulus[slot] = calm[slot]
+            intended.pop(slot, None)
+            background.pop(slot, None)
 
     def clip_soon(samples, channels):
         slot = place(case.slot_at(case.time) + 3, samples, channels)
         case.wait_slot(slot + 1)
         return slot
 
-    def meet(step, table):
-        """A read (table 0) or a clearing write (table 1) of STATUS step core
-        cycles into the sweep around a sample that clips every channel. The
-        read is made on the 16th rise and the write on the 32nd, and both
-        rises fall at the same time relative to the clip."""
-        lead = case.spi_half * (2 * (16 if table == 0 else 32) - 1)
+    def aim(rises, offset_ns):
+        """A slot still to come, and the lane 0 boundary and delay after
+        which a transfer has the given rise offset_ns after the last beat of
+        that slot's word, at step 0 of a sweep."""
+        lead = case.spi_half * (2 * rises - 1)
         half = case.lane_period[0] / 2.0
         ahead = 1
         while True:
             slot = case.slot_at(case.time) + ahead
-            start = case.slot_end(0, slot) + MEET_NS - lead
+            start = case.slot_end(0, slot) + offset_ns - lead
             boundary = slot
             while case.slot_end(0, boundary) + half > start:
                 boundary -= 1
             if case.slot_end(0, boundary) > case.time + 50.0:
                 break
             ahead += 1
-        place(slot, EVERY_CHANNEL, 0xF)
+        return slot, boundary, start - case.slot_end(0, boundary) - half
+
+    def go(boundary, delay, step):
         case.wait_slot(boundary - 1)
-        case.align(0, start - case.slot_end(0, boundary) - half, cycles=step)
+        case.align(0, delay, cycles=step)
+
+    def meet(step, table):
+        """A read (table 0) or a clearing write (table 1) of STATUS step core
+        cycles into the sweep around a sample that clips every channel. The
+        read is made on the 16th rise and the write on the 32nd, and both
+        rises fall at the same time relative to the clip."""
+        slot, boundary, delay = aim(16 if table == 0 else 32, MEET_NS)
+        place(slot, EVERY_CHANNEL, 0xF)
+        go(boundary, delay, step)
         if table == 0:
             case.sweep_read(REG_STATUS, CLIP_FLAGS, 0, step)
         else:
@@ -938,8 +997,9 @@ def clip(release="1.1"):
     clip_pages(case)
     case.arm(0x0001)
     first = start_stream(case)
-    for slot in range(first, SLOTS - 8):
+    for slot in range(first, case.slots - 8):
         case.stimulus[slot] = case.random_word(CALM)
+    calm = list(case.stimulus)
     wait_slots(case, 6)
     case.read(REG_STATUS, 0x0000)
 
@@ -1055,7 +1115,7 @@ def clip(release="1.1"):
     case.read(REG_STATUS, CLIP_FLAGS, CLIP_FLAGS)
 
     hold = case.slot_at(case.time) + 1
-    pause(case, hold, SLOTS - 8)
+    pause(case, hold, case.slots - 8)
     case.wait_slot(hold + 10)
     case.write(REG_RESET, 1)
     case.wait_ns(400.0)
@@ -1069,7 +1129,7 @@ def clip(release="1.1"):
 
     # rst_n clears them, and they work again after it
     hold = case.slot_at(case.time) + 1
-    pause(case, hold, SLOTS - 8)
+    pause(case, hold, case.slots - 8)
     case.wait_slot(hold + 10)
     case.reset_pin(250.0)
     case.read(REG_STATUS, 0x0000)
@@ -1081,14 +1141,147 @@ def clip(release="1.1"):
     case.wait_slot(resume + 10)
     clip_soon(past_full_scale(3, 1, 1), 0x8)
     case.read(REG_STATUS, CLIP0 << 3)
+    clip_resets(case, place, clip_every, calm_again, aim, go)
     finish(case)
 
-    clipped = {slot: channels for slot, channels in case.clipped.items() if channels}
-    planned = {slot: channels for slot, channels in intended.items() if channels}
-    if clipped != planned:
-        wrong = sorted(set(clipped.items()) ^ set(planned.items()))[:4]
-        raise CaseError(f"clip: the model clips other samples than the run intends: {wrong}")
+    # A sample must clip exactly the channels placed on it, and a background
+    # clip is not required, because pages are empty after a reset
+    wrong = []
+    for slot in sorted(case.ticked):
+        clipped = case.clipped.get(slot, 0)
+        if clipped & ~(intended.get(slot, 0) | background.get(slot, 0)) or intended.get(slot, 0) & ~clipped:
+            wrong.append((slot, clipped, intended.get(slot, 0)))
+    if wrong:
+        raise CaseError(f"clip: the model clips other samples than the run intends: {wrong[:4]}")
     return case
+
+
+def clip_resets(case, place, clip_every, calm_again, aim, go):
+    """Each reset in the traffic of the clip run, with clips placed against
+    its start or its end."""
+
+    # RESET.CORE while every sample clips channel 0, swept over the core
+    # cycles around a sample that clips channel 2. The sample before it
+    # clips channel 1 and those after it channel 3. A read on the same
+    # cycle at each step tells the bench where the clip falls. After each
+    # reset the lanes pause for four samples, so that INDEX is known when
+    # the pages are loaded again.
+    def around(slot):
+        place(slot - 1, {(1, 0): 2047}, 0x2)
+        place(slot, {(2, 1): -2048}, 0x4)
+        place(slot + 1, {(3, 0): 2047}, 0x8)
+        place(slot + 2, {(3, 1): -2048}, 0x8)
+
+    clip_every(lambda slot: {(0, slot % 2): 2047 if slot // 2 % 2 else -2048}, 0x1)
+    gain_pages(case)
+    arm_ahead(case)
+    wait_slots(case, 8)
+    case.write(REG_STATUS, CLIP_FLAGS & ~CLIP0)
+    for step in range(SWEEP_STEPS):
+        slot, boundary, delay = aim(16, MEET_NS)
+        around(slot)
+        go(boundary, delay, step)
+        case.sweep_read(REG_STATUS, CLIP_FLAGS, 0, step)
+        case.wait_slot(slot + 5)
+        case.write(REG_STATUS, CLIP_FLAGS & ~CLIP0)
+
+        slot, boundary, delay = aim(32, MEET_NS)
+        around(slot)
+        go(boundary, delay, step)
+        last_rise, _ = case.transfer_end(32)
+        reset_slot = case.slot_at(case.time + last_rise)
+        pause(case, reset_slot + 1, reset_slot + 5)
+        case.op(OP_CENTER, 0)
+        core_reset(case, 1)
+        case.wait_slot(reset_slot + 5)
+        case.sweep_read(REG_STATUS, CLIP_FLAGS, 1, step)
+        case.op(OP_CENTER, 1)
+        case.write(REG_STATUS, CLIP_FLAGS)
+        gain_pages(case)
+        arm_ahead(case)
+        wait_slots(case, 8)
+    case.sweep_check(SWEEP_STEPS, CLIP_FLAGS, SWEEP_RESET | RESET_LEAD << 8)
+
+    # rst_n while every sample clips every channel, at four points of a
+    # sample. The flags read clear after it and while empty pages run, and
+    # are set again once the pages are loaded.
+    clip_every(lambda slot: {(0, 0): 2047, (1, 1): -2048, (2, 0): -2048, (3, 1): 2047}, 0xF)
+    for step in range(0, SWEEP_STEPS, 7):
+        case.align(0, step * CORE_NS)
+        case.op(OP_CENTER, 0)
+        here = case.slot_at(case.time)
+        case.loosen(here - 9, here + 30, care=True)
+        case.reset_pin(250.0)
+        case.read(REG_STATUS, 0x0000, CLIP_FLAGS)
+        _, boundary, delay = aim(32, ENABLE_NS)
+        go(boundary, delay, 0)
+        case.write(REG_CTRL, 3)
+        case.op(OP_CENTER, 1)
+        wait_slots(case, 4)
+        case.read(REG_STATUS, 0x0000, CLIP_FLAGS)
+        gain_pages(case)
+        arm_ahead(case)
+        wait_slots(case, 8)
+        case.read(REG_STATUS, CLIP_FLAGS, CLIP_FLAGS)
+    calm_again()
+    wait_slots(case, 8)
+    case.write(REG_STATUS, CLIP_FLAGS)
+
+    # RESET.TX ends on each core cycle around four clips on consecutive
+    # samples, one channel each, so that at one step a clip comes in the
+    # first core cycle after the reset
+    for step in range(SWEEP_STEPS):
+        slot, boundary, delay = aim(32, MEET_NS - SOFT_RESET_CYCLES * CORE_NS)
+        for channel in range(4):
+            place(slot - 1 + channel, past_full_scale(channel, channel % 2, 1 - 2 * (step % 2)),
+                  1 << channel)
+        go(boundary, delay, step)
+        case.op(OP_CENTER, 0)
+        start = case.write(REG_RESET, 8, strict=False)
+        case.op(OP_TX_LOW, 130000, 90000)
+        reset_slot = case.slot_at(start)
+        case.loosen(reset_slot - 10, reset_slot + 4, care=True)
+        wait_slots(case, 10)
+        case.op(OP_CENTER, 1)
+        case.read(REG_STATUS, CLIP_FLAGS, CLIP_FLAGS)
+        case.write(REG_STATUS, CLIP_FLAGS)
+
+    # RESET.RX0 on each core cycle of a lane 0 word and RESET.RX1 on every
+    # fourth of a lane 1 word. Channel 0 clips on the samples before the
+    # reset and channel 1 on those after it, the first samples of the
+    # restarted pairing among them.
+    def receive_step(bits, samples_after):
+        last_rise, _ = case.transfer_end(32)
+        reset_slot = case.slot_at(case.time + last_rise)
+        for slot in range(reset_slot - 6, reset_slot + 1):
+            place(slot, past_full_scale(0, slot % 2, 1), 0x1)
+        expected = CLIP0
+        for slot, (samples, channels) in samples_after(reset_slot).items():
+            place(slot, samples, channels)
+            expected |= channels * CLIP0
+        receive_reset(case, bits)
+        wait_slots(case, 10)
+        case.read(REG_STATUS, expected, CLIP_FLAGS)
+        case.write(REG_STATUS, CLIP_FLAGS)
+
+    def following(reset_slot):
+        return {slot: (past_full_scale(1, slot % 2, -1), 0x2)
+                for slot in range(reset_slot + 1, reset_slot + 7)}
+
+    for lane, bits, steps in ((0, 2, range(SWEEP_STEPS)), (1, 4, range(0, SWEEP_STEPS, 4))):
+        for step in steps:
+            case.align(lane, step * CORE_NS)
+            receive_step(bits, following)
+
+    # Both lanes silent for four samples after the reset, so that the first
+    # sample of the restarted pairing is known. It alone clips channel 2.
+    def first_after(reset_slot):
+        pause(case, reset_slot + 1, reset_slot + 5)
+        return {reset_slot + 5: (past_full_scale(2, 0, 1), 0x4)}
+
+    for bits, step in ((2, 5), (4, 14), (6, 23)):
+        case.align(0, step * CORE_NS)
+        receive_step(bits, first_after)
 
 
 RUNS = [workload, review, spi, lanes, resets_soft, resets_pin, pages, events, pause_lag, pause_lead,
