@@ -1149,12 +1149,17 @@ The ECO stage (``make clip-final``) copies the fan-in cones of the Table 15
 registers from the 1.1 netlist into the routed 1.0 database. Gate and net
 names differ between the two netlists, so each net of a cone is first looked
 for in the routed 1.0 netlist (the database's own) by its function on the
-same values. A net found there is tapped, from its driver or from a pin that
-it feeds, and the rest of the cone is copied as new cells. Random values
-almost never put a total at the clamp threshold, so the last patterns set
-each pair of pair_low and pair_high registers to totals within 32 of both
-thresholds. A false match would make the flag differ from the RTL, which the
-sign-off's equivalence check proves. On the preliminary netlists (tiles from
+same values, half of them sparse or dense rather than uniform, and it must
+read the same registers, ports and tile pins. A net found there is tapped,
+from its driver or from a pin that it feeds, and the rest of the cone is
+copied as new cells. Random values almost never put a total at the clamp
+threshold, so the last patterns set each pair of pair_low and pair_high
+registers to totals within 32 of both thresholds. A false match makes a
+register differ from the RTL, which the sign-off's equivalence check proves.
+The first ECO run matched on values alone and tapped a net that equals the
+aligner's INDEX bit 8 except on a sample tick (its next state), and the
+equivalence check failed on u_spi.response[8]. Matching on the boundaries
+as well removes that candidate. On the preliminary netlists (tiles from
 placement) this gave 448 new gates and 289 tapped nets. Most of the new
 gates are the upper carry logic of the eight totals, which 1.0 merged into
 its clamp and does not drive as a net of its own.
@@ -1167,35 +1172,53 @@ The stage then runs these steps, every 1.0 cell held in place:
    pins of u_spi.response[11:8] move to the new read multiplexer, and the
    1.0 gates left without a load are removed. Nets that fed them and keep
    other loads are routed again.
-3. Each new cell starts at the mean position of the placed pins that it
-   joins, and detailed placement legalizes the new cells alone into free
-   sites beside the register file and the combiner.
-4. Each new flop joins the nearest leaf of the register file's core_clk tree
-   whose sinks lie within the tree's cluster diameter of 60 um and which
-   drives fewer than eight of them, so no clock buffer is added. Its scan
-   enable and reset come from nets with room under the same limit of eight.
+3. The new cells are placed in order from their inputs, each at the mean
+   position of the cells that drive it, and a cell that drives a register
+   at that register. Detailed placement then legalizes the new cells alone
+   into free sites. The first run placed each cell at the mean of all the
+   pins it joins, which strung weak gates along the 1.7 mm from the
+   combiner to the register file (setup -1.476 ns at slow before repair).
+4. The new flops sit beside the combiner's ungated registers (pair_valid,
+   word_valid, combined_any and combined_index), and each joins the nearest
+   leaf of their core_clk tree whose sinks lie within the tree's cluster
+   diameter of 60 um and which drives fewer than eight of them, so no clock
+   buffer is added. Their scan enable and reset come from nets with room
+   under the same limit of eight. Beside the register file the flops missed
+   setup by 0.158 ns at slow (run C39): the path from the pair registers
+   through the 1.0 adder (7.9 ns of the 10.6 ns available) and the copied
+   compare crossed the 1.7 mm to the register file. Beside the combiner
+   that distance lies on the STATUS read and clear paths, which start
+   early, and the flops take their clock with the combiner's registers
+   rather than about 0.3 ns before them.
 5. The flops are stitched into the top scan chain that holds
-   u_regfile.status[7], at the far end of its hop to the next flop, after
-   any hold delay cells on that hop. The chain grows by four flops and keeps
+   u_combiner.pair_valid, at the far end of its hop to the next flop, after
+   the hold delay cells on that hop. The chain grows by four flops and keeps
    its scan_in and scan_out.
-6. The tapped nets take buffers for fanout, capacitance and slew. Setup
-   (margin 0.1 ns) and hold (margin 0.2 ns, as the chip's own repair) are
-   then repaired on placement parasitics with every 1.0 cell and every 1.0
-   net held, the hop into the first new flop aside.
+6. The new and tapped nets take buffers for fanout, capacitance, slew and
+   wire length (400 um at most) on placement parasitics, with every other
+   1.0 net held. A 1.0 cell that the resizer changes gets its master back.
+   Placement parasitics read the routed 1.0 chip about 3.7 ns short of its
+   extraction, so timing is not repaired on them.
 7. Every net whose pins changed loses its wires and is routed again by
    incremental global and detailed routing, with antenna repair. The wires
    of every clock net that the ECO does not touch are compared before and
    after. Fill cells return, and the GDS gets its density fill and seal ring
    as in 1.0.
-8. The routed result is extracted and timed at slow and fast, with the
-   capacitance scaled as the chip's own ECO reads it, and the stage fails on
-   negative slack.
+8. The routed result is extracted in a session of its own and read with
+   the capacitance scaled as the chip's own ECO reads it (x1.12 slow, x0.88
+   fast). New cells are sized and new nets buffered for setup (margin
+   0.05 ns), hold is repaired on new nets and on the hop into the first new
+   flop (margin 0.1 ns), and the changed nets are routed again. A second
+   round does the same on the first round's extraction, after putting a
+   buf_8 beside each new gate that the library has in no larger size and
+   whose net spans over 150 um.
+9. The final database is extracted and timed the same way, and the stage
+   fails on negative slack.
 
 The sign-off configuration of the 1.1 chip (``signoff/fce_top_clip.toml``)
 compares the result with the 1.0 database: ports, pins, pin order, outline
-and placement stay. Its exceptions are the fill cells, which step 1 removes
-and step 7 places again, and the dead gates of step 2, named after the run
-that found them.
+and placement stay. Fill cells are not compared there. Its exceptions are
+the 34 dead gates of step 2, named after the run that found them.
 
 12.3 Base layers and spare cells
 --------------------------------

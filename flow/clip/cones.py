@@ -303,18 +303,20 @@ CLOCK_PINS = {'CLK'}
 
 
 def boundary_values(key, seed):
-    """The same random bits for the same boundary in both netlists."""
+    """The same random bits for the same boundary in both netlists.
+
+    A quarter of the patterns are uniform, and the rest come in pairs of
+    sparse and dense chunks (a bit set with probability 2^-k or 1 - 2^-k),
+    so that decodes of many bits are reached both ways."""
     generator = random.Random(f'{seed}:{key}')
-    quarter = WIDTH // 4
-    value = generator.getrandbits(2 * quarter)
-    sparse = MASK >> (2 * quarter)
-    for bias in (0.1, 0.9):
-        chunk = 0
-        for _ in range(3):
-            chunk = (chunk & generator.getrandbits(quarter)) if bias < 0.5 and _ else chunk
-        low = generator.getrandbits(quarter) & generator.getrandbits(quarter) & generator.getrandbits(quarter)
-        chunk = low if bias < 0.5 else (low ^ (MASK >> (WIDTH - quarter)))
-        value = (value << quarter) | chunk
+    chunk = WIDTH // 8
+    full = (1 << chunk) - 1
+    value = generator.getrandbits(2 * chunk)
+    for depth in (3, 7, 11):
+        sparse = full
+        for _ in range(depth):
+            sparse &= generator.getrandbits(chunk)
+        value = (value << (2 * chunk)) | (sparse << chunk) | (full ^ sparse)
     return value & MASK
 
 
@@ -383,6 +385,37 @@ class Simulator:
             return {'kind': 'pin', 'inst': name, 'pin': pin}
         return None
 
+    def support(self, root):
+        """The boundaries that a net's logic reads, as a frozen set."""
+        if not hasattr(self, 'supports'):
+            self.supports = {}
+        stack = [root]
+        while stack:
+            net = stack[-1]
+            if net in self.supports:
+                stack.pop()
+                continue
+            edge = self.boundary(net)
+            if edge:
+                if edge['kind'] == 'constant':
+                    self.supports[net] = frozenset()
+                elif edge['kind'] == 'port':
+                    self.supports[net] = frozenset([edge['name']])
+                else:
+                    self.supports[net] = frozenset([edge['inst'] + '/' + edge['pin']])
+                stack.pop()
+                continue
+            name, _pin = self.netlist.driver[net]
+            master, pins = self.netlist.cells[name]
+            inputs = [pins[pin] for pin in pins if direction_of(self.netlist, master, pin) != 'output']
+            missing = [input_net for input_net in inputs if input_net not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.supports[net] = frozenset().union(*(self.supports[input_net] for input_net in inputs))
+            stack.pop()
+        return self.supports[root]
+
     def value(self, root):
         stack = [root]
         while stack:
@@ -419,6 +452,10 @@ class Simulator:
             self.values[net] = self.compiled[key](inputs, MASK) & MASK
             stack.pop()
         return self.values[root]
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r'(\d+)', name)]
 
 
 def register_name(instance):
@@ -470,7 +507,7 @@ def main():
     old_registers = registers(old)
     new_registers = registers(new)
     removed = sorted(old_registers - new_registers)
-    added = sorted(new_registers - old_registers)
+    added = sorted(new_registers - old_registers, key=natural)
 
     # A register changes when an input's function differs on the random
     # patterns. Equal patterns are not a proof; sign-off's equivalence is.
@@ -496,7 +533,7 @@ def main():
         pattern = old_sim.value(net)
         if pattern in (0, MASK):
             continue
-        old_nets[pattern].append({'kind': 'pin', 'inst': name, 'pin': pin})
+        old_nets[pattern].append(({'kind': 'pin', 'inst': name, 'pin': pin}, net))
 
     # Loads follow the drivers: the routed database may have lost a driver
     # (a buffer removed), while the pins it fed still carry its function.
@@ -509,11 +546,15 @@ def main():
         for name, pin in loads:
             if pin in CLOCK_PINS or old.cells[name][0] in macros or old.cells[name][0].startswith('sg13g2_IOPad'):
                 continue
-            old_nets[pattern].append({'kind': 'load', 'inst': name, 'pin': pin})
+            old_nets[pattern].append(({'kind': 'load', 'inst': name, 'pin': pin}, net))
 
     copied = []
     seen = set()
     taps = {}
+    rejected = []
+
+    def translate(key):
+        return key
 
     def describe(net):
         edge = new_sim.boundary(net)
@@ -529,10 +570,18 @@ def main():
             net = stack.pop()
             if new_sim.boundary(net) or net in taps:
                 continue
+            # A net of the old logic stands in only if it also reads the
+            # same boundaries: equal values on random patterns alone once
+            # matched a rarely differing net (the next state of an index).
             pattern = new_sim.value(net)
             if pattern in old_nets:
-                taps[net] = {'kind': 'old', 'candidates': old_nets[pattern]}
-                continue
+                support = {translate(key) for key in new_sim.support(net)}
+                candidates = [candidate for candidate, old_net in old_nets[pattern]
+                              if old_sim.support(old_net) == support]
+                if candidates:
+                    taps[net] = {'kind': 'old', 'candidates': candidates}
+                    continue
+                rejected.append(net)
             name, _pin = new.driver[net]
             if name in seen:
                 continue
@@ -587,7 +636,8 @@ def main():
     for name in removed:
         print(f'  only in the old netlist {name}')
     print(f'cones: directed patterns on {len(directed)} register bits')
-    print(f'cones: {len(copied)} cells to copy, {len(taps)} nets taken from the old logic')
+    print(f'cones: {len(copied)} cells to copy, {len(taps)} nets taken from the old logic, '
+          f'{len(rejected)} equal on the patterns but reading other boundaries')
     for master, count in sorted(counts.items()):
         print(f'  {count:5d} {master}')
     if removed:

@@ -21,8 +21,13 @@ CLIP_VERILOG_FILES = $(patsubst $(CLIP_ROOT)/rtl/%,$(CLIP_BUILD)/src/rtl/%, \
                        $(filter-out $(CLIP_ROOT)/rtl/tile/%, \
                          $(shell $(CLIP_PYTHON) $(CLIP_ROOT)/flow/common/design_files.py fce_top)))
 
-# The new status flops follow this one in its scan chain.
-CLIP_SCAN_AFTER := u_regfile.status[7]$$_DFF_PN0_
+# The new status flops sit beside the combiner's ungated registers, on their
+# clock leaves, and follow u_combiner.pair_valid in its scan chain. Beside
+# the register file they missed setup by 0.158 ns over the 1.7 mm from the
+# combiner (runs C39 and C41); here that wire lies on the STATUS clear and
+# read paths, which start early.
+CLIP_SCAN_AFTER  := u_combiner.pair_valid
+CLIP_CLOCK_GROUP := u_combiner.pair_valid* u_combiner.word_valid* u_combiner.combined_*
 
 CLIP_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -62,7 +67,8 @@ clip-synth: clip-src
 CLIP_ECO_INPUTS = $(CLIP_RELEASE_RESULTS)/6_final.odb $(CLIP_RELEASE_RESULTS)/6_final.sdc \
                   $(CLIP_RELEASE_RESULTS)/6_final.v $(CLIP_SYNTH_RESULTS)/1_2_yosys.v \
                   $(CLIP_ROOT)/flow/clip/cones.py $(CLIP_ROOT)/flow/clip/directed.json \
-                  $(CLIP_ROOT)/flow/clip/eco.tcl $(CLIP_ROOT)/flow/clip/eco_check.tcl \
+                  $(CLIP_ROOT)/flow/clip/eco.tcl $(CLIP_ROOT)/flow/clip/eco_timing.tcl \
+                  $(CLIP_ROOT)/flow/clip/eco_check.tcl $(CLIP_ROOT)/flow/top/eco_extract.tcl \
                   $(CLIP_ROOT)/flow/clip/eco.mk $(CLIP_ROOT)/flow/top/backend.mk \
                   $(CLIP_ROOT)/flow/top/config.mk $(CLIP_ROOT)/flow/top/finish.py \
                   $(CLIP_ROOT)/flow/top/pre_final_report.tcl \
@@ -71,7 +77,7 @@ CLIP_ECO_INPUTS = $(CLIP_RELEASE_RESULTS)/6_final.odb $(CLIP_RELEASE_RESULTS)/6_
 # The stage reruns when the content of an input changes.
 clip-final: clip-synth
 	@mkdir -p $(CLIP_STAMPS)
-	@{ echo "cores $(TOP_CORES) anchor $(CLIP_SCAN_AFTER)"; sha256sum $(CLIP_ECO_INPUTS); } > $(CLIP_STAMPS)/eco.inputs.new
+	@{ echo "cores $(TOP_CORES) anchor $(CLIP_SCAN_AFTER) group $(CLIP_CLOCK_GROUP)"; sha256sum $(CLIP_ECO_INPUTS); } > $(CLIP_STAMPS)/eco.inputs.new
 	@if cmp -s $(CLIP_STAMPS)/eco.inputs.new $(CLIP_STAMPS)/eco.inputs && test -s $(CLIP_RESULTS)/6_finished.gds; then \
 	    echo "clip-final: inputs unchanged, $(CLIP_RESULTS)/6_finished.gds kept"; rm $(CLIP_STAMPS)/eco.inputs.new; \
 	else \
@@ -92,7 +98,16 @@ clip-eco-run:
 	cat $(CLIP_LOGS)/6_0_cones.log
 	$(clip-orfs) run RUN_SCRIPT=$(CLIP_ROOT)/flow/clip/eco.tcl RUN_LOG_NAME_STEM=6_0_clip_eco \
 	    CLIP_ECO_PLAN=$(CLIP_RESULTS)/eco_plan.json CLIP_ECO_REPORT=$(CLIP_RESULTS)/eco_report.txt \
-	    CLIP_SCAN_AFTER='$(CLIP_SCAN_AFTER)'
+	    CLIP_SCAN_AFTER='$(CLIP_SCAN_AFTER)' CLIP_CLOCK_GROUP='$(CLIP_CLOCK_GROUP)'
+	cp $(CLIP_RESULTS)/6_0_release.sdc $(CLIP_RESULTS)/5_route.sdc
+	$(clip-orfs) run RUN_SCRIPT=$(CLIP_ROOT)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_clip_extract \
+	    TOP_ECO_INPUT=6_0_eco.odb TOP_ECO_SPEF=clip
+	$(clip-orfs) run RUN_SCRIPT=$(CLIP_ROOT)/flow/clip/eco_timing.tcl RUN_LOG_NAME_STEM=6_1_clip_timing \
+	    CLIP_ECO_REPORT=$(CLIP_RESULTS)/eco_report.txt CLIP_TIMING_ROUND=1
+	$(clip-orfs) run RUN_SCRIPT=$(CLIP_ROOT)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=6_1_clip_extract2 \
+	    TOP_ECO_INPUT=6_0_timing1.odb TOP_ECO_SPEF=clip_timing1
+	$(clip-orfs) run RUN_SCRIPT=$(CLIP_ROOT)/flow/clip/eco_timing.tcl RUN_LOG_NAME_STEM=6_1_clip_timing2 \
+	    CLIP_ECO_REPORT=$(CLIP_RESULTS)/eco_report.txt CLIP_TIMING_ROUND=2
 	cp $(CLIP_RESULTS)/6_0_release.sdc $(CLIP_RESULTS)/6_1_fill.sdc
 	cp $(CLIP_RESULTS)/6_0_release.sdc $(CLIP_RESULTS)/6_final.sdc
 	$(clip-orfs) do-6_report PRE_FINAL_REPORT_TCL=$(CLIP_ROOT)/flow/top/pre_final_report.tcl

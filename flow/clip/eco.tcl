@@ -36,6 +36,16 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] 1
 }
 
+# The same for the timing round, which reads the ECO's database alone
+set state [open $::env(RESULTS_DIR)/eco_before.txt w]
+dict for {name entry} $before {
+  puts $state [list $name {*}$entry]
+}
+close $state
+set state [open $::env(RESULTS_DIR)/eco_nets_before.txt w]
+puts $state [dict keys $nets_before]
+close $state
+
 # -----------------------------------------------------------------------------
 # Core fill out
 # -----------------------------------------------------------------------------
@@ -64,6 +74,25 @@ proc net_loads {net} {
     }
   }
   return [expr {$loads + [llength [$net getBTerms]]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+proc rank_order {a b} {
+  foreach index {0 1 2} {
+    set difference [expr {[lindex $a $index] - [lindex $b $index]}]
+    if {$difference} {
+      return $difference
+    }
+  }
+  return 0
 }
 
 set new_nets [dict create]
@@ -106,8 +135,10 @@ proc plan_net {edge} {
       return $net
     }
     old {
-      # A net with room under the fanout limit is taken first.
-      set found {}
+      # The driver's own net comes first, then nets of its buffers. A net
+      # behind a hold delay cell or on a scan input is late, and is taken
+      # last. Within a rank a net with room under the fanout limit wins.
+      set ranked {}
       foreach candidate [dict get $edge candidates] {
         set inst [find_inst [dict get $candidate inst]]
         if {$inst eq "NULL"} continue
@@ -115,16 +146,19 @@ proc plan_net {edge} {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
         if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-        lappend found $net
-        if {[net_loads $net] < 8} break
+        set rank [expr {[dict get $candidate kind] eq "pin" ? 0 : 1}]
+        set driver [net_driver $net]
+        if {[dict get $candidate pin] in {SCD SCE}
+            || ($driver ne {} && [regexp {dlygate|dlyb} [[$driver getMaster] getName]])} {
+          set rank 2
+        }
+        set full [expr {[net_loads $net] >= 8}]
+        lappend ranked [list $rank $full [llength $ranked] $net]
       }
-      if {$found eq {}} {
+      if {$ranked eq {}} {
         error "ECO: none of [llength [dict get $edge candidates]] places of an old net is in the database"
       }
-      set net [lindex $found end]
-      if {[net_loads $net] >= 8} {
-        set net [lindex $found 0]
-      }
+      set net [lindex [lsort -command rank_order $ranked] 0 3]
       dict set ::tapped [$net getName] $net
       return $net
     }
@@ -194,9 +228,19 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
-# The new flops sit with the register file's status flops and are stitched
-# after the last of them.
+# The new flops sit beside the anchor register, on the leaves of its clock
+# group (CLIP_CLOCK_GROUP), and are stitched after it in its scan chain.
+# The anchor is named as in the RTL; synthesis adds a $_DFF... suffix.
 set anchor [find_inst $::env(CLIP_SCAN_AFTER)]
+if {$anchor eq "NULL"} {
+  set prefix "[db_name $::env(CLIP_SCAN_AFTER)]\$"
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} {
+      set anchor $inst
+      break
+    }
+  }
+}
 if {$anchor eq "NULL"} {
   error "ECO: no scan anchor $::env(CLIP_SCAN_AFTER)"
 }
@@ -232,11 +276,20 @@ set successor [lindex $successor 0]
 set hop_net [$successor getNet]
 eco_note "scan: hop after [$anchor getName] passes $hop_cells buffer or delay cells to [[$successor getInst] getName]"
 
-# Scan enable: a net that already drives register file flops, with room
-proc nets_on_pin {pattern pin} {
+# Scan enable: a net that already drives flops of the clock group, with room
+proc in_group {name} {
+  foreach pattern $::env(CLIP_CLOCK_GROUP) {
+    if {[string match [db_name $pattern] $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc nets_on_pin {pin} {
   set nets [dict create]
   foreach inst [$::block getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
+    if {![in_group [$inst getName]]} continue
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     dict set nets [[$iterm getNet] getName] [$iterm getNet]
@@ -249,9 +302,9 @@ proc net_with_room {nets what} {
       return $net
     }
   }
-  error "ECO: no $what net of the register file has room under the fanout limit"
+  error "ECO: no $what net of the clock group has room under the fanout limit"
 }
-set scan_enables [nets_on_pin u_regfile.* SCE]
+set scan_enables [nets_on_pin SCE]
 
 set added_registers {}
 set chain_net $hop_net
@@ -329,14 +382,28 @@ foreach name $removed_cells {
 # Placement
 # -----------------------------------------------------------------------------
 
-# Each new cell starts at the mean of the pins it joins that are placed,
-# repeated so that cells joined only to new cells settle between them.
+# New cells are placed in order from their inputs: each at the mean place of
+# the cells that drive it, and a cell that drives a register at that
+# register. The long nets between the combiner and the register file then
+# run from one cell to the next, where repair can buffer them.
 proc pin_point {iterm} {
   set inst [$iterm getInst]
   if {[$inst getPlacementStatus] eq "NONE"} {
     return {}
   }
   return [$inst getLocation]
+}
+
+proc place_at_mean {inst points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set count [llength $points]
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
 }
 
 set anchor_point [$anchor getLocation]
@@ -350,40 +417,83 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   }
 }
-for {set pass 0} {$pass < 12} {incr pass} {
-  foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} continue
-        set point [pin_point $other]
-        if {$point eq {}} continue
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-        incr count
-      }
-    }
-    if {$count} {
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-      $inst setPlacementStatus PLACED
-    }
-  }
+set targets [dict create]
+foreach inst $added_registers {
+  dict set targets [$inst getName] 1
 }
-foreach inst $new_cells {
-  if {[$inst getPlacementStatus] eq "NONE"} {
-    error "ECO: [$inst getName] joins no placed cell"
-  }
+foreach register [dict get $plan changed_registers] {
+  dict set targets [[find_inst [dict get $register name]] getName] 1
 }
 
-# Clock: each new flop joins the nearest leaf of the register file's tree
-# that has room under the fanout limit of 8.
+set waiting $new_cells
+while {[llength $waiting]} {
+  set still {}
+  foreach inst $waiting {
+    set register {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[dict exists $targets [[$load getInst] getName]]} {
+          set register [$load getInst]
+        }
+      }
+    }
+    if {$register ne {}} {
+      place_at_mean $inst [list [$register getLocation]]
+      continue
+    }
+    set points {}
+    set ready 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq {}} {
+        foreach bterm [[$iterm getNet] getBTerms] {
+          set box [$bterm getBBox]
+          lappend points [list [$box xMin] [$box yMin]]
+        }
+        continue
+      }
+      if {[$driver getPlacementStatus] eq "NONE"} {
+        set ready 0
+        break
+      }
+      lappend points [$driver getLocation]
+    }
+    if {$ready && [llength $points]} {
+      place_at_mean $inst $points
+    } else {
+      lappend still $inst
+    }
+  }
+  if {[llength $still] == [llength $waiting]} {
+    # Cells with no placed driver, ties among them, go to their loads.
+    foreach inst $still {
+      set points {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+          set point [pin_point $other]
+          if {$point ne {} && [$other getInst] ne $inst} {
+            lappend points $point
+          }
+        }
+      }
+      if {![llength $points]} {
+        error "ECO: [$inst getName] joins no placed cell"
+      }
+      place_at_mean $inst $points
+    }
+    break
+  }
+  set waiting $still
+}
+
+# Clock: each new flop joins the nearest leaf of the clock group that has
+# room under the fanout limit of 8.
 set leaves [dict create]
 foreach inst [$block getInsts] {
-  if {![string match u_regfile.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  if {![in_group [$inst getName]] || ![[$inst getMaster] isSequential]} continue
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
   dict set leaves [[$clock getNet] getName] [$clock getNet]
@@ -427,7 +537,7 @@ foreach inst $added_registers {
     }
   }
   if {$best eq {}} {
-    error "ECO: no leaf of the register file's tree within 60 um has room for [$inst getName]"
+    error "ECO: no leaf of the clock group within 60 um has room for [$inst getName]"
   }
   [$inst findITerm CLK] connect $best
   eco_note "clock: [$inst getName] on [$best getName] ([net_loads $best] loads, driver [[leaf_driver $best] getName] at [format %.1f [expr {$best_distance / 1000.0}]] um)"
@@ -454,16 +564,10 @@ global_connect
 # Repair of the new logic
 # -----------------------------------------------------------------------------
 
-# Only new cells may change; 1.0 cells are held, and 1.0 nets too unless
-# the ECO has touched them.
+# 1.0 nets are held unless the ECO has touched them. The resizer cannot
+# buffer in front of a held cell, so 1.0 cells stay free here, and any that
+# it resizes get their 1.0 master back afterwards.
 estimate_parasitics -placement
-set held_insts {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_insts $inst
-  }
-}
 proc hold_nets {free} {
   set held {}
   foreach net [$::block getNets] {
@@ -481,24 +585,32 @@ proc release_nets {held} {
   }
 }
 
-# Tapped nets take buffers for fanout and slew. Timing repair then changes
-# new cells and nets only, and the scan hop into the first new flop, at the
-# hold margin of the chip's own repair.
+# Tapped nets take buffers for fanout and slew. Placement parasitics read
+# the routed 1.0 chip several ns short of its extraction, so timing is
+# repaired later on the extraction of the routed ECO (eco_timing.tcl).
 set held_nets [hold_nets $tapped]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
 release_nets $held_nets
-set held_nets [hold_nets [dict create [$hop_net getName] $hop_net]]
-repair_timing -setup -setup_margin 0.1 -skip_pin_swap
-unset_dont_use [get_lib_cells {*/sg13g2_dlygate*}]
-repair_timing -hold -hold_margin 0.2
-release_nets $held_nets
-foreach inst $held_insts {
-  $inst setDoNotTouch 0
+
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set master [lindex [dict get $before $name] 0]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [$db findMaster $master]
+    incr restored
+  }
 }
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL" && [lindex $entry 0] ni $::env(FILL_CELLS)
+      && $name ni $removed_cells} {
+    error "ECO: repair removed the 1.0 cell $name"
+  }
+}
+eco_note "repair: 1.0 cells given their master back $restored"
 legalize
 global_connect
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -549,8 +661,7 @@ proc wire_signature {net} {
   if {$wire eq "NULL"} {
     return {}
   }
-  set box [$wire getBBox]
-  return [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  return [$wire count]
 }
 set clock_wires [dict create]
 foreach net [$block getNets] {
@@ -612,5 +723,5 @@ foreach inst [$block getInsts] {
 eco_note "cells added $added, resized $resized, moved $moved, removed [llength $removed_cells]"
 close $log
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
 puts "ECO written"
