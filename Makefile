@@ -102,7 +102,7 @@ clip-xcheck:
 # fails unless that folder is the 1.1 cases'.
 clip-long-runs:
 	@out=$(CHECKS)/long_runs_clip; run="$(CLIP_CHECK_LONG_RUN)"; name=$${run// /,}; name=$${name//+/}; \
-	cases=$(CLIP_CHECK_SOURCES)/tests/cases; \
+	cases=$(abspath $(CLIP_CHECK_SOURCES))/tests/cases; \
 	fail() { echo "long_runs: FAIL $$*"; exit 1; }; \
 	mkdir -p $$out || fail "cannot create $$out"; \
 	for kind in prog stim exp; do \

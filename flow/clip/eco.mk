@@ -21,13 +21,10 @@ CLIP_VERILOG_FILES = $(patsubst $(CLIP_ROOT)/rtl/%,$(CLIP_BUILD)/src/rtl/%, \
                        $(filter-out $(CLIP_ROOT)/rtl/tile/%, \
                          $(shell $(CLIP_PYTHON) $(CLIP_ROOT)/flow/common/design_files.py fce_top)))
 
-# The new status flops sit beside the combiner's ungated registers, on their
-# clock leaves, and follow u_combiner.pair_valid in its scan chain. Beside
-# the register file they missed setup by 0.158 ns over the 1.7 mm from the
-# combiner (runs C39 and C41); here that wire lies on the STATUS clear and
-# read paths, which start early.
-CLIP_SCAN_AFTER  := u_combiner.pair_valid
-CLIP_CLOCK_GROUP := u_combiner.pair_valid* u_combiner.word_valid* u_combiner.combined_*
+# The new status flops sit beside the register file's status flops, on the
+# leaves of its tree, and follow u_regfile.status[7] in its scan chain.
+CLIP_SCAN_AFTER  := u_regfile.status[7]
+CLIP_CLOCK_GROUP := u_regfile.*
 
 CLIP_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
