@@ -392,48 +392,58 @@ gives the findings.
      - Major
      - The hop is followed through buffers and delay cells, and the new
        flops go in at its far end.
-     - ECO stage, scan report
+     - ECO stage: in C41 the hop from status[7] to u_spi.request_data[0]
+       had no delay cell; in C42 the hop after u_combiner.pair_valid passed
+       two, and the flops went in after them (runs/C37.rst)
    * - C2
      - The new flops' scan enable joins a held leaf of the scan_en tree,
        whose fanout then passes the limit of 8.
      - Major
      - Scan enable and reset come from nets with room, and tapped nets may
        take buffers.
-     - Sign-off, electrical check
+     - Sign-off run S49 on C41, electrical check passed
    * - C3
      - The first new scan hop sits on a held net and cannot be repaired for
        hold, and the other hops are repaired to 0.05 ns only, where the
        chip lost 0.131 ns between estimate and sign-off.
      - Major
-     - The hop is left free for repair, and hold is repaired to 0.2 ns as
-       in the chip's own flow.
-     - ECO timing check, flat timing and sign-off at fast in both modes
+     - The hop is left free for repair. Hold is repaired on the ECO's own
+       extraction to 0.1 ns, as the chip's own ECO does there, rather than
+       on placement estimates, which read the routed chip several ns off.
+     - C41: hold +0.056 ns in the ECO check; flat timing +0.021 ns at fast
+       in both modes; sign-off run S49
    * - C4
      - A new flop may join a clock leaf at any distance.
      - Minor
      - Only leaves whose sinks lie within 60 um are taken, and the stage
        stops otherwise.
-     - ECO stage, clock report; flat timing skew
+     - C41: two leaves, 27 to 48 um; flat timing skew 0.738 ns at slow, as
+       in 1.0
    * - C5
      - The 1.1 configuration has no [frozen] table, and fill cells and the
        removed gates would fail its placement item.
      - Major
-     - [frozen] with start, keep and the fill and dead gates as exceptions.
-     - Sign-off, frozen check
+     - [frozen] with start, keep and the dead gates as exceptions. Fill is
+       not compared by the placement item: an exception for it failed as
+       unused in run S47.
+     - Sign-off runs S48 and S49, frozen check passed
    * - C6
      - Nothing times the routed ECO before sign-off, and the antenna loop
        does not stop on violations left.
      - Minor
-     - The stage extracts and times the result at both corners and fails on
-       negative slack or remaining antenna violations.
-     - ECO timing check
+     - The stage repairs timing in two rounds on its own extraction, times
+       the result at both corners and fails on negative slack or remaining
+       antenna violations.
+     - ECO check: C39 stopped at -0.158 ns; C41 passed with +0.083 ns
    * - C7
      - The router may move the core_clk trunk, against a skew margin of
        0.062 ns.
      - Minor
      - The wires of every untouched clock net are compared before and after
-       routing.
-     - ECO stage, clock wire report; flat timing skew
+       routing. Holding them was not done.
+     - C37 changed the east arm of the core_clk H; C41 changed 20 clock
+       nets, none of the trunk. Flat timing reads 0.738 ns of skew at slow,
+       as in 1.0
    * - C8
      - The interface text said that no clip is lost between a read and the
        clear that follows it. A clip after a read that found the flag set
@@ -469,10 +479,13 @@ gives the findings.
        netlist may be another net in the routed database.
      - Major
      - Directed patterns set each total within 32 of both thresholds, and
-       the ECO matches against the routed 1.0 netlist.
-     - Sign-off, equivalence check; bench clip run on the netlist
+       the ECO matches against the routed 1.0 netlist. A false match came in
+       C37 all the same (a net equal to INDEX bit 8 except on a sample
+       tick), so matches must also read the same registers and pins.
+     - S47 failed equivalence on u_spi.response[8]; S48 and S49 pass
+       equivalence, and gate simulation of the clip run passes in S49
    * - C13
      - Nets that fed a removed gate keep wires that end on its empty site.
      - Minor
      - Those nets are routed again.
-     - Sign-off, routing and DRC checks
+     - Sign-off run S49, routing and DRC checks

@@ -1178,21 +1178,13 @@ The stage then runs these steps, every 1.0 cell held in place:
    into free sites. The first run placed each cell at the mean of all the
    pins it joins, which strung weak gates along the 1.7 mm from the
    combiner to the register file (setup -1.476 ns at slow before repair).
-4. The new flops sit beside the combiner's ungated registers (pair_valid,
-   word_valid, combined_any and combined_index), and each joins the nearest
-   leaf of their core_clk tree whose sinks lie within the tree's cluster
-   diameter of 60 um and which drives fewer than eight of them, so no clock
-   buffer is added. Their scan enable and reset come from nets with room
-   under the same limit of eight. Beside the register file the flops missed
-   setup by 0.158 ns at slow (run C39): the path from the pair registers
-   through the 1.0 adder (7.9 ns of the 10.6 ns available) and the copied
-   compare crossed the 1.7 mm to the register file. Beside the combiner
-   that distance lies on the STATUS read and clear paths, which start
-   early, and the flops take their clock with the combiner's registers
-   rather than about 0.3 ns before them.
+4. Each new flop joins the nearest leaf of the register file's core_clk tree
+   whose sinks lie within the tree's cluster diameter of 60 um and which
+   drives fewer than eight of them, so no clock buffer is added. Its scan
+   enable and reset come from nets with room under the same limit of eight.
 5. The flops are stitched into the top scan chain that holds
-   u_combiner.pair_valid, at the far end of its hop to the next flop, after
-   the hold delay cells on that hop. The chain grows by four flops and keeps
+   u_regfile.status[7], at the far end of its hop to the next flop, after
+   any hold delay cells on that hop. The chain grows by four flops and keeps
    its scan_in and scan_out.
 6. The new and tapped nets take buffers for fanout, capacitance, slew and
    wire length (400 um at most) on placement parasitics, with every other
@@ -1211,7 +1203,11 @@ The stage then runs these steps, every 1.0 cell held in place:
    flop (margin 0.1 ns), and the changed nets are routed again. A second
    round does the same on the first round's extraction, after putting a
    buf_8 beside each new gate that the library has in no larger size and
-   whose net spans over 150 um.
+   whose net spans over 150 um. The critical path runs from the pair
+   registers through the 1.0 adder (7.9 ns of the 10.6 ns available at
+   slow) and the copied compare across the 1.7 mm from the combiner to the
+   register file. After the first round it missed setup by 0.158 ns, and
+   after the second it met with 0.083 ns (run C41).
 9. The final database is extracted and timed the same way, and the stage
    fails on negative slack.
 

@@ -133,6 +133,18 @@ record, where it has one, is the file of the same name.
    S44    fce_tile     1426d19   signoff   +0.184     n/a       +0.071     0      769,582       T22 release run, SIGNOFF PASS
    S43    fce_top      1426d19   signoff   +0.149     n/a       +0.055     0      n/a           Clean make signoff, SIGNOFF PASS
    S45    fce_top      1426d19   signoff   +0.149     n/a       +0.055     0      n/a           C35 release run, SIGNOFF PASS
+   T23    fce_tile     bc5b7e1   final     +0.184     0.000     +0.071     0      769,582       Rebuild of 1.0, repeats T22
+   C36    fce_top      bc5b7e1   final     +0.248     0.000     +0.039     0      n/a           Rebuild of 1.0, repeats C35
+   S46    fce_tile     bc5b7e1   signoff   +0.184     n/a       +0.071     0      769,582       T23, lock judged, SIGNOFF PASS
+   C37    fce_top      none      eco       -0.786     n/a       +0.055     0      n/a           Clip ECO, cells at pin means
+   S47    fce_top      none      logic     n/a        n/a       n/a        n/a    n/a           C37: equivalence fails, false tap
+   C38    fce_top      none      eco       stopped    n/a       n/a        n/a    n/a           Stopped, old cone matching
+   C39    fce_top      none      eco       -0.158     n/a       +0.056     0      n/a           Boundary match, placed from inputs
+   S48    fce_top      none      logic     n/a        n/a       n/a        n/a    n/a           C39: equiv, structure, frozen pass
+   C40    fce_top      none      eco       stopped    n/a       n/a        n/a    n/a           Buffers to 200 um: -1.230 ns, worse
+   C41    fce_top      none      eco       +0.083     0.000     +0.056     0      n/a           C39 and a second timing round
+   C42    fce_top      none      eco       stopped    n/a       n/a        n/a    n/a           Flops beside the combiner, no gain
+   S49    fce_top      b4bfc27   signoff   +0.083     n/a       +0.056     0      n/a           C41, lock judged, SIGNOFF PASS
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired

@@ -29,3 +29,19 @@ fce_top,setup_slack_ns,0.148628
 fce_top,synth_cells,11151
 fce_top,timed_endpoints,11667
 fce_top,wire_length_um,3.47338e+06
+fce_top_clip,bench_sample_cycles,27
+fce_top_clip,bench_sample_latency,33
+fce_top_clip,cell_area_um2,359587
+fce_top_clip,core_area_um2,1.27329e+07
+fce_top_clip,die_area_um2,1.8447e+07
+fce_top_clip,excepted_endpoints,1556
+fce_top_clip,exceptions,32
+fce_top_clip,hold_slack_ns,0.055532
+fce_top_clip,max_delays_ns,7
+fce_top_clip,multicycles,3
+fce_top_clip,period_ns,7.142
+fce_top_clip,power_mw,136.307
+fce_top_clip,setup_slack_ns,0.082849
+fce_top_clip,synth_cells,11012
+fce_top_clip,timed_endpoints,11687
+fce_top_clip,wire_length_um,3.5004e+06
