@@ -42,7 +42,9 @@ def read_report(path, design, optional=()):
     figures = {}
     for name in FIGURES:
         entry = report.get("figures", {}).get(name)
-        value = entry.get("value") if isinstance(entry, dict) else None
+        # The signoff command writes a figure as a number; a dict with a value
+        # is read as well
+        value = entry.get("value") if isinstance(entry, dict) else entry
         if entry is None and name in optional:
             value = 0.0
         if not isinstance(value, (int, float)) or isinstance(value, bool):

@@ -54,9 +54,12 @@ def report_figures(paths):
     for path in paths:
         try:
             report = json.loads(Path(path).read_text())
+            # The signoff command writes a figure as a number; a dict with a
+            # value is read as well
             for figure, entry in report["figures"].items():
-                if isinstance(entry, dict) and isinstance(entry.get("value"), (int, float)):
-                    figures[(report["name"], figure)] = float(entry["value"])
+                value = entry.get("value") if isinstance(entry, dict) else entry
+                if isinstance(value, (int, float)) and not isinstance(value, bool):
+                    figures[(report["name"], figure)] = float(value)
         except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
             raise ProvenanceError(f"cannot read the figures of {path}: {error}")
     return figures

@@ -299,7 +299,7 @@ git -C "$checkout" init -q && git -C "$checkout" add -A \
   && git -C "$checkout" -c user.name=selftest -c user.email=selftest@localhost commit -q -m checkout \
   || { echo "lane_timing selftest: FAIL the small checkout"; exit 1; }
 commit=$(git -C "$checkout" rev-parse --short HEAD)
-echo '{"name": "fce_top_clip", "figures": {"setup_slack_ns": {"value": 0.1512}, "power_mw": {"value": 137.104}}}' \
+echo '{"name": "fce_selftest", "figures": {"setup_slack_ns": {"value": 0.1512}, "power_mw": {"value": 137.104}}}' \
   > "$out/recording.json"
 
 # Name and expected text, then the arguments
@@ -321,7 +321,7 @@ recorded="plus the figures that this run recorded in runs/signoff.csv"
 # shellcheck disable=SC2086
 {
 provenance clean "$commit" $record
-printf 'fce_top_clip,power_mw,137.104\nfce_top_clip,setup_slack_ns,0.1512\n' >> "$checkout/runs/signoff.csv"
+printf 'fce_selftest,power_mw,137.104\nfce_selftest,setup_slack_ns,0.1512\n' >> "$checkout/runs/signoff.csv"
 provenance recorded "$commit $recorded" $record
 provenance recorded_named "$commit plus the figures that runs S46 recorded in runs/signoff.csv" $record --runs "runs S46"
 provenance no_report "$commit with local changes to runs/signoff.csv"
@@ -332,7 +332,7 @@ sed -i 's/^fce_top,power_mw,.*/fce_top,power_mw,140.1/' "$checkout/runs/signoff.
 provenance other_figure "$commit with local changes to runs/signoff.csv" $record
 git -C "$checkout" checkout -q -- runs/signoff.csv
 sed -i '/^fce_tile,power_mw,/d' "$checkout/runs/signoff.csv"
-printf 'fce_top_clip,power_mw,137.104\n' >> "$checkout/runs/signoff.csv"
+printf 'fce_selftest,power_mw,137.104\n' >> "$checkout/runs/signoff.csv"
 provenance removed_row "$commit with local changes to runs/signoff.csv" $record
 git -C "$checkout" checkout -q -- runs/signoff.csv
 check provenance_no_checkout 2 "provenance: FAIL git rev-parse" python3 scripts/lane_timing/provenance.py --root /
