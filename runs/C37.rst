@@ -108,6 +108,14 @@ resynthesized netlist, RTL comparison, gate simulation of all twelve runs
 (the clip run among them), crossings, DRC and LVS passed. The record check
 wrote the new configuration's figures to runs/signoff.csv.
 
+Release runs on the same databases, with the locked limits beside the
+checkout, ended::
+
+    SIGNOFF PASS fce_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS fce_top_clip: 32 passed; not applicable: rebuilt, faults
+
+(runs S50, 10 minutes, and S51, about 60 minutes beside S50 and CI).
+
 The project's own checks on C41 (make clip-targets, clip-scan-flush,
 clip-xcheck, clip-long-runs) passed: flat timing in both modes at both
 corners, every clock and lane target, utilization, channels, IR over both
@@ -163,8 +171,9 @@ about 22 GB.
 Not run or left open
 ====================
 
-- The clean ``make signoff`` of the final commit, in one invocation, and the
-  release runs of 1.1 were not made in this session.
+- The clean ``make signoff`` of the final commit, in one invocation, was not
+  made in this session, so the release runs S50 and S51 stand on databases
+  made in stages, not on that run.
 - C37 to C42 ran while the ECO scripts changed, and C41 ran in stages:
   C39's ECO and first timing round, then the second round. Commit b4bfc27
   holds these scripts in an equivalent form (the register file given as a

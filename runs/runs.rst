@@ -145,6 +145,8 @@ record, where it has one, is the file of the same name.
    C41    fce_top      none      eco       +0.083     0.000     +0.056     0      n/a           C39 and a second timing round
    C42    fce_top      none      eco       stopped    n/a       n/a        n/a    n/a           Flops beside the combiner, no gain
    S49    fce_top      b4bfc27   signoff   +0.083     n/a       +0.056     0      n/a           C41, lock judged, SIGNOFF PASS
+   S50    fce_tile     bed85a7   release   +0.184     n/a       +0.071     0      769,582       T23 release run, SIGNOFF PASS
+   S51    fce_top      bed85a7   release   +0.083     n/a       +0.056     0      n/a           C41 release run, SIGNOFF PASS
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
