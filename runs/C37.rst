@@ -158,7 +158,8 @@ copied compare to u_regfile.status[8].
 Run time
 ========
 
-No whole ``make signoff`` ran in this session. Its stages, measured here one
+No whole ``make signoff`` ran in this session (the later clean run took
+306 minutes; runs/C43.rst). Its stages, measured here one
 by one: tile flow 92 minutes (3.25 GB), tile views 1, chip flow 69 (6.7 GB),
 ECO stage about 56 (C39's ECO and first round 50 minutes with the final
 report, the second round with the final report, GDS and fill 28, each about
@@ -173,12 +174,13 @@ Not run or left open
 
 - The clean ``make signoff`` of the final commit, in one invocation, was not
   made in this session, so the release runs S50 and S51 stand on databases
-  made in stages, not on that run.
+  made in stages. It was made later at 5944ab8 and rebuilt the same
+  databases (runs/C43.rst).
 - C37 to C42 ran while the ECO scripts changed, and C41 ran in stages:
   C39's ECO and first timing round, then the second round. Commit b4bfc27
   holds these scripts in an equivalent form (the register file given as a
-  clock group, the timing rounds numbered), but no run has been made from
-  it in one piece yet.
+  clock group, the timing rounds numbered); the later clean run at 5944ab8
+  made them in one piece and reproduced C41 (runs/C43.rst).
 - C10 of the design review: the path from the soft reset request through the
   combiner's asynchronous clear to the new flags is not timed.
 - The router's changes to 20 untouched clock nets were measured by wire entry

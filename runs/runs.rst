@@ -147,6 +147,12 @@ record, where it has one, is the file of the same name.
    S49    fce_top      b4bfc27   signoff   +0.083     n/a       +0.056     0      n/a           C41, lock judged, SIGNOFF PASS
    S50    fce_tile     bed85a7   release   +0.184     n/a       +0.071     0      769,582       T23 release run, SIGNOFF PASS
    S51    fce_top      bed85a7   release   +0.083     n/a       +0.056     0      n/a           C41 release run, SIGNOFF PASS
+   T24    fce_tile     5944ab8   final     +0.184     0.000     +0.071     0      769,582       Clean make signoff, repeats T23
+   C43    fce_top      5944ab8   final     +0.248     0.000     +0.039     0      n/a           Clean make signoff, repeats C36
+   C44    fce_top      5944ab8   eco       +0.083     0.000     +0.056     0      n/a           Clean make signoff, repeats C41
+   S52    fce_tile     5944ab8   signoff   +0.184     n/a       +0.071     0      769,582       T24, lock judged, SIGNOFF PASS
+   S53    fce_top      5944ab8   signoff   +0.083     n/a       +0.056     0      n/a           C44, lock judged, SIGNOFF PASS
+   S54    fce_tile     5944ab8   release   +0.184     n/a       +0.071     0      769,582       T24 release run, SIGNOFF PASS
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
