@@ -126,10 +126,14 @@ After the run, ``signoff run --release`` on the same databases in the same
 clone, with the locked files beside it:
 
     SIGNOFF PASS fce_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    (S55, the chip's release run, had not ended when this was written)
+    SIGNOFF PASS fce_top_clip: 32 passed; not applicable: rebuilt, faults
 
 S54 ran from 22:28 to 22:42 beside the chip flow, on cores 0 to 5
 (14 minutes, 4.1 GB), with setup +0.18422 ns and hold +0.07139 ns.
+S55 ran after ``make signoff`` had ended, from 01:22 to 02:28 (66 minutes,
+17.4 GB in its largest process), with setup +0.082849 ns, hold
++0.055532 ns and 136.31 mW. Nothing is open under the release bars at
+either level.
 
 
 Not run or left open

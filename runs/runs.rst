@@ -153,6 +153,7 @@ record, where it has one, is the file of the same name.
    S52    fce_tile     5944ab8   signoff   +0.184     n/a       +0.071     0      769,582       T24, lock judged, SIGNOFF PASS
    S53    fce_top      5944ab8   signoff   +0.083     n/a       +0.056     0      n/a           C44, lock judged, SIGNOFF PASS
    S54    fce_tile     5944ab8   release   +0.184     n/a       +0.071     0      769,582       T24 release run, SIGNOFF PASS
+   S55    fce_top      5944ab8   release   +0.083     n/a       +0.056     0      n/a           C44 release run, SIGNOFF PASS
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
