@@ -25,7 +25,7 @@ lock beside the checkout and an empty build folder, ran
 ``make signoff`` once, from 20:11:29 on 2026-12-26 to 01:17:58 on 2026-12-27 (UTC), on
 this machine (15 cores, 47 GB). ``signoff lock`` in the clone before the run
 read 0 of 76 locked files missing or changed. The commits after 5944ab8
-change only this record, the run table, README and runs/signoff.csv.
+change only README and the run records (this one, runs.rst and C37.rst).
 
 build/signoff/time.txt of the run::
 
