@@ -119,7 +119,8 @@ channel t. For each sample the tile computes, for each tap of the active page:
 
 1. k is the number of samples since the page swap took effect, 0 for the
    sample at the swap index, saturating at 65535. After a reset k starts at 0
-   with the first sample.
+   with the first sample. A sample that the tile drops (OVERRUN) is not
+   written to its delay line and counts neither for offset nor for k.
 2. gain_i = sat(16, base_i + ((slope_i * k) >> 10)), and gain_q alike.
 3. x is the input sample of channel t that arrived ``offset`` samples before
    the current one (offset 0 is the current sample). x is zero when fewer than
@@ -147,7 +148,8 @@ Each receive lane is double data rate and center-aligned. A word takes 12
 beats, one on each edge of rxN_clk. Beat 0 is the beat captured on a rising
 edge while rxN_frame is high, and rxN_frame is low in beats 1 to 11. Beat b
 carries word bits [47-4b : 44-4b] on rxN_data[3:0], so beat 0 carries I[11:8]
-of channel 2N. rxN_frame is sampled on rising edges only.
+of channel 2N. rxN_frame is sampled on rising edges only. Between words rxN_frame is low and
+rxN_data is ignored.
 
 A rising edge with rxN_frame high always starts a new word. A word that was
 still incomplete is then discarded. No word is delivered before the first
@@ -169,7 +171,9 @@ Output words pass through an eight-entry FIFO from core_clk to tx_ref. The
 lanes start their first word within two tx_ref periods of the FIFO holding
 four words, at the next divider phase that puts beat 0 on a rising edge, so
 the latency from a sample tick to beat 0 at the pins is the same after every
-start to within 35 ns and stays fixed for as long as the stream lasts. A gap
+start to within 35 ns, plus one core_clk cycle for each tap above eight in the
+busiest lane of the four tiles (at most 18 cycles, 129 ns), and stays fixed
+for as long as the stream lasts. A gap
 in the input stream that does not empty the FIFO shortens the latency by the
 length of the gap until the next restart. A lane that has
 no word at a word boundary sets TX_EMPTY, sends frame and data low for that
@@ -203,7 +207,7 @@ While the lanes are paired, a lane holds at most one word between ticks. A
 word that arrives while its lane's FIFO already holds one therefore means that
 the other lane has missed a sample (a pause, a lost word or drift beyond the
 skew limit). It sets the lane's SLIP bit and restarts pairing, which empties
-both FIFOs. A pause of the leading lane shows the other way: a word that finds
+both FIFOs. The word that shows the slip is discarded with the others. A pause of the leading lane shows the other way: a word that finds
 the other lane's word waiting for longer than 14 core_clk cycles also restarts
 pairing, and sets the SLIP bit of the lane that kept sending. Words of
 different samples are therefore never paired.
@@ -265,18 +269,21 @@ STATUS, whose bits 11:8 read as zero and ignore writes there.
    0x04     INDEX        RO    0xFFFF  1.0      Index of the last sample handed to the tiles
    0x05     SWAP         RW    0x0000  1.0      Write: arm the page swap at this sample index.
                                                 Read: the last target accepted
-   0x06     PAGE         RO    0x0000  1.0      [0] ACTIVE page, [1] ARMED
-   0x07     MONITOR      W1P   0x0000  1.0      [0] CLEAR: clears every tile's monitor
+   0x06     PAGE         RO    0x0000  1.0      [0] ACTIVE page of tile 0, [1] ARMED, set while
+                                                any tile has a swap armed
+   0x07     MONITOR      W1P   0x0000  1.0      [0] CLEAR: clears every tile's monitor.
+                                                Reads as zero
    0x08     ENTRY_SEL    RW    0x0000  1.0      [1:0] TILE, [2] PAGE
    0x09     ENTRY0       RW    0x0000  1.0      Tap entry bits 15:0
    0x0A     ENTRY1       RW    0x0000  1.0      Tap entry bits 31:16
    0x0B     ENTRY2       RW    0x0000  1.0      Tap entry bits 47:32
    0x0C     ENTRY3       RW    0x0000  1.0      Tap entry bits 63:48. A write appends the entry
    0x0D     CLEAR        W1P   0x0000  1.0      Any write clears page ENTRY_SEL.PAGE of tile
-                                                ENTRY_SEL.TILE
-   0x10+4t  CYCLES_t     RO    0x0000  1.0      Tile t: largest sample occupancy since CLEAR
+                                                ENTRY_SEL.TILE. Reads as zero
+   0x10+4t  CYCLES_t     RO    0x0000  1.0      Tile t: largest sample occupancy since
+                                                MONITOR.CLEAR or RESET.CORE
    0x11+4t  LATENCY_t    RO    0x0000  1.0      Tile t: largest write-to-partial latency since
-                                                CLEAR
+                                                MONITOR.CLEAR or RESET.CORE
    0x12+4t  TILE_t       RO    0x0000  1.0      Tile t: [0] OVERRUN, [1] ACTIVE, [2] ARMED,
                                                 [8:4] lane 0 taps and [14:10] lane 1 taps of
                                                 page ENTRY_SEL.PAGE
@@ -290,7 +297,8 @@ by MONITOR.CLEAR, and STATUS.OVERRUN is set whenever any tile sets its own.
 ---------------------
 
 Each tile holds two pages of taps, and one of them is active. A page holds up
-to 26 taps of each offset parity, 52 in all. The host writes an entry to
+to 26 taps of each offset parity, 52 in all. With LANES = 1 the one lane takes
+taps of either offset parity, at most 26 a page, and cfg_count1 reads zero. The host writes an entry to
 ENTRY0 to ENTRY3, and the write of ENTRY3 appends it to page ENTRY_SEL.PAGE of
 tile ENTRY_SEL.TILE, after the taps already there. CLEAR empties a page. The
 taps of a page are applied in the order in which they were appended, and the
@@ -298,7 +306,10 @@ order does not change any result.
 
 A write of SWAP arms a page swap at the given sample index. Every tile applies
 it to the sample with that index, so all sixteen links change on one sample,
-and k restarts at 0. After a reset the active page is 0 and both pages are
+and k restarts at 0. A tile applies an armed swap as it starts the target's
+slot stream, in the cycle after the end-of-sample slot of the sample before
+the target, which can be before the target arrives. cfg_armed, mon_page, PAGE
+and TILE_t change then. After a reset the active page is 0 and both pages are
 empty, so every output is zero.
 
 7.4 Output clip flags
@@ -354,7 +365,11 @@ resource. A refused request changes nothing except its STATUS bit.
                                                   disturbed, and reads are never delayed
    Sample arrives while the tile is still busy    Held in a one-entry buffer. A sample that finds the
                                                   buffer full is dropped and sets OVERRUN, and no
-                                                  output word is sent for its index
+                                                  output word is sent for its index. A tile that
+                                                  drops the target sample of an armed swap stays
+                                                  armed and applies the swap when that index next
+                                                  comes round, 65536 samples later. RESET.CORE
+                                                  clears it
    SPI read during a register update              The read returns the value before or after the update;
                                                   either is correct, and no mixed value is returned
    Write of a W1C bit while hardware sets it      The bit stays set
@@ -390,7 +405,8 @@ counter and shift register. Table 7 gives what each reset clears.
                    SPI port
    RESET.CORE      Sample aligner (both FIFOs, pairing, INDEX to 0xFFFF), all tiles (both pages
                    emptied, active page 0, swap disarmed, k and delay line history cleared,
-                   monitors cleared), combiner, and both sides of the transmit FIFO
+                   monitors cleared), combiner, both sides of the transmit FIFO, divider and
+                   serializers
    RESET.RX0/RX1   The lane's deserializer, and the pairing of both lanes restarts
    RESET.TX        Divider, serializers and both sides of the transmit FIFO
    ==============  ==============================================================================
@@ -438,7 +454,7 @@ comes from a register. All ports are on core_clk. Table 8 lists them.
    cfg_refused         out    1      With cfg_done: the request was refused
    cfg_armed           out    1      Swap armed and not yet applied
    cfg_count0          out    5      Lane 0 taps in page cfg_page
-   cfg_count1          out    5      Lane 1 taps in page cfg_page
+   cfg_count1          out    5      Lane 1 taps in page cfg_page, zero with LANES = 1
    part_valid          out    1      A partial has been produced since reset
    part_data           out    192    Link j: I at [48j+47:48j+24], Q at [48j+23:48j]
    part_index          out    16     Sample index of part_data
@@ -455,3 +471,12 @@ comes from a register. All ports are on core_clk. Table 8 lists them.
 
 The tile holds its partial at its edge until it produces the next one. The top
 never sends a request before the tile has answered the previous one.
+
+smp_valid may come in any cycle. A sample waits in the buffer until its write
+slot takes it, in the cycle after it arrives at an idle tile and, after the
+tile's reset, not before the first write slot reaches C3 (three cycles after
+the reset ends). A sample that arrives while the buffer holds one that its
+write slot has not taken is dropped. cfg_arm must come before the sample
+ahead of the target, which the top's distance rule of at least two gives,
+because the tile applies the swap as it starts the target's slot stream
+(section 7.3).

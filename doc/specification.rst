@@ -80,14 +80,18 @@ reference model starts from a delay line of zeros.
 Each lane has one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` holding two pages of 32
 entries at {page, index}, with a tap count for each page beside it. The page
 loader refuses a 27th tap of one parity, so a lane holds at most 26 taps a
-page. A page write goes to the inactive page only and takes one RAM cycle. It
-uses a C0 cycle in which its lane reads nothing. The write slot of every
-sample is such a cycle, so a page write never delays a read.
+page. With LANES = 1 the one lane takes taps of either parity, at most 26 a
+page, and cfg_count1 reads zero. A page write goes to the inactive page only
+and takes one RAM cycle. It uses a C0 cycle in which its lane reads nothing.
+The write slot of every sample is such a cycle, so a page write never delays a
+read.
 
-A swap armed with target index s takes effect at the write slot of the sample
-with index s, where the active page changes and k restarts at zero. Every tile
-receives each sample with the same index, so all sixteen links change on one
-sample.
+A swap armed with target index s takes effect when the tile issues the write
+slot of the sample with index s at C0, where the active page changes and k
+restarts at zero. That slot follows the end-of-sample slot of the sample
+before s, so the swap can show before sample s arrives (interface
+specification, section 7.3). Every tile receives each sample with the same
+index, so all sixteen links change on one sample.
 
 3.3 Issue stream
 ----------------
@@ -246,15 +250,15 @@ sample (section 12).
 ---------------------------
 
 The transmit FIFO holds eight entries of 96 bits and crosses from core_clk to
-tx_ref with Gray-coded pointers. The read side starts at four entries, and
-the serializers start their first word at the next divider phase that puts
-beat 0 on a rising forwarded edge, within two tx_ref periods, rather than at a
-free-running word boundary that could add up to one word period. This fixes
-the latency after every start to within 35 ns, and for as long as the stream
-lasts (section 10.6). A running
-stream that finds the FIFO empty at a word boundary sets TX_EMPTY and starts
-again at four entries. A word that finds the FIFO full is dropped and sets
-TX_FULL.
+tx_ref with Gray-coded pointers. The read side starts at four entries, and the
+serializers start their first word at the next divider phase that puts beat 0
+on a rising forwarded edge, within two tx_ref periods, rather than at a
+free-running word boundary that could add up to one word period. The latency
+after a start then varies only with the divider phase and the tap load, as the
+interface specification gives in section 5, and stays fixed for as long as the
+stream lasts (section 10.6). A running stream that finds the FIFO empty at a
+word boundary sets TX_EMPTY and starts again at four entries. A word that
+finds the FIFO full is dropped and sets TX_FULL.
 
 A reset of the core data path or of the tx domain clears both pointers. Each
 side is released through its own synchronizer, and writes stay blocked until
@@ -347,7 +351,7 @@ and the SPI handshake are reset by rst_n alone. Table 4 lists the domains.
                                      and shift register
    Core data path        core_clk    rst_n, RESET.CORE
    Receive lane n        rx_clkn     rst_n, RESET.RXn
-   Transmit lanes        tx_ref      rst_n, RESET.TX
+   Transmit lanes        tx_ref      rst_n, RESET.CORE, RESET.TX
    FIFO write side       core_clk    rst_n, RESET.CORE, RESET.TX
    FIFO read side        tx_ref      rst_n, RESET.CORE, RESET.TX
    ====================  ==========  ==============================================
@@ -373,13 +377,14 @@ No port accepts a transfer while the logic behind it is in reset.
    RESET.CORE  Aligner FIFOs emptied and INDEX set to 0xFFFF. Every tile empties
                both pages, disarms the swap and clears k, the history count, the
                sample buffer, the pipeline and the monitor. The combiner forgets
-               the last index. Both FIFO sides clear, and the lanes send idle
-               words from the next word boundary. Appends, clears and swaps are
-               refused with their STATUS bits
+               the last index. Divider, serializers and both FIFO sides clear
+               as for RESET.TX, so the word in flight is cut. Appends, clears
+               and swaps are refused with their STATUS bits
    RESET.RXn   The lane's deserializer and toggle clear and its words are
                discarded. Pairing restarts after the release. The tiles hold
-               their partials, and the transmit FIFO runs empty, sets TX_EMPTY
-               and restarts at half full when samples flow again
+               their partials. The transmit FIFO runs empty, sets TX_EMPTY
+               and restarts at half full if the gap empties it. Otherwise the
+               latency shortens by the gap
    RESET.TX    Divider and serializers clear, and the lane pins are low. Both
                FIFO sides clear, and combiner words are discarded without
                TX_FULL until the write side has seen the read side leave
