@@ -50,6 +50,7 @@ LINE_PATTERNS = [
     ("Found",       re.compile(r"^Found ([0-9]+) (partially )?unannotated drivers\.$")),
     ("flat_timing: ", re.compile(
         r"^flat_timing: (parasitics (absent|annotated)"
+        r"|(top|tile) parasitics (slow|fast) (\S+)"
         r"|worst (setup|hold) path"
         r"|unannotated drivers ([0-9]+) loaded ([0-9]+) partial ([0-9]+) bonded ([0-9]+) unloaded"
         r"|bonded pad net at (\S+)"
@@ -69,7 +70,7 @@ class CheckError(Exception):
     pass
 
 
-def parse_session(log_path, parasitics, mode):
+def parse_session(log_path, parasitics, mode, corner, spefs):
     figures = {}
     with open(log_path) as handle:
         lines = handle.read().splitlines()
@@ -129,6 +130,8 @@ def parse_session(log_path, parasitics, mode):
                     figures["clear_pins"] = int(clear.group(2))
                 elif text.startswith("clear arcs worst"):
                     pass
+                elif read := re.match(r"(top|tile) parasitics (slow|fast) (\S+)$", text):
+                    figures.setdefault("spef", {})[read.group(1)] = (read.group(2), read.group(3))
                 elif text.startswith("parasitics"):
                     figures["parasitics"] = text.split()[1]
                 elif text == "done":
@@ -147,6 +150,11 @@ def parse_session(log_path, parasitics, mode):
     if figures["parasitics"] != parasitics:
         raise CheckError(f"{log_path}: parasitics {figures['parasitics']}, {parasitics} was asked for")
     if parasitics == "annotated":
+        for level in ("top", "tile"):
+            read_corner, read_path = figures.get("spef", {}).get(level, ("no corner", "no file"))
+            if (read_corner, read_path) != (corner, spefs[level][corner]):
+                raise CheckError(f"{log_path}: {level} parasitics {read_path} read as {read_corner}, "
+                                 f"{spefs[level][corner]} was asked for at {corner}")
         if "unannotated" not in figures:
             raise CheckError(f"{log_path}: no parasitic annotation report")
         for level in ("top", "tile"):
@@ -231,7 +239,37 @@ def list_diodes(spef_path, list_path):
 # Sessions
 # ----------------------------------------------------------------------------
 
-def run_session(args, mode, corner):
+# Per-corner files of one level from arguments CORNER=PATH. A bare path is
+# refused, since one extraction read at both corners cannot be sign-off's
+# maximum RC at slow and minimum RC at fast.
+def corner_files(level, entries, corners, estimated):
+    files = {}
+    for entry in entries or []:
+        corner, separator, path = entry.partition("=")
+        if not separator or not path:
+            raise CheckError(f"--{level}-spef {entry} names no corner, give CORNER=PATH")
+        if corner not in ("slow", "fast"):
+            raise CheckError(f"--{level}-spef {entry}: unknown corner {corner}")
+        if corner in files:
+            raise CheckError(f"--{level}-spef given twice for the {corner} corner")
+        files[corner] = os.path.abspath(path)
+    for corner in corners:
+        if corner not in files:
+            raise CheckError(f"no {level} SPEF for the {corner} corner")
+        if not os.path.isfile(files[corner]):
+            raise CheckError(f"missing file {files[corner]} ({level} SPEF, {corner} corner)")
+    if (not estimated and "slow" in corners and "fast" in corners
+            and os.path.samefile(files["slow"], files["fast"])):
+        raise CheckError(f"{level} SPEF {files['slow']} given for both corners; "
+                         "only placement estimates may serve both (--estimated)")
+    return files
+
+
+def diode_list(args, level, corner):
+    return os.path.join(os.path.abspath(args.out), f"diodes_{level}_{corner}.txt")
+
+
+def run_session(args, spefs, mode, corner):
     log_path = os.path.join(args.out, f"{mode}_{corner}.log")
     environment = dict(os.environ)
     environment.update({
@@ -239,11 +277,11 @@ def run_session(args, mode, corner):
         "FLAT_CORNER": corner,
         "FLAT_TOP_NETLIST": os.path.abspath(args.top),
         "FLAT_TILE_NETLIST": os.path.abspath(args.tile),
-        "FLAT_TOP_SPEF": os.path.abspath(args.top_spef) if args.top_spef else "none",
-        "FLAT_TILE_SPEF": os.path.abspath(args.tile_spef) if args.tile_spef else "none",
+        "FLAT_TOP_SPEF": spefs["top"][corner] if spefs else "none",
+        "FLAT_TILE_SPEF": spefs["tile"][corner] if spefs else "none",
         "FLAT_SDC": os.path.abspath(args.sdc),
-        "FLAT_TOP_DIODES": os.path.join(os.path.abspath(args.out), "diodes_top.txt"),
-        "FLAT_TILE_DIODES": os.path.join(os.path.abspath(args.out), "diodes_tile.txt"),
+        "FLAT_TOP_DIODES": diode_list(args, "top", corner),
+        "FLAT_TILE_DIODES": diode_list(args, "tile", corner),
         "FLAT_CLEAR_ARCS": "1" if args.clear_arcs else "0",
     })
     with open(log_path, "w") as log:
@@ -260,8 +298,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="chip netlist")
     parser.add_argument("--tile", required=True, help="tile netlist")
-    parser.add_argument("--top-spef")
-    parser.add_argument("--tile-spef")
+    parser.add_argument("--top-spef", action="append", metavar="CORNER=PATH",
+                        help="chip SPEF of one corner, given once for each corner")
+    parser.add_argument("--tile-spef", action="append", metavar="CORNER=PATH",
+                        help="tile SPEF of one corner, given once for each corner")
+    parser.add_argument("--estimated", action="store_true",
+                        help="the SPEF files are placement estimates, which one file may give for both corners")
     parser.add_argument("--no-parasitics", action="store_true",
                         help="time without SPEF; results are marked as such")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "fce_top.sdc"))
@@ -280,10 +322,12 @@ def main():
             raise CheckError("PDK_ROOT is not set")
         if args.no_parasitics and (args.top_spef or args.tile_spef):
             raise CheckError("--no-parasitics given with a SPEF")
+        if args.no_parasitics and args.estimated:
+            raise CheckError("--no-parasitics given with --estimated")
         if not args.no_parasitics and not (args.top_spef and args.tile_spef):
-            raise CheckError("both SPEF files are needed, or --no-parasitics")
-        for path in (args.top, args.tile, args.top_spef, args.tile_spef, args.sdc, SCRIPT):
-            if path and not os.path.isfile(path):
+            raise CheckError("SPEF files of both levels are needed, or --no-parasitics")
+        for path in (args.top, args.tile, args.sdc, SCRIPT):
+            if not os.path.isfile(path):
                 raise CheckError(f"missing file {path}")
         modes = args.modes.split(",")
         corners = args.corners.split(",")
@@ -293,20 +337,25 @@ def main():
         for corner in corners:
             if corner not in ("slow", "fast"):
                 raise CheckError(f"unknown corner {corner}")
-        os.makedirs(args.out, exist_ok=True)
+        spefs = None
         if not args.no_parasitics:
-            list_diodes(args.top_spef, os.path.join(args.out, "diodes_top.txt"))
-            list_diodes(args.tile_spef, os.path.join(args.out, "diodes_tile.txt"))
+            spefs = {level: corner_files(level, entries, corners, args.estimated)
+                     for level, entries in (("top", args.top_spef), ("tile", args.tile_spef))}
+        os.makedirs(args.out, exist_ok=True)
+        if spefs:
+            for level in ("top", "tile"):
+                for corner in corners:
+                    list_diodes(spefs[level][corner], diode_list(args, level, corner))
 
         # One corner per session
         with ThreadPoolExecutor(max_workers=args.threads) as pool:
-            sessions = list(pool.map(lambda pair: run_session(args, *pair),
+            sessions = list(pool.map(lambda pair: run_session(args, spefs, *pair),
                                      [(mode, corner) for mode in modes for corner in corners]))
 
         parasitics = "absent" if args.no_parasitics else "annotated"
         results = []
         for mode, corner, log_path, status in sessions:
-            figures = parse_session(log_path, parasitics, mode)
+            figures = parse_session(log_path, parasitics, mode, corner, spefs)
             if status != 0:
                 raise CheckError(f"sta {mode} {corner} ended with status {status}, see {log_path}")
             if args.clear_arcs and "clear_setup" not in figures:
@@ -334,7 +383,14 @@ def main():
             if figures[f"{kind}_wns"] < 0:
                 violated.append(f"{kind} {mode} {corner} {figures[f'{kind}_wns']:.3f} ns")
     lines.append("")
-    if not args.no_parasitics:
+    if spefs:
+        kind = "placement estimates, the same at every corner" if args.estimated else "extractions"
+        lines.append(f"Parasitics read at each corner ({kind}), as written, with R and C scaled by 1:")
+        lines.append(f"{'corner':6s} {'level':5s}  file")
+        for corner in corners:
+            for level, where in (("top", ""), ("tile", f" at {', '.join(TILES)}")):
+                lines.append(f"{corner:6s} {level:5s}  {spefs[level][corner]}{where}")
+        lines.append("")
         bonded = sorted({name for _, _, figures in results for name in figures.get("bonded", [])})
         diodes = results[0][2]
         lines.append(f"Antenna diodes added from the SPEF: {diodes['top_diodes_added']} in the chip, "
@@ -383,7 +439,7 @@ def main():
     # Verdicts
     # ------------------------------------------------------------------------
 
-    marker = " (parasitics absent)" if args.no_parasitics else ""
+    marker = " (parasitics absent)" if args.no_parasitics else " (parasitics estimated)" if args.estimated else ""
     sessions = {(mode, corner): figures for mode, corner, figures in results}
     lines.append("Targets in the func mode, in ns:")
     lines.append(f"{'target':38s} {'corner':6s} {'figure':>8s} {'limit':>6s} {'margin':>8s}  verdict")
@@ -429,7 +485,8 @@ def main():
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(args.out, "summary.json"), "w") as handle:
-        json.dump({"parasitics": parasitics, "passed": not failed, "misses": misses,
+        json.dump({"parasitics": parasitics, "estimated": args.estimated, "spef": spefs,
+                   "passed": not failed, "misses": misses,
                    "sessions": [dict(figures, mode=mode, corner=corner) for mode, corner, figures in results]},
                   handle, indent=2)
     print("\n".join(lines))

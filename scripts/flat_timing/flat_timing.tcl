@@ -154,9 +154,11 @@ if {$::env(FLAT_TOP_SPEF) eq "none"} {
   add_diodes top $::env(FLAT_TOP_DIODES) {""}
   add_diodes tile $::env(FLAT_TILE_DIODES) [lmap tile $tiles {string cat $tile /}]
   read_spef $::env(FLAT_TOP_SPEF)
+  puts "flat_timing: top parasitics $corner $::env(FLAT_TOP_SPEF)"
   foreach tile $tiles {
     read_spef -path $tile $::env(FLAT_TILE_SPEF)
   }
+  puts "flat_timing: tile parasitics $corner $::env(FLAT_TILE_SPEF)"
   puts "flat_timing: parasitics annotated"
   report_unannotated
 }

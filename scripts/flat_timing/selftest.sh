@@ -106,6 +106,20 @@ if cmp -s "$out/placed_top.spef" "$out/placed_top_cut.spef"; then
   exit 1
 fi
 
+# Copies with heavier and lighter wires stand in for the slow and fast
+# extractions, so that a session that reads the other corner's file shows in
+# its figures as well as in its log
+for level in top tile; do
+  for corner_unit in slow:2 fast:0.5; do
+    sed "s/^\*C_UNIT 1 PF\$/*C_UNIT ${corner_unit#*:} PF/" "$out/placed_$level.spef" \
+      > "$out/placed_${level}_${corner_unit%:*}.spef"
+    if cmp -s "$out/placed_$level.spef" "$out/placed_${level}_${corner_unit%:*}.spef"; then
+      echo "flat_timing selftest: FAIL no capacitance unit in $out/placed_$level.spef"
+      exit 1
+    fi
+  done
+done
+
 # A diode on a wire is added to the network, and a cell that is no diode
 # is not
 splice_diode "$out/placed_top.spef" "$out/placed_top_diode.spef" sg13g2_antennanp || exit 1
@@ -119,7 +133,14 @@ splice_diode "$out/placed_top.spef" "$out/placed_top_stray.spef" sg13g2_decap_4 
 # must print. The placed copy misses the skew and the transmit spread,
 # since its cells stand in one row far from the pads and tile pins, so it is
 # expected to fail on targets alone.
-parasitics="--top-spef $out/placed_top.spef --tile-spef $out/placed_tile.spef"
+# Variables stay on one line each, since the case table is read by lines.
+placed="--modes func --top $out/placed_top.v --tile $out/placed_tile.v"
+estimate="--top-spef slow=$out/placed_top.spef --top-spef fast=$out/placed_top.spef"
+estimate+=" --tile-spef slow=$out/placed_tile.spef --tile-spef fast=$out/placed_tile.spef"
+parasitics="--estimated $estimate"
+per_corner="--top-spef slow=$out/placed_top_slow.spef --top-spef fast=$out/placed_top_fast.spef"
+per_corner+=" --tile-spef slow=$out/placed_tile_slow.spef --tile-spef fast=$out/placed_tile_fast.spef"
+estimated_tile="--estimated --tile-spef slow=$out/placed_tile.spef --tile-spef fast=$out/placed_tile.spef"
 failed=0
 while IFS='|' read -r name expected arguments says; do
   name=${name// /}
@@ -127,6 +148,7 @@ while IFS='|' read -r name expected arguments says; do
   says=$(echo "$says" | sed 's/^ *//; s/ *$//')
   echo "== $name"
   log="$out/$name.log"
+  rm -rf "$out/$name"
   # shellcheck disable=SC2086
   python3 scripts/flat_timing/flat_timing.py --threads 1 --out "$out/$name" $arguments > "$log" 2>&1
   status=$?
@@ -150,11 +172,61 @@ late_register | 1 | --no-parasitics --top $top --tile $out/late_register.v | tar
 no_capture   | 2 | --no-parasitics --top $out/no_capture.v --tile $tile   | no rx0_capture clock pins
 missing      | 2 | --no-parasitics --top $out/missing.v --tile $tile      | missing file
 slow_only    | 2 | --no-parasitics --corners slow --top $top --tile $tile  | not measured without a func session
-placed       | 1 | --modes func --top $out/placed_top.v --tile $out/placed_tile.v $parasitics | unannotated drivers 0 loaded 0 partial
-placed_cut   | 2 | --modes func --top $out/placed_top.v --tile $out/placed_tile.v --top-spef $out/placed_top_cut.spef --tile-spef $out/placed_tile.spef | drivers with loads lack parasitics
-placed_diode | 1 | --modes func --top $out/placed_top.v --tile $out/placed_tile.v --top-spef $out/placed_top_diode.spef --tile-spef $out/placed_tile.spef | top antenna diodes 1 in the SPEF 1 added
-placed_stray | 2 | --modes func --top $out/placed_top.v --tile $out/placed_tile.v --top-spef $out/placed_top_stray.spef --tile-spef $out/placed_tile.spef | instance ANTENNA_9:A not found
+placed       | 1 | $placed $parasitics | unannotated drivers 0 loaded 0 partial
+placed_corners | 1 | $placed $per_corner | tile parasitics fast $PWD/$out/placed_tile_fast.spef
+placed_cut   | 2 | $placed $estimated_tile --top-spef slow=$out/placed_top_cut.spef --top-spef fast=$out/placed_top_cut.spef | drivers with loads lack parasitics
+placed_diode | 1 | $placed $estimated_tile --top-spef slow=$out/placed_top_diode.spef --top-spef fast=$out/placed_top_diode.spef | top antenna diodes 1 in the SPEF 1 added
+placed_stray | 2 | $placed $estimated_tile --top-spef slow=$out/placed_top_stray.spef --top-spef fast=$out/placed_top_stray.spef | instance ANTENNA_9:A not found
+one_spef     | 2 | $placed $estimate | given for both corners
+bare_spef    | 2 | $placed --top-spef $out/placed_top.spef --tile-spef $out/placed_tile.spef | names no corner
+no_fast_spef | 2 | $placed --top-spef slow=$out/placed_top_slow.spef --tile-spef slow=$out/placed_tile_slow.spef --tile-spef fast=$out/placed_tile_fast.spef | no top SPEF for the fast corner
+missing_fast_spef | 2 | $placed --top-spef slow=$out/placed_top_slow.spef --top-spef fast=$out/placed_top_missing.spef --tile-spef slow=$out/placed_tile_slow.spef --tile-spef fast=$out/placed_tile_fast.spef | missing file $PWD/$out/placed_top_missing.spef
 EOF
+
+# Each session of the per-corner run reads its own corner's files of both
+# levels, and their capacitance moves the tile insertion away from the
+# estimate's, up at slow and down at fast
+echo "== placed_corners sessions"
+python3 - "$out" <<'CHECK' || failed=1
+import json, os, sys
+sys.path.insert(0, "scripts/flat_timing")
+import flat_timing
+out = sys.argv[1]
+estimate = {row["corner"]: row for row in json.load(open(f"{out}/placed/summary.json"))["sessions"]}
+summary = json.load(open(f"{out}/placed_corners/summary.json"))
+problems = []
+for row in summary["sessions"]:
+    corner = row["corner"]
+    other = "fast" if corner == "slow" else "slow"
+    log = open(f"{out}/placed_corners/func_{corner}.log").read()
+    for level in ("top", "tile"):
+        wanted = os.path.abspath(f"{out}/placed_{level}_{corner}.spef")
+        if summary["spef"][level][corner] != wanted:
+            problems.append(f"{level} {corner} summary names {summary['spef'][level][corner]}")
+        if f"flat_timing: {level} parasitics {corner} {wanted}\n" not in log:
+            problems.append(f"func_{corner}.log does not read {wanted}")
+        if f"placed_{level}_{other}.spef" in log:
+            problems.append(f"func_{corner}.log names the {other} {level} file")
+    if (row["tile_max"] > estimate[corner]["tile_max"]) != (corner == "slow"):
+        problems.append(f"tile insertion at {corner} {row['tile_max']:.3f} against the estimate's "
+                        f"{estimate[corner]['tile_max']:.3f}")
+    print(f"{corner}: top {summary['spef']['top'][corner]}, tile {summary['spef']['tile'][corner]}, "
+          f"tile insertion {row['tile_max']:.3f} ns against {estimate[corner]['tile_max']:.3f} estimated")
+
+# A log that names the other corner's file is refused
+spefs = {level: {corner: os.path.abspath(f"{out}/placed_{level}_{corner}.spef") for corner in ("slow", "fast")}
+         for level in ("top", "tile")}
+swapped = f"{out}/placed_corners/func_slow_swapped.log"
+with open(swapped, "w") as handle:
+    handle.write(open(f"{out}/placed_corners/func_slow.log").read().replace("_slow.spef", "_fast.spef"))
+try:
+    flat_timing.parse_session(swapped, "annotated", "func", "slow", spefs)
+    problems.append(f"{swapped} was accepted")
+except flat_timing.CheckError as error:
+    print(f"swapped log refused: {error}")
+if problems:
+    sys.exit("flat_timing selftest: placed_corners " + "; ".join(problems))
+CHECK
 
 # A run without sta on the path must fail as well
 echo "== no_tool"
