@@ -22,7 +22,7 @@ help:
 	@echo "early        signoff --early at both levels on the placed databases"
 	@echo "xcheck       four-state reset check of the chip RTL"
 	@echo "long-runs    testbench runs too long for CI (k saturation)"
-	@echo "targets      specification targets outside signoff, on the final databases"
+	@echo "targets      specification targets outside signoff, on the final databases and sign-off parasitics"
 	@echo "ci           the continuous integration checks"
 	@echo "signoff      both levels to GDS, the signoff command and the own checks"
 	@echo "handoff      GDS, netlists, parasitics, SDC and abstracts for the package team"
@@ -159,9 +159,11 @@ endef
 #   the RTL's reset check and long run beside the tile flow,
 #   the tile's scan flush beside its views and the chip flow,
 #   the tile's sign-off beside the chip flow,
-#   the chip's targets and scan flush beside its sign-off.
+#   the chip's scan flush beside its sign-off.
 # The chip's sign-off waits for the tile's, whose run its levels check
-# reads, so no two sign-off runs of a whole level overlap. Every step runs
+# reads, so no two sign-off runs of a whole level overlap. The chip's
+# targets follow its sign-off, because flat timing reads the parasitics
+# that both sign-off runs write for each corner. Every step runs
 # after a failure, the figures go to runs/signoff.csv, and the target fails
 # if any step did. Time and memory go to build/signoff/time.txt.
 signoff:
@@ -180,14 +182,14 @@ signoff-steps:
 	    > $(BUILD)/signoff/fce_tile.log 2>&1 & tile_signoff=$$!; \
 	$(STEP_MAKE) top-final || failed=1; \
 	$(call side-step,$$tile_signoff,$(BUILD)/signoff/fce_tile.log) \
-	( side=0; \
-	  taskset -c $(SIGNOFF_CHECK_CPUS) $(STEP_MAKE) targets || side=1; \
-	  taskset -c $(SIGNOFF_CHECK_CPUS) $(STEP_MAKE) scan-flush-top || side=1; \
-	  exit $$side ) > $(BUILD)/signoff/top_checks.log 2>&1 & top_checks=$$!; \
+	taskset -c $(SIGNOFF_CHECK_CPUS) $(STEP_MAKE) scan-flush-top \
+	    > $(BUILD)/signoff/scan_flush_top.log 2>&1 & top_flush=$$!; \
 	$(SIGNOFF) run signoff/fce_top.toml --record --out $(BUILD)/signoff/fce_top || failed=1; \
+	taskset -c $(SIGNOFF_CHECK_CPUS) $(STEP_MAKE) targets > $(BUILD)/signoff/targets.log 2>&1 || failed=1; \
+	echo "== $(BUILD)/signoff/targets.log"; cat $(BUILD)/signoff/targets.log; \
 	$(call side-step,$$rtl,$(BUILD)/signoff/rtl.log) \
 	$(call side-step,$$tile_flush,$(BUILD)/signoff/scan_flush_tile.log) \
-	$(call side-step,$$top_checks,$(BUILD)/signoff/top_checks.log) \
+	$(call side-step,$$top_flush,$(BUILD)/signoff/scan_flush_top.log) \
 	exit $$failed
 
 clean:
