@@ -55,6 +55,7 @@ step top_function signoff_step build/ci/top_function.verdict \
   run signoff/fce_top.toml --only lock,design,bench,mutants,coverage -j "$jobs" --out build/ci/signoff_top_function
 step reset_xcheck scripts/xcheck/xcheck.sh --out build/ci/xcheck
 step slope_term_proof scripts/mutant_proof/slope_term.sh
+step flat_timing_selftest bash scripts/flat_timing/selftest.sh
 
 # ----------------------------------------------------------------------------
 # Tile flow through global placement

@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_CLOCK_REPORT)
+source $::env(TOP_COMMON_FLOW)/scaled_spef.tcl
 set stage $::env(TOP_STAGE)
 # The ECO stage reports its database, 5_route, under its own label.
 set label [expr {[info exists ::env(TOP_STAGE_LABEL)] ? $::env(TOP_STAGE_LABEL) : $stage}]
@@ -28,8 +29,8 @@ if {[string match {4*} $stage] || [string match 5_1* $stage]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$stage.spef
-  read_spef $::env(RESULTS_DIR)/$stage.spef
-  set parasitics extracted
+  read_scaled_spef $::env(RESULTS_DIR)/$stage.spef
+  set parasitics extracted_scaled
 }
 
 # -----------------------------------------------------------------------------

@@ -93,7 +93,8 @@ TOP_CTS_INPUTS = $(TOP_ROOT)/flow/top/backend.mk \
                  $(TOP_ROOT)/flow/top/clock_report.tcl \
                  $(TOP_ROOT)/flow/common/clock_moves.tcl \
                  $(TOP_ROOT)/flow/common/clock_split.tcl \
-                 $(TOP_ROOT)/flow/top/report_stage.tcl
+                 $(TOP_ROOT)/flow/top/report_stage.tcl \
+                 $(TOP_ROOT)/flow/common/scaled_spef.tcl
 
 TOP_GRT_INPUTS = $(TOP_ROOT)/flow/top/pre_global_route.tcl \
                  $(TOP_ROOT)/flow/top/top.mk
