@@ -1284,6 +1284,75 @@ def clip_resets(case, place, clip_every, calm_again, aim, go):
         receive_step(bits, first_after)
 
 
+# -----------------------------------------------------------------------------
+# Extra bench: lane changes in a running stream
+# -----------------------------------------------------------------------------
+
+# The 32nd rise of each CTRL write follows the last beat of a word on the
+# given lane by this time. The writes to lane 1 alone act after the tick of
+# lane 0's word and before lane 1's next word, whose tick would follow
+# within 17 core cycles. The write back to both lanes acts after lane 1's
+# tick. The write back to lane 0 alone must act after lane 0's word of the
+# sample that lane 1 has just ticked, or that sample would be handed over
+# twice, and before the model takes lane 1's next word as ticked. In
+# simulation it acts 35 ns after its rise and lane 0's word arrives 38 ns
+# after its last beat, which leaves 17 ns on the first side and 5 ns on the
+# second.
+SWITCHES = ((0x2, 0, 60.0), (0x1, 1, 98.0), (0x2, 0, 60.0), (0x3, 1, 60.0))
+SWITCH_ROUNDS = 24
+SWITCH_STATUS = SLIP0 | SLIP1 | OVERRUN | TX_EMPTY | TX_FULL
+
+
+def aim_write(case, lane, offset_ns):
+    """Waits so that the 32nd rise of the next write follows the last beat
+    of a word on the lane by offset_ns."""
+    last_rise, _ = case.transfer_end(32)
+    case.align(lane, (offset_ns - last_rise - case.lane_period[lane] / 2.0) % SLOT_NS)
+
+
+def rx_switch(release="1.1"):
+    """Lane 1 leads lane 0 by 80 ns at the pins while CTRL moves the stream
+    from both lanes to lane 1 alone and from lane 0 alone to lane 1 alone,
+    and back. Every sample ticks once, so every slot must leave once and in
+    order, with no STATUS bit set."""
+    case = Case("rx_switch", seed=1414, watchdog_us=2000, release=release)
+
+    # Both lanes share one period, so that their skew stays as set
+    for lane in range(2):
+        set_period(case, lane, period=33.333)
+    begin(case)
+
+    # Lane 0 runs at a 40 ns period for exactly 24 of its edges, which puts
+    # it 80 ns behind lane 1 before any word is sent
+    case.align(0, 1.0)
+    set_period(case, 0, period=40.0)
+    case.wait_ns(480.0)
+    set_period(case, 0, period=33.333)
+
+    # Tile 0 is busy in both lanes, the others hold their marker at W + 8
+    case.load(0, 1, random_taps(case, 26, parity=0, gain=1500)
+              + random_taps(case, 26, parity=1, gain=1500))
+    for tile in (1, 2, 3):
+        case.load(tile, 1, random_taps(case, 8 - 2 * (tile - 1), gain=3000))
+    case.arm(0x0001)
+    start_stream(case)
+    wait_slots(case, 10)
+    case.read(REG_PAGE, 0x0001)
+
+    # Slots that lane 1 alone delivered are timed by the bench from its last
+    # beat, 80 ns ahead of lane 0's, so words are placed by their data
+    case.op(OP_MATCH, MATCH_SEARCH, 0)
+    for number in range(SWITCH_ROUNDS):
+        for enables, lane, offset_ns in SWITCHES:
+            aim_write(case, lane, offset_ns)
+            case.write(REG_CTRL, enables, strict=False)
+            wait_slots(case, 4)
+        case.read(REG_STATUS, 0x0000, SWITCH_STATUS)
+        case.read(REG_INDEX)
+    finish(case)
+    return case
+
+
 RUNS = [workload, review, spi, lanes, resets_soft, resets_pin, pages, events, pause_lag, pause_lead,
         test_mode, test_mode_rx]
 
@@ -1300,10 +1369,14 @@ def runs(release):
     return [run for run in RUNS + added if run not in dropped]
 
 
+# Runs of the extra bench in the sign-off configuration, beyond the twelve
+EXTRA = {"1.0": [], "1.1": [rx_switch]}
+
+
 def generate(release, directory):
     os.makedirs(directory, exist_ok=True)
     cases = []
-    for run in runs(release):
+    for run in runs(release) + EXTRA[release]:
         case = run(release)
         case.write_files(directory, GENERATOR)
         cases.append(case)

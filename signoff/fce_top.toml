@@ -207,3 +207,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's four chains are stitched after global placement and joined to the tiles' chains at their ports"
+
+# ----------------------------------------------------------------------------
+# Extra bench
+# ----------------------------------------------------------------------------
+
+# The bench of design.json holds the twelve runs allowed, so the run of lane
+# changes in a running stream stands here
+[[extra_bench]]
+top       = "fce_tb"
+files     = ["tb/fce_tb.sv"]
+plusargs  = ["+test=rx_switch +seed=14"]
+timescale = "1ns/1ps"
