@@ -708,8 +708,10 @@ def events(release="1.0"):
         case.wait_slot(here + hold + 6)
     case.read(REG_STATUS, 0x0000, 0x0003 | OVERRUN | TX_FULL)
 
-    # a burst at 50 MHz overruns tile 0; its offset 0 taps feed every link,
-    # so a word for a dropped index would match no slot
+    # a burst at 50 MHz brings words 17 core cycles apart. Ticks stay 27
+    # cycles apart, so both lanes slip and no tile overruns. The offset 0
+    # taps feed every link, so a word of a wrong sample would match no slot.
+    # The model ticks every slot of the burst, so INDEX is not read after it.
     here = case.slot_at(case.time)
     case.op(OP_MATCH, MATCH_SEARCH, 0)
     case.loosen(here, here + 260, care=True)
@@ -719,14 +721,10 @@ def events(release="1.0"):
     set_period(case, 0, ppm=0.0)
     set_period(case, 1, ppm=0.0)
     case.wait_ns(2000.0)
-    case.event(OVERRUN)
-    case.chip.tiles[0].overrun = 1
-    case.read(REG_STATUS, OVERRUN, OVERRUN)
-    case.read(REG_TILE, 0x0003, 0x0003)
-    case.read(REG_TILE + 4, 0x0002, 0x0003)
-    case.write(REG_MONITOR, 1)
+    case.event(SLIP0 | SLIP1 | TX_EMPTY)
+    case.read(REG_STATUS, SLIP0 | SLIP1 | TX_EMPTY, SLIP0 | SLIP1 | OVERRUN | TX_EMPTY)
     case.read(REG_TILE, 0x0002, 0x0003)
-    case.read(REG_STATUS, OVERRUN, OVERRUN)
+    case.read(REG_TILE + 4, 0x0002, 0x0003)
 
     # tx_ref held for 3 us fills the transmit FIFO; the stream that resumes
     # is no restart

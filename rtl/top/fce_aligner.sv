@@ -23,6 +23,10 @@ module fce_aligner (
   // Pairing window, in cycles between the two lanes' first words
   localparam logic [3:0] PAIR_WINDOW = 4'd14;
 
+  // The combiner sees the partials of busy and idle tiles together for
+  // T - 18 - d cycles after ticks T apart, so ticks keep at least 27 apart.
+  localparam logic [4:0] TICK_SPACING = 5'd27;
+
   // --------------------------------------------------------------------------
   // Pairing control
   // --------------------------------------------------------------------------
@@ -40,6 +44,7 @@ module fce_aligner (
   logic [1:0]      overflow;
   logic            restart;
   logic            pair_found;
+  logic [4:0]      since_tick;
   logic            tick;
 
   assign arrive = word_valid & rx_enable;
@@ -61,7 +66,10 @@ module fce_aligner (
     endcase
   end
 
-  assign tick = ~searching & (rx_enable != 2'b00)
+  // A due tick waits in the lane FIFOs until the spacing allows it. A lane
+  // change restarts pairing with the other lane's next word, which can come
+  // 11 cycles after the last tick.
+  assign tick = ~searching & (rx_enable != 2'b00) & (since_tick == TICK_SPACING)
               & (~rx_enable[0] | filled[0])
               & (~rx_enable[1] | filled[1]);
 
@@ -122,6 +130,17 @@ module fce_aligner (
   end
 
   assign slip = overflow;
+
+  // Cycles since the last tick, kept through restarts
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      since_tick <= TICK_SPACING;
+    end else if (tick & ~restart) begin
+      since_tick <= 5'd1;
+    end else if (since_tick != TICK_SPACING) begin
+      since_tick <= since_tick + 5'd1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Lane FIFOs
