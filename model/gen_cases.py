@@ -1284,6 +1284,46 @@ def clip_resets(case, place, clip_every, calm_again, aim, go):
         receive_step(bits, first_after)
 
 
+def core_reset_tx(release="1.1"):
+    case = Case("core_reset_tx", seed=1515, watchdog_us=1100, release=release)
+    begin(case, skew_ns=25.0)
+    pages = [[Tap(0, tile, UNITY // 2, 0), Tap(1, (tile + 1) % 4, 0, UNITY // 4)]
+             for tile in range(4)]
+
+    def load_pages():
+        for tile in range(4):
+            case.load(tile, 1, pages[tile])
+        case.arm(0x0001)
+
+    load_pages()
+    start_stream(case)
+    wait_slots(case, 12)
+
+    # RESET.CORE at four places in a transmit word of a running stream. The
+    # pins must be low while the tx domain is held, so the word in flight is
+    # cut, and the stream that the reset stops must not set TX_EMPTY. Words
+    # after the restart come from the same pages loaded again.
+    for step in (2, 9, 16, 23):
+        case.write(REG_STATUS, 0xFF)
+        case.read(REG_STATUS, 0x0000, TX_EMPTY | TX_FULL)
+        case.align_tx(step * CORE_NS)
+        case.op(OP_CENTER, 0)
+        reset_slot = core_reset(case, 1)
+        case.op(OP_TX_LOW, 130000, 90000)
+        pause(case, reset_slot + 1, case.slots - 8)
+        case.wait_slot(reset_slot + 12)
+        case.op(OP_CENTER, 1)
+        case.read(REG_STATUS, 0x0000, TX_EMPTY | TX_FULL)
+        case.read(REG_INDEX, 0xFFFF)
+        load_pages()
+        resume = case.slot_at(case.time) + 3
+        case.stream(resume, case.slots - 8)
+        case.wait_slot(resume + 30)
+        case.read(REG_STATUS, 0x0000, TX_EMPTY | TX_FULL)
+    finish(case)
+    return case
+
+
 RUNS = [workload, review, spi, lanes, resets_soft, resets_pin, pages, events, pause_lag, pause_lead,
         test_mode, test_mode_rx]
 
@@ -1293,6 +1333,10 @@ ADDED = {"1.0": [], "1.1": [pause_both, clip]}
 DROPPED = {"1.0": [], "1.1": [pause_lag, pause_lead]}
 
 
+# Runs of extra benches in the sign-off configuration, beside the twelve
+EXTRA = [core_reset_tx]
+
+
 def runs(release):
     numbers = RELEASES[:RELEASES.index(release) + 1]
     added = [run for number in numbers for run in ADDED[number]]
@@ -1300,10 +1344,10 @@ def runs(release):
     return [run for run in RUNS + added if run not in dropped]
 
 
-def generate(release, directory):
+def generate(release, directory, extra=False):
     os.makedirs(directory, exist_ok=True)
     cases = []
-    for run in runs(release):
+    for run in runs(release) + (EXTRA if extra else []):
         case = run(release)
         case.write_files(directory, GENERATOR)
         cases.append(case)
@@ -1315,7 +1359,7 @@ def main():
     parser.add_argument("--release", choices=RELEASES, default="1.1")
     parser.add_argument("--out", default=CASES, help="case folder (default tests/cases)")
     arguments = parser.parse_args()
-    for case in generate(arguments.release, arguments.out):
+    for case in generate(arguments.release, arguments.out, extra=True):
         print(f"{case.name}: {len(case.ops)} operations, {case.time / 1000.0:.0f} us, "
               f"last slot {case.last_slot}")
 

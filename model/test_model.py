@@ -228,12 +228,13 @@ def check_case_clip_timing():
 # -----------------------------------------------------------------------------
 
 def check_committed_cases():
-    """The generator writes the committed cases of the bench byte for byte."""
+    """The generator writes the committed cases of the bench and of the extra
+    benches byte for byte."""
     with tempfile.TemporaryDirectory() as folder:
-        names = [case.name for case in gen_cases.generate("1.1", folder)]
+        names = [case.name for case in gen_cases.generate("1.1", folder, extra=True)]
         files = [f"{name}.{kind}.hex" for name in names for kind in ("prog", "stim", "exp")]
         _, differ, missing = filecmp.cmpfiles(folder, COMMITTED, files, shallow=False)
-    assert len(names) == 12 and not differ and not missing, (differ, missing)
+    assert len(names) == 12 + len(gen_cases.EXTRA) and not differ and not missing, (differ, missing)
 
 
 CHECKS = [check_unity_pass_through, check_saturation_corners, check_accumulator_wrap,

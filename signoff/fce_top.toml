@@ -146,11 +146,16 @@ from   = ["rst_n"]
 to     = ["u_spi.*", "spi_miso*"]
 reason = "spi_sclk is idle whenever rst_n is released, since no SPI transfer may run across a chip reset, so the release meets no clock edge"
 
+# Only the clear pins of the reset synchronizers are covered. What a request
+# reaches beyond them is a reset-domain crossing, which this check does not
+# judge. There every register of another clock is cleared by the same request
+# or is read under a mask taken from the request flop, and the bench tests it.
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "u_*.*soft*active*"]
-reason = "the pad reset and the soft reset requests assert asynchronously and are released through the reset synchronizer of each domain; synthesis merges the lanes' soft reset registers into u_reset.soft_active, hence the pattern"
+to     = ["u_reset.u_*_reset_sync.first_stage", "u_reset.u_*_reset_sync.second_stage"]
+reason = "the pad reset and the soft reset requests reach only the clear pins of the reset synchronizers, which assert each domain's reset at once and release it two clock cycles after the request ends; synthesis merges the lanes' soft reset registers into u_reset.soft_active, hence the pattern"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -207,3 +212,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's four chains are stitched after global placement and joined to the tiles' chains at their ports"
+
+# ----------------------------------------------------------------------------
+# Extra bench runs
+# ----------------------------------------------------------------------------
+
+# The design's bench holds its limit of twelve runs
+[[extra_bench]]
+top       = "fce_tb"
+files     = ["tb/fce_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=core_reset_tx +seed=15"]
