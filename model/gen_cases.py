@@ -1300,19 +1300,16 @@ def core_reset_tx(release="1.1"):
     wait_slots(case, 12)
 
     # RESET.CORE at four places in a transmit word of a running stream. The
-    # pins must be low while the tx domain is held, so the word in flight is
-    # cut, and the stream that the reset stops must not set TX_EMPTY. Words
-    # after the restart come from the same pages loaded again.
+    # centre check stays on, so the word in flight must finish and the lanes
+    # keep their clock, and the stream that the reset stops must not set
+    # TX_EMPTY. Words after the restart come from the same pages loaded again.
     for step in (2, 9, 16, 23):
         case.write(REG_STATUS, 0xFF)
         case.read(REG_STATUS, 0x0000, TX_EMPTY | TX_FULL)
         case.align_tx(step * CORE_NS)
-        case.op(OP_CENTER, 0)
         reset_slot = core_reset(case, 1)
-        case.op(OP_TX_LOW, 130000, 90000)
         pause(case, reset_slot + 1, case.slots - 8)
         case.wait_slot(reset_slot + 12)
-        case.op(OP_CENTER, 1)
         case.read(REG_STATUS, 0x0000, TX_EMPTY | TX_FULL)
         case.read(REG_INDEX, 0xFFFF)
         load_pages()

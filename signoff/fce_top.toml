@@ -164,6 +164,11 @@ reason = "one-bit toggles of the receive word, transmit underrun and SPI request
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_reset.flush_request", "u_reset.u_flush_sync.async_in", "u_reset.u_flush_seen_sync.async_in"]
+reason = "one-bit level handshake of the core reset's FIFO flush: the request is held until the tx_ref side's flush is seen back on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_tx_fifo.read_gray", "u_tx_fifo.read_binary[3]", "u_tx_fifo.u_write_gray_sync.async_in"]
 reason = "Gray-coded pointers of the transmit FIFO, whose top bit equals the binary count's"
 

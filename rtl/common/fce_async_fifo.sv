@@ -17,6 +17,7 @@ module fce_async_fifo #(
   input  logic                  read_clk,
   input  logic                  read_rst_n,
   input  logic                  read,
+  input  logic                  read_flush,
   output logic [WIDTH-1:0]      read_data,
   output logic [ADDR_WIDTH:0]   read_level
 );
@@ -122,8 +123,10 @@ module fce_async_fifo #(
     end
   end
 
-  assign read_level       = write_binary_synced - read_binary;
-  assign read_binary_next = read_binary + (ADDR_WIDTH + 1)'(read & (read_level != '0));
+  // A flush moves the read pointer onto the write pointer and reads as empty
+  assign read_level       = read_flush ? '0 : write_binary_synced - read_binary;
+  assign read_binary_next = read_flush ? write_binary_synced
+                          : read_binary + (ADDR_WIDTH + 1)'(read & (read_level != '0));
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin

@@ -22,6 +22,7 @@ module fce_reset_ctrl (
   output logic       tx_rst_n,
   output logic       fifo_write_rst_n,
   output logic       fifo_read_rst_n,
+  output logic       tx_flush,
   output logic       spi_rst_n
 );
 
@@ -47,7 +48,6 @@ module fce_reset_ctrl (
 
   logic [3:0][4:0] soft_count;
   logic [3:0]      soft_active_next;
-  logic            fifo_soft_active;
 
   // A write to a domain already in soft reset is ignored, so every pulse
   // lasts exactly 32 cycles from the write that started it.
@@ -65,15 +65,38 @@ module fce_reset_ctrl (
     end
   end
 
-  // Both transmit FIFO sides share one request flop, so that a core or a
-  // transmit soft reset always clears both pointers together.
+  // --------------------------------------------------------------------------
+  // Transmit FIFO flush on a core reset
+  // --------------------------------------------------------------------------
+
+  // RESET.CORE must not clear the FIFO's read side asynchronously under the
+  // running transmit sequencer. It empties the FIFO through the read side in
+  // step with tx_ref instead, and holds the request until the read side has
+  // seen it, so a stopped tx_ref still gets its flush when it runs again.
+  logic flush_request;
+  logic flush_seen;
+
   always_ff @(posedge core_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      fifo_soft_active <= 1'b0;
+      flush_request <= 1'b0;
     end else begin
-      fifo_soft_active <= soft_active_next[CORE] | soft_active_next[TX];
+      flush_request <= (soft_active_next[CORE] & ~test_mode) | (flush_request & ~flush_seen);
     end
   end
+
+  fce_sync u_flush_sync (
+    .clk      (tx_ref),
+    .rst_n    (fifo_read_rst_n),
+    .async_in (flush_request),
+    .sync_out (tx_flush)
+  );
+
+  fce_sync u_flush_seen_sync (
+    .clk      (core_clk),
+    .rst_n    (reg_rst_n),
+    .async_in (tx_flush),
+    .sync_out (flush_seen)
+  );
 
   // --------------------------------------------------------------------------
   // Domain reset requests
@@ -85,13 +108,11 @@ module fce_reset_ctrl (
   logic rx0_request_n;
   logic rx1_request_n;
   logic tx_request_n;
-  logic fifo_request_n;
 
   assign core_request_n = rst_n & (test_mode | ~soft_active[CORE]);
   assign rx0_request_n  = rst_n & (test_mode | ~soft_active[RX0]);
   assign rx1_request_n  = rst_n & (test_mode | ~soft_active[RX1]);
   assign tx_request_n   = rst_n & (test_mode | ~soft_active[TX]);
-  assign fifo_request_n = rst_n & (test_mode | ~fifo_soft_active);
 
   // --------------------------------------------------------------------------
   // Domain reset synchronizers
@@ -125,16 +146,18 @@ module fce_reset_ctrl (
     .rst_n     (tx_rst_n)
   );
 
+  // Both FIFO sides take the tx request, so that a transmit soft reset
+  // clears both pointers together with the sequencer that reads them.
   fce_reset_sync u_fifo_write_reset_sync (
     .clk       (core_clk),
-    .request_n (fifo_request_n),
+    .request_n (tx_request_n),
     .test_mode (test_mode),
     .rst_n     (fifo_write_rst_n)
   );
 
   fce_reset_sync u_fifo_read_reset_sync (
     .clk       (tx_ref),
-    .request_n (fifo_request_n),
+    .request_n (tx_request_n),
     .test_mode (test_mode),
     .rst_n     (fifo_read_rst_n)
   );

@@ -242,6 +242,7 @@ module fce_top (
   logic       tx_rst_n;
   logic       fifo_write_rst_n;
   logic       fifo_read_rst_n;
+  logic       tx_flush;
   logic       spi_rst_n;
 
   fce_reset_ctrl u_reset (
@@ -261,6 +262,7 @@ module fce_top (
     .tx_rst_n         (tx_rst_n),
     .fifo_write_rst_n (fifo_write_rst_n),
     .fifo_read_rst_n  (fifo_read_rst_n),
+    .tx_flush         (tx_flush),
     .spi_rst_n        (spi_rst_n)
   );
 
@@ -615,6 +617,7 @@ module fce_top (
     .read_clk      (tx_ref_core),
     .read_rst_n    (fifo_read_rst_n),
     .read          (fifo_read),
+    .read_flush    (tx_flush),
     .read_data     (fifo_data),
     .read_level    (fifo_level)
   );
@@ -622,6 +625,7 @@ module fce_top (
   fce_tx u_tx (
     .tx_ref            (tx_ref_core),
     .tx_rst_n          (tx_rst_n),
+    .flush             (tx_flush),
     .fifo_level        (fifo_level),
     .fifo_data         (fifo_data),
     .fifo_read         (fifo_read),

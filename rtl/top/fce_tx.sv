@@ -5,6 +5,7 @@
 module fce_tx (
   input  logic        tx_ref,
   input  logic        tx_rst_n,
+  input  logic        flush,
 
   input  logic [3:0]  fifo_level,
   input  logic [95:0] fifo_data,
@@ -89,8 +90,9 @@ module fce_tx (
   assign fifo_read = send;
 
   // Only a drain that runs dry raises TX_EMPTY. Idle words sent while the
-  // FIFO fills after a reset or an underrun do not raise it again.
-  assign underrun  = word_end & draining & (fifo_level == 4'd0);
+  // FIFO fills after a reset or an underrun do not raise it again. A flush
+  // stops the drain without raising it, and the word in flight finishes.
+  assign underrun  = word_end & draining & (fifo_level == 4'd0) & ~flush;
 
   always_ff @(posedge tx_ref or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
@@ -109,7 +111,7 @@ module fce_tx (
 
       if (send) begin
         draining <= 1'b1;
-      end else if (underrun) begin
+      end else if (underrun | flush) begin
         draining <= 1'b0;
       end
 
