@@ -1351,6 +1351,43 @@ def rx_switch(release="1.1"):
     return case
 
 
+def core_reset_tx(release="1.1"):
+    case = Case("core_reset_tx", seed=1515, watchdog_us=1100, release=release)
+    begin(case, skew_ns=25.0)
+    pages = [[Tap(0, tile, UNITY // 2, 0), Tap(1, (tile + 1) % 4, 0, UNITY // 4)]
+             for tile in range(4)]
+
+    def load_pages():
+        for tile in range(4):
+            case.load(tile, 1, pages[tile])
+        case.arm(0x0001)
+
+    load_pages()
+    start_stream(case)
+    wait_slots(case, 12)
+
+    # RESET.CORE at four places in a transmit word of a running stream. The
+    # centre check stays on, so the word in flight must finish and the lanes
+    # keep their clock, and the stream that the reset stops must not set
+    # TX_EMPTY. Words after the restart come from the same pages loaded again.
+    for step in (2, 9, 16, 23):
+        case.write(REG_STATUS, 0xFF)
+        case.read(REG_STATUS, 0x0000, TX_EMPTY | TX_FULL)
+        case.align_tx(step * CORE_NS)
+        reset_slot = core_reset(case, 1)
+        pause(case, reset_slot + 1, case.slots - 8)
+        case.wait_slot(reset_slot + 12)
+        case.read(REG_STATUS, 0x0000, TX_EMPTY | TX_FULL)
+        case.read(REG_INDEX, 0xFFFF)
+        load_pages()
+        resume = case.slot_at(case.time) + 3
+        case.stream(resume, case.slots - 8)
+        case.wait_slot(resume + 30)
+        case.read(REG_STATUS, 0x0000, TX_EMPTY | TX_FULL)
+    finish(case)
+    return case
+
+
 RUNS = [workload, review, spi, lanes, resets_soft, resets_pin, pages, events, pause_lag, pause_lead,
         test_mode, test_mode_rx]
 
@@ -1368,7 +1405,7 @@ def runs(release):
 
 
 # Runs of the extra bench in the sign-off configuration, beyond the twelve
-EXTRA = {"1.0": [], "1.1": [rx_switch]}
+EXTRA = {"1.0": [], "1.1": [rx_switch, core_reset_tx]}
 
 
 def generate(release, directory):

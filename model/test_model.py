@@ -234,7 +234,7 @@ def check_committed_cases():
         names = [case.name for case in gen_cases.generate("1.1", folder)]
         files = [f"{name}.{kind}.hex" for name in names for kind in ("prog", "stim", "exp")]
         _, differ, missing = filecmp.cmpfiles(folder, COMMITTED, files, shallow=False)
-    assert len(names) == 13 and not differ and not missing, (differ, missing)
+    assert len(names) == 12 + len(gen_cases.EXTRA["1.1"]) and not differ and not missing, (differ, missing)
 
 
 CHECKS = [check_unity_pass_through, check_saturation_corners, check_accumulator_wrap,

@@ -146,16 +146,26 @@ from   = ["rst_n"]
 to     = ["u_spi.*", "spi_miso*"]
 reason = "spi_sclk is idle whenever rst_n is released, since no SPI transfer may run across a chip reset, so the release meets no clock edge"
 
+# Only the clear pins of the reset synchronizers are covered. What a request
+# reaches beyond them is a reset-domain crossing, which this check does not
+# judge. There every register of another clock is cleared by the same request
+# or is read under a mask taken from the request flop, and the bench tests it.
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n", "u_*.*soft*active*"]
-reason = "the pad reset and the soft reset requests assert asynchronously and are released through the reset synchronizer of each domain; synthesis merges the lanes' soft reset registers into u_reset.soft_active, hence the pattern"
+to     = ["u_reset.u_*_reset_sync.first_stage", "u_reset.u_*_reset_sync.second_stage"]
+reason = "the pad reset and the soft reset requests reach only the clear pins of the reset synchronizers, which assert each domain's reset at once and release it two clock cycles after the request ends; synthesis merges the lanes' soft reset registers into u_reset.soft_active, hence the pattern"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_rx*.u_toggle_sync.async_in", "u_tx.empty_toggle", "u_spi.request_toggle", "u_spi.acknowledge_toggle"]
 reason = "one-bit toggles of the receive word, transmit underrun and SPI request and acknowledge handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset.flush_request", "u_reset.u_flush_sync.async_in", "u_reset.u_flush_seen_sync.async_in"]
+reason = "one-bit level handshake of the core reset's FIFO flush: the request is held until the tx_ref side's flush is seen back on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -212,10 +222,10 @@ reason = "the top's four chains are stitched after global placement and joined t
 # Extra bench
 # ----------------------------------------------------------------------------
 
-# The bench of design.json holds the twelve runs allowed, so the run of lane
-# changes in a running stream stands here
+# The bench of design.json holds the twelve runs allowed, so the runs of lane
+# changes and of a core reset in a running stream stand here
 [[extra_bench]]
 top       = "fce_tb"
 files     = ["tb/fce_tb.sv"]
-plusargs  = ["+test=rx_switch +seed=14"]
+plusargs  = ["+test=rx_switch +seed=14", "+test=core_reset_tx +seed=15"]
 timescale = "1ns/1ps"
