@@ -180,9 +180,10 @@ no word at a word boundary sets TX_EMPTY, sends frame and data low for that
 word, and starts again when the FIFO next holds four words. A word that finds
 the FIFO full is dropped and sets TX_FULL. TX_EMPTY is set only when a
 running stream finds the FIFO empty, never during the first fill after a
-reset. While the tx domain is in reset, txN_clk, txN_frame and txN_data are
-low. After a core or tx reset, combiner words are discarded without TX_FULL
-until both sides of the FIFO have left reset. A clipped sample among them
+reset nor when a reset stops the stream. While the tx domain is in reset, txN_clk, txN_frame and txN_data are
+low. After a tx reset, combiner words are discarded without TX_FULL until
+both sides of the FIFO have left reset, and after a core reset until the
+FIFO's flush ends (section 9.2). A clipped sample among them
 still sets its clip flag (section 7.4).
 
 6 Sample Alignment
@@ -207,7 +208,16 @@ While the lanes are paired, a lane holds at most one word between ticks. A
 word that arrives while its lane's FIFO already holds one therefore means that
 the other lane has missed a sample (a pause, a lost word or drift beyond the
 skew limit). It sets the lane's SLIP bit and restarts pairing, which empties
-both FIFOs. The word that shows the slip is discarded with the others. A pause of the leading lane shows the other way: a word that finds
+both FIFOs. The word that shows the slip is discarded with the others.
+
+Sample ticks are at least 27 core_clk cycles apart, and a tick that falls due
+earlier waits in the FIFOs. This holds after a change of CTRL.RX_EN, whose
+first tick can otherwise follow the last one by 11 cycles, so no index is lost
+and the tiles' partials of each index meet at the combiner. Every received
+word gets a tick up to one word in 27 core_clk cycles (5.185 MS/s, a receive
+clock of 31.1 MHz). A faster stream sets SLIPn whenever a word finds its FIFO
+still holding the previous one, and pairing restarts. The words lost there get
+no index, and every index still gives an output word. A pause of the leading lane shows the other way: a word that finds
 the other lane's word waiting for longer than 14 core_clk cycles also restarts
 pairing, and sets the SLIP bit of the lane that kept sending. Words of
 different samples are therefore never paired.
@@ -365,7 +375,9 @@ resource. A refused request changes nothing except its STATUS bit.
                                                   disturbed, and reads are never delayed
    Sample arrives while the tile is still busy    Held in a one-entry buffer. A sample that finds the
                                                   buffer full is dropped and sets OVERRUN, and no
-                                                  output word is sent for its index. A tile that
+                                                  output word is sent for its index. With ticks at
+                                                  least 27 cycles apart and at most 27 cycles a
+                                                  sample, this does not occur in the chip. A tile that
                                                   drops the target sample of an armed swap stays
                                                   armed and applies the swap when that index next
                                                   comes round, 65536 samples later. RESET.CORE
@@ -379,6 +391,7 @@ resource. A refused request changes nothing except its STATUS bit.
    reset ends                                     reset holds the combiner. After RESET.RXn or
                                                   RESET.TX it sets its flag (Release 1.1)
    Second word waiting in a receive FIFO          SLIPn set, both FIFOs emptied, pairing restarts
+   Tick due less than 27 cycles after the last    Held in the receive FIFOs until 27 cycles have passed
    Transmit FIFO full                             Newest word dropped, TX_FULL set
    Transmit FIFO empty at a word boundary         Idle word sent, TX_EMPTY set, restart at four words
    SPI transfer cut short by spi_cs_n             No effect
@@ -405,8 +418,8 @@ counter and shift register. Table 7 gives what each reset clears.
                    SPI port
    RESET.CORE      Sample aligner (both FIFOs, pairing, INDEX to 0xFFFF), all tiles (both pages
                    emptied, active page 0, swap disarmed, k and delay line history cleared,
-                   monitors cleared), combiner, both sides of the transmit FIFO, divider and
-                   serializers
+                   monitors cleared) and combiner. The transmit FIFO is flushed, and the word
+                   in flight finishes
    RESET.RX0/RX1   The lane's deserializer, and the pairing of both lanes restarts
    RESET.TX        Divider, serializers and both sides of the transmit FIFO
    ==============  ==============================================================================
@@ -423,9 +436,12 @@ two cycles of its own clock after its reset request ends. A receive or
 transmit domain whose clock is stopped stays in reset until the clock runs.
 No port accepts a transfer while the logic behind it is in reset. A word that
 a receive lane was assembling when its reset began is never delivered. A tx
-or core reset cuts the transmit word in flight: txN_clk, txN_frame and
-txN_data fall at once, so the receiver sees an incomplete word, which it must
-discard.
+reset cuts the transmit word in flight: txN_clk, txN_frame and txN_data fall
+at once, so the receiver sees an incomplete word, which it must discard. A
+core reset lets the word in flight finish and flushes the transmit FIFO at
+tx_ref edges, so the lanes send idle words from the next word boundary and
+start again at four words, without TX_EMPTY. With tx_ref stopped the flush
+waits until it runs.
 
 10 Tile Interface
 =================

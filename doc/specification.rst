@@ -186,7 +186,10 @@ The sample aligner gives the whole core one sample index. Each enabled lane
 feeds a two-word FIFO on core_clk. A sample tick takes one word from each
 enabled lane in the same cycle and hands the four channel samples and their
 index to the four tiles, which therefore run in step. A disabled lane supplies
-zeros.
+zeros. Ticks are at least 27 core cycles apart (section 10.5). A tick that
+falls due earlier, as when a change of CTRL.RX_EN restarts pairing on the
+other lane's next word 11 to 17 cycles after the last tick, waits in the lane
+FIFO, whose second slot keeps the lane's next word.
 
 Pairing restarts after a reset of either lane or of the core data path, after
 a slip, and after any change of CTRL.RX_EN. Until then both FIFOs are empty
@@ -228,8 +231,10 @@ the swap sample, because it lies at least two samples ahead.
 When all four partials are valid, carry one sample index, and that index has
 not been combined yet, the combiner sums them for each output, rounds,
 saturates and writes one entry of two 48-bit words, one for each transmit
-lane, into the transmit FIFO. An index that a tile never produces (after an
-overrun) is skipped.
+lane, into the transmit FIFO. With ticks at least 27 cycles apart the
+partials of one index stand together at all four tile edges for at least 8
+cycles, so every index is combined. An index that a tile never produces
+(after an overrun, which such ticks cannot cause) is skipped.
 
 The first stage adds the partials in pairs behind the long wires from the
 tile edges. Each pair sum is a carry select: the upper 13 bits are added for
@@ -260,10 +265,16 @@ stream lasts (section 10.6). A running stream that finds the FIFO empty at a
 word boundary sets TX_EMPTY and starts again at four entries. A word that
 finds the FIFO full is dropped and sets TX_FULL.
 
-A reset of the core data path or of the tx domain clears both pointers. Each
-side is released through its own synchronizer, and writes stay blocked until
-the write side has seen the read side leave reset. Draining therefore always
-starts from empty at half full, and the latency after any reset is the same.
+A reset of the tx domain clears both pointers together with the sequencer.
+Each side is released through its own synchronizer, and writes stay blocked
+until the write side has seen the read side leave reset. A core reset would
+clear the read side at any moment of tx_ref under the running sequencer, so
+it flushes the FIFO instead. Its request is held on core_clk until the tx_ref
+side has seen it, and while it lasts the read pointer follows the write
+pointer and the FIFO reads as empty. The sequencer stops draining without an
+underrun, finishes the word in flight and sends idle words. Draining
+therefore always starts from empty at half full, and the latency after any
+reset is the same.
 
 Each lane serializes 12 nibbles a sample. Data and frame are launched on
 tx_ref falling edges. A divider register toggles on tx_ref rising edges and
@@ -351,9 +362,9 @@ and the SPI handshake are reset by rst_n alone. Table 4 lists the domains.
                                      and shift register
    Core data path        core_clk    rst_n, RESET.CORE
    Receive lane n        rx_clkn     rst_n, RESET.RXn
-   Transmit lanes        tx_ref      rst_n, RESET.CORE, RESET.TX
-   FIFO write side       core_clk    rst_n, RESET.CORE, RESET.TX
-   FIFO read side        tx_ref      rst_n, RESET.CORE, RESET.TX
+   Transmit lanes        tx_ref      rst_n, RESET.TX
+   FIFO write side       core_clk    rst_n, RESET.TX
+   FIFO read side        tx_ref      rst_n, RESET.TX, and a flush on RESET.CORE
    ====================  ==========  ==============================================
 
 Every control register (valid bits, counters, pointers, toggles and
@@ -377,9 +388,10 @@ No port accepts a transfer while the logic behind it is in reset.
    RESET.CORE  Aligner FIFOs emptied and INDEX set to 0xFFFF. Every tile empties
                both pages, disarms the swap and clears k, the history count, the
                sample buffer, the pipeline and the monitor. The combiner forgets
-               the last index. Divider, serializers and both FIFO sides clear
-               as for RESET.TX, so the word in flight is cut. Appends, clears
-               and swaps are refused with their STATUS bits
+               the last index. The transmit FIFO is flushed at tx_ref edges, and
+               the lanes finish the word in flight and send idle words from the
+               next word boundary. Appends, clears and swaps are refused with
+               their STATUS bits
    RESET.RXn   The lane's deserializer and toggle clear and its words are
                discarded. Pairing restarts after the release. The tiles hold
                their partials. The transmit FIFO runs empty, sets TX_EMPTY
@@ -414,7 +426,9 @@ needs.
    Receive toggle          Three core cycles, for the toggle change caused by the
                            reset to pass the core-side synchronizer
    Release of a domain     Three core cycles, to return to core_clk
-   Transmit FIFO           None. Both sides and both pointer synchronizers clear
+   Transmit FIFO           None. RESET.TX clears both sides and both pointer
+                           synchronizers, and the flush of RESET.CORE is held
+                           until the tx_ref side has seen it
    ======================  =======================================================
 
 The largest need is three core cycles (21 ns) beside the reset network, so a
@@ -772,14 +786,21 @@ A partial appears at the tile edge a fixed number of cycles P after its marker
 slot and stays until the next one. A tile with no taps has E = W + 8. A tile
 with 26 taps in one lane has E = W + 26, and may lag the idle tile by d cycles
 when its sample waited in the buffer. Because the synchronizers quantize
-arrival times, sample ticks arrive 27 to 29 cycles apart, and 27 occurs more
-often when the receive clock runs fast.
+arrival times, words of an unchanged stream arrive 27 to 29 cycles apart, and
+27 occurs more often when the receive clock runs fast. After a change of
+CTRL.RX_EN the other lane's next word can arrive 11 to 17 cycles after the
+last tick, so the aligner holds every tick until 27 cycles after the previous
+one.
 
 With a tick spacing T, the idle tile holds partial n until W + T + 8 + P, and
 the busy tile presents it from W + d + 26 + P. Both are present for
 T - 18 - d cycles. With T = 27 and d up to 1, they overlap for at least 8
 cycles. Without the lower bound of W + 8, the overlap would be T - 26 - d,
-which is one cycle or less, and the combiner could miss the index.
+which is one cycle or less, and the combiner could miss the index. Every word
+gets a tick up to one word in 27 cycles, 140 MHz / 27 = 5.185 MS/s, 3.7% above
+the nominal rate. Above it a word finds its predecessor still waiting in the
+lane FIFO, which sets SLIPn and restarts pairing, and the words lost then get
+no index.
 
 10.6 Transmit FIFO
 ------------------
