@@ -883,8 +883,9 @@ function is that of 1.1.
                  over receive and transmit words, rst_n while both receive
                  clocks are stopped inside a word
    pages         Appends, clears and swaps with every refusal
-   events        Overrun, transmit FIFO empty and full (tx_ref held for
-                 3 us), lanes disabled, the tx domain reset after TX_FULL
+   events        A 50 MHz receive burst that slips both lanes, transmit
+                 FIFO empty and full (tx_ref held for 3 us), lanes
+                 disabled, the tx domain reset after TX_FULL
    test_mode     Soft resets of the core and tx domains masked in test mode
    test_mode_rx  Soft resets of the receive lanes masked in test mode
    pauses        The lagging lane, then the leading lane, pauses for one,
@@ -902,6 +903,15 @@ function is that of 1.1.
                  clips, RESET.RX0 and RESET.RX1 swept over a word among
                  clips
    ============  ==========================================================
+
+Two more runs stand in an extra bench of the sign-off configuration, which
+runs them under coverage and mutants but not as bench runs. rx_switch moves
+the stream between both lanes and one lane 96 times, with lane 1 leading by
+80 ns and 26 taps in each lane of tile 0, and checks that every index leaves
+once and in order with no STATUS bit. core_reset_tx writes RESET.CORE at four
+points of a transmit word in a running stream and checks that the word in
+flight finishes, TX_EMPTY stays clear and the stream restarts with the right
+words.
 
 In Release 1.1 every run of Release 1.0 reads the same cases as in 1.0 except
 for its STATUS reads, which check the clip flags that the model expects. The
