@@ -1,18 +1,18 @@
 name,figure,value
 fce_tile,bench_sample_cycles,27
 fce_tile,bench_sample_latency,33
-fce_tile,cell_area_um2,476070
+fce_tile,cell_area_um2,472254
 fce_tile,core_area_um2,1.44707e+06
 fce_tile,die_area_um2,1.49951e+06
 fce_tile,excepted_endpoints,0
 fce_tile,exceptions,2
-fce_tile,hold_slack_ns,0.07139
+fce_tile,hold_slack_ns,0.06135
 fce_tile,period_ns,7.142
 fce_tile,power_mw,10.2947
-fce_tile,setup_slack_ns,0.184222
-fce_tile,synth_cells,26284
-fce_tile,timed_endpoints,12876
-fce_tile,wire_length_um,1.69648e+06
+fce_tile,setup_slack_ns,0.142728
+fce_tile,synth_cells,26170
+fce_tile,timed_endpoints,12926
+fce_tile,wire_length_um,1.68756e+06
 fce_top,bench_sample_cycles,27
 fce_top,bench_sample_latency,33
 fce_top,cell_area_um2,354452
