@@ -99,3 +99,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the two chains of the tile are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+# The chip's aligner spaces sample ticks wider than a tile's occupancy, so
+# only a bench at the tile's own ports can make it drop samples
+[[extra_bench]]
+top       = "fce_tile_tb"
+files     = ["tb/fce_tile_tb.sv"]
+plusargs  = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
