@@ -164,6 +164,8 @@ record, where it has one, is the file of the same name.
    C45    fce_top      b7127b2   final     +0.253     0.000     +0.151     0      n/a           Trial on T25, ECO 1 clock cell
    S57    fce_tile     b7127b2   signoff   +0.143     n/a       +0.061     0      765,766       T26, 29 passed, record failed (power)
    S58    fce_tile     b7127b2   record    n/a        n/a       n/a        n/a    n/a           T26, power 10.295 mW recorded
+   T27    fce_tile     60e9cb4   final     +0.143     0.000     +0.061     0      765,766       Rebuild from an empty folder, repeats T26
+   S59    fce_tile     c969d68   signoff   +0.143     n/a       +0.061     0      765,766       T27, lock judged, SIGNOFF PASS
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
