@@ -164,7 +164,7 @@ reason = "one-bit toggles of the receive word, transmit underrun and SPI request
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reset.flush_request", "u_reset.u_flush_sync.async_in", "u_reset.u_flush_seen_sync.async_in"]
+from   = ["u_reset.flush_request", "u_reset.u_flush_sync.sync_out"]
 reason = "one-bit level handshake of the core reset's FIFO flush: the request is held until the tx_ref side's flush is seen back on core_clk"
 
 [[crossing]]
@@ -174,8 +174,8 @@ reason = "Gray-coded pointers of the transmit FIFO, whose top bit equals the bin
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reset.u_rx*_reset_sync.second_stage", "u_reset.u_tx_reset_sync.second_stage", "u_reset.u_fifo_read_reset_sync.second_stage"]
-reason = "each domain's released reset, seen from core_clk so that no port accepts a transfer while the logic behind it is in reset"
+from   = ["u_reset.u_rx*_reset_sync.second_stage", "u_reset.u_fifo_read_reset_sync.second_stage"]
+reason = "each domain's released reset, seen from core_clk so that no port accepts a transfer while the logic behind it is in reset; the tx domain and the FIFO's read side take one request on tx_ref, so synthesis merges their synchronizers into u_fifo_read_reset_sync"
 
 [[crossing]]
 scheme = "qualified"
