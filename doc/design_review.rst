@@ -190,9 +190,10 @@ Table 2 gives the findings of the review of the changed plan.
      - A reset of one side of the transmit FIFO left its pointers
        inconsistent with the other side, so the FIFO ran with a false fill.
      - Serious
-     - The core or tx reset clears both pointers, each side is released
-       through its own synchronizer, and writes wait until the write side has
-       seen the read side leave reset.
+     - The tx reset clears both pointers, each side is released through its
+       own synchronizer, and writes wait until the write side has seen the
+       read side leave reset. The core reset flushes the FIFO at tx_ref
+       edges instead (specification, section 4.5).
      - Bench run resets_soft: core and tx resets alone in each cycle of a FIFO
        transfer, with the latency checked after each. Passed (adeb8e1)
    * - S6
