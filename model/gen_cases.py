@@ -1388,6 +1388,102 @@ def core_reset_tx(release="1.1"):
     return case
 
 
+# -----------------------------------------------------------------------------
+# Extra bench: receive clocks above the tick rate
+# -----------------------------------------------------------------------------
+
+# Word spacings in core cycles. Ticks keep 27 cycles apart, so at 26.4 each
+# word delays the held tick by 0.6 cycles on average, and within 45 words the
+# next word meets its predecessor still in the FIFO. 27.2 stays in rate.
+FAST_CYCLES = 26.4
+IN_RATE_CYCLES = 27.2
+FAST_WORDS = 200
+FAST_STATUS = SLIP0 | SLIP1 | OVERRUN | TX_EMPTY | TX_FULL
+
+# Lanes enabled in each fast phase, and the slip bits that they must set.
+# With both lanes, lane 1 leads, so its word is the one that finds its
+# predecessor waiting and SLIP0 stays clear.
+FAST_PHASES = ((0x3, SLIP1), (0x2, SLIP1), (0x1, SLIP0))
+
+
+def word_period(cycles):
+    return cycles * CORE_NS / 6.0
+
+
+def fast_pause(case, period, enables, length=50):
+    """Both lanes pause long enough to empty the transmit FIFO, and STATUS
+    is cleared once it has. The lanes resume at the new period and enables."""
+    here = case.slot_at(case.time) + 2
+    pause(case, here, here + length)
+    for lane in range(2):
+        set_period(case, lane, period=period)
+    case.wait_slot(here + 10)
+    case.write(REG_STATUS, 0xFF)
+    if enables != case.chip.regs[REG_CTRL]:
+        case.write(REG_CTRL, enables)
+    if case.slot_at(case.time) > here + length - 2:
+        raise RuntimeError(f"{case.name}: pause at slot {here} too short for its writes")
+    case.wait_slot(here + length)
+    return here + length
+
+
+def rx_fast(release="1.1"):
+    """Both receive clocks run a few percent fast, first with both lanes and
+    lane 1 leading by 20 ns, then lane 1 alone and lane 0 alone. The held
+    ticks walk through every phase of the next word, which then arrives in
+    the tick cycle or while its predecessor waits, and slips. A short phase
+    just inside the rate comes first and must not slip."""
+    case = Case("rx_fast", seed=1616, watchdog_us=1000, release=release)
+    begin(case)
+
+    # Lane 0 runs at a 40 ns period for six of its edges, 20 ns behind lane 1
+    case.align(0, 1.0)
+    set_period(case, 0, period=40.0)
+    case.wait_ns(120.0)
+    set_period(case, 0, period=RX_PERIOD_NS)
+
+    # Offset 0 taps from every tile to every link, so that a word of a wrong
+    # sample on either lane changes all four outputs and matches no slot
+    for tile in range(4):
+        case.load(tile, 1, [Tap(0, link, case.rng.randint(-2000, 2000), case.rng.randint(-2000, 2000))
+                            for link in range(4)])
+    case.arm(0x0001)
+    start_stream(case)
+    wait_slots(case, 10)
+    case.read(REG_PAGE, 0x0001)
+
+    # Output words fall behind their slots as the transmit FIFO fills, so
+    # they are placed by data from here on
+    case.op(OP_MATCH, MATCH_SEARCH, 0)
+
+    # Just inside the rate every word ticks. Most words here come 27 cycles
+    # apart, which would slip within 35 words if ticks kept 28 apart.
+    for lane in range(2):
+        set_period(case, lane, period=word_period(IN_RATE_CYCLES))
+    wait_slots(case, 40)
+    case.read(REG_INDEX)
+    case.read(REG_STATUS, 0x0000, FAST_STATUS)
+
+    # Each phase starts after a pause that empties the transmit FIFO, so
+    # TX_EMPTY is cleared there and must stay clear while the phase runs.
+    # The model cannot tell which words slip, so every slot of a phase may
+    # be missing, but none may come twice, out of order or wrong.
+    for enables, slip in FAST_PHASES:
+        resume = fast_pause(case, word_period(FAST_CYCLES), enables)
+        case.wait_slot(resume + FAST_WORDS)
+        case.event(slip)
+        case.read(REG_STATUS, slip, FAST_STATUS)
+        case.loosen(resume, case.slot_at(case.time) + 2, care=True)
+
+    # Both lanes at the nominal rate again, timed from the restart
+    resume = fast_pause(case, RX_PERIOD_NS, 0x3)
+    case.op(OP_MATCH, MATCH_SEARCH, resume + 4)
+    case.wait_slot(resume + 30)
+    case.read(REG_STATUS, 0x0000, FAST_STATUS)
+    finish(case)
+    return case
+
+
 RUNS = [workload, review, spi, lanes, resets_soft, resets_pin, pages, events, pause_lag, pause_lead,
         test_mode, test_mode_rx]
 
@@ -1405,7 +1501,7 @@ def runs(release):
 
 
 # Runs of the extra bench in the sign-off configuration, beyond the twelve
-EXTRA = {"1.0": [], "1.1": [rx_switch, core_reset_tx]}
+EXTRA = {"1.0": [], "1.1": [rx_switch, core_reset_tx, rx_fast]}
 
 
 def generate(release, directory):

@@ -223,9 +223,10 @@ reason = "the top's four chains are stitched after global placement and joined t
 # ----------------------------------------------------------------------------
 
 # The bench of design.json holds the twelve runs allowed, so the runs of lane
-# changes and of a core reset in a running stream stand here
+# changes, of a core reset in a running stream and of fast receive clocks
+# stand here
 [[extra_bench]]
 top       = "fce_tb"
 files     = ["tb/fce_tb.sv"]
-plusargs  = ["+test=rx_switch +seed=14", "+test=core_reset_tx +seed=15"]
+plusargs  = ["+test=rx_switch +seed=14", "+test=core_reset_tx +seed=15", "+test=rx_fast +seed=16"]
 timescale = "1ns/1ps"
