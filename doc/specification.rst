@@ -904,14 +904,21 @@ function is that of 1.1.
                  clips
    ============  ==========================================================
 
-Two more runs stand in an extra bench of the sign-off configuration, which
+Three more runs stand in an extra bench of the sign-off configuration, which
 runs them under coverage and mutants but not as bench runs. rx_switch moves
 the stream between both lanes and one lane 96 times, with lane 1 leading by
 80 ns and 26 taps in each lane of tile 0, and checks that every index leaves
 once and in order with no STATUS bit. core_reset_tx writes RESET.CORE at four
 points of a transmit word in a running stream and checks that the word in
 flight finishes, TX_EMPTY stays clear and the stream restarts with the right
-words.
+words. rx_fast runs the receive clocks faster than the tick rate, with words
+26.4 core cycles apart, for 200 words with both lanes and then with each lane
+alone, after 40 words at 27.2 cycles that must set no SLIP bit. The held
+ticks meet the next word in the tick cycle and while its predecessor waits,
+so each fast phase must set the SLIP bit of the leading or only lane and no
+other STATUS bit, and every output word must match a slot once and in order.
+Its offset 0 taps feed every link from every tile, so that a stale word of
+either lane matches no slot.
 
 In Release 1.1 every run of Release 1.0 reads the same cases as in 1.0 except
 for its STATUS reads, which check the clip flags that the model expects. The
