@@ -11,6 +11,11 @@ foreach name {FLAT_CORNER FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_
 }
 set corner $::env(FLAT_CORNER)
 set libs   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Standard cells come from the flow's platform, whose views the flow and the
+# signoff command time with. The kit's libs.ref copy is a later revision whose
+# cells are about 4% slower at slow.
+set cells  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set tiles  {u_tile0 u_tile1 u_tile2 u_tile3}
 
 # ============================================================================
@@ -18,11 +23,11 @@ set tiles  {u_tile0 u_tile1 u_tile2 u_tile3}
 # ============================================================================
 
 if {$corner eq "slow"} {
-  set cell_lib $libs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  set cell_lib $cells/sg13g2_stdcell_slow_1p08V_125C.lib
   set pad_lib  $libs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
   set sram_pvt slow_1p08V_125C
 } elseif {$corner eq "fast"} {
-  set cell_lib $libs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  set cell_lib $cells/sg13g2_stdcell_fast_1p32V_m40C.lib
   set pad_lib  $libs/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
   set sram_pvt fast_1p32V_m55C
 } else {

@@ -13,6 +13,7 @@ foreach name {LANE_CORNER LANE_TOP_NETLIST LANE_TILE_NETLIST LANE_TOP_SPEF LANE_
 set corner $::env(LANE_CORNER)
 set mode   $::env(FCE_MODE)
 set libs   $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set tiles  {u_tile0 u_tile1 u_tile2 u_tile3}
 
 # ============================================================================
@@ -54,11 +55,11 @@ source_procs $::env(LANE_FLAT_SCRIPT) {load_kind report_unannotated add_diodes e
 # ============================================================================
 
 if {$corner eq "slow"} {
-  set cell_lib $libs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  set cell_lib $cells/sg13g2_stdcell_slow_1p08V_125C.lib
   set pad_lib  $libs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
   set sram_pvt slow_1p08V_125C
 } elseif {$corner eq "fast"} {
-  set cell_lib $libs/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  set cell_lib $cells/sg13g2_stdcell_fast_1p32V_m40C.lib
   set pad_lib  $libs/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
   set sram_pvt fast_1p32V_m55C
 } else {

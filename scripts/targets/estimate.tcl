@@ -12,7 +12,7 @@ set libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # The slow views serve only to link the design. Wire estimates take the
 # platform's layer values, as the flow does before extraction.
-read_liberty $libs/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $libs/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
   read_liberty $libs/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
