@@ -166,6 +166,11 @@ record, where it has one, is the file of the same name.
    S58    fce_tile     b7127b2   record    n/a        n/a       n/a        n/a    n/a           T26, power 10.295 mW recorded
    T27    fce_tile     60e9cb4   final     +0.143     0.000     +0.061     0      765,766       Rebuild from an empty folder, repeats T26
    S59    fce_tile     c969d68   signoff   +0.143     n/a       +0.061     0      765,766       T27, lock judged, SIGNOFF PASS
+   C46    fce_top      c969d68   final     +0.176     0.000     +0.064     0      n/a           On T27, tick spacing and FIFO flush
+   S60    fce_top      001dd57   signoff   stopped    n/a       n/a        n/a    n/a           C46, 3 crossing entries stale, stopped
+   S61    fce_tile     001dd57   signoff   +0.143     n/a       +0.061     0      765,766       T27 with the tile bench, SIGNOFF_S61
+   S62    fce_top      20644ef   signoff   +0.176     n/a       +0.064     0      n/a           C46, 29 passed, mutants open 25/30
+   S63    fce_top      e46ba07   signoff   +0.176     n/a       +0.064     0      n/a           C46 with rx_fast, SIGNOFF PASS
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
