@@ -168,7 +168,7 @@ record, where it has one, is the file of the same name.
    S59    fce_tile     c969d68   signoff   +0.143     n/a       +0.061     0      765,766       T27, lock judged, SIGNOFF PASS
    C46    fce_top      c969d68   final     +0.176     0.000     +0.064     0      n/a           On T27, tick spacing and FIFO flush
    S60    fce_top      001dd57   signoff   stopped    n/a       n/a        n/a    n/a           C46, 3 crossing entries stale, stopped
-   S61    fce_tile     001dd57   signoff   +0.143     n/a       +0.061     0      765,766       T27 with the tile bench, SIGNOFF_S61
+   S61    fce_tile     a39b5d8   signoff   +0.143     n/a       +0.061     0      765,766       T27, tile bench, 30/30, SIGNOFF PASS
    S62    fce_top      20644ef   signoff   +0.176     n/a       +0.064     0      n/a           C46, 29 passed, mutants open 25/30
    S63    fce_top      e46ba07   signoff   +0.176     n/a       +0.064     0      n/a           C46 with rx_fast, SIGNOFF PASS
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
