@@ -1130,6 +1130,17 @@ stays open in signoff/pending with a reason starting with 'tool:', while
 the project's SAT proof stands in. At the tile level 29 of 30 are caught
 (run t25_tile_function).
 
+With the aligner's tick spacing a tile can no longer overrun from the chip's
+pins, and the design's own bench at the tile level catches 28 of 30 (run
+S59), missing the overrun and bit 8 of the partial index. The tile's extra
+bench, a tile-level bench that drives samples faster than the tile's
+occupancy at its own ports, catches both, so the tile catches 30 of 30 with
+it (run S61). At the chip level the rx_fast run of the extra bench catches
+survivors 6 and 20 in the aligner's lane FIFOs, so the chip catches 27 of
+30 (run S63), leaving survivors 2, 15 and 25. Extra benches do not count at
+a release, where the design's own benches give 28 of 30 for the tile and 25
+of 30 for the chip.
+
 The clip logic was therefore also mutated by hand, in scratch copies of the
 patched RTL, and each copy failed the clip run: the clearing write winning
 over the clip, the Q saturation left out, each threshold compare made
