@@ -182,9 +182,10 @@ the FIFO full is dropped and sets TX_FULL. TX_EMPTY is set only when a
 running stream finds the FIFO empty, never during the first fill after a
 reset nor when a reset stops the stream. While the tx domain is in reset, txN_clk, txN_frame and txN_data are
 low. After a tx reset, combiner words are discarded without TX_FULL until
-both sides of the FIFO have left reset, and after a core reset until the
-FIFO's flush ends (section 9.2). A clipped sample among them
-still sets its clip flag (section 7.4).
+both sides of the FIFO have left reset, and after a core reset written while
+tx_ref runs until the FIFO's flush ends (section 9.2). A clipped sample among
+them still sets its clip flag (section 7.4). With tx_ref stopped, combiner
+words that find the FIFO full set TX_FULL, also after a core reset.
 
 6 Sample Alignment
 ==================
@@ -419,7 +420,9 @@ counter and shift register. Table 7 gives what each reset clears.
    RESET.CORE      Sample aligner (both FIFOs, pairing, INDEX to 0xFFFF), all tiles (both pages
                    emptied, active page 0, swap disarmed, k and delay line history cleared,
                    monitors cleared) and combiner. The transmit FIFO is flushed, and the word
-                   in flight finishes
+                   in flight finishes. Written while tx_ref runs: with tx_ref stopped, words
+                   that find the FIFO full set TX_FULL, and one queued word can follow the
+                   word in flight when tx_ref runs again (section 9.2)
    RESET.RX0/RX1   The lane's deserializer, and the pairing of both lanes restarts
    RESET.TX        Divider, serializers and both sides of the transmit FIFO
    ==============  ==============================================================================
@@ -440,8 +443,12 @@ reset cuts the transmit word in flight: txN_clk, txN_frame and txN_data fall
 at once, so the receiver sees an incomplete word, which it must discard. A
 core reset lets the word in flight finish and flushes the transmit FIFO at
 tx_ref edges, so the lanes send idle words from the next word boundary and
-start again at four words, without TX_EMPTY. With tx_ref stopped the flush
-waits until it runs.
+start again at four words, without TX_EMPTY. RESET.CORE is written while
+tx_ref runs. With tx_ref stopped, the flush acts only once tx_ref runs
+again. Until the write side has seen it, combiner words that find the FIFO
+full are dropped and set TX_FULL, also after the core has left reset, and
+when tx_ref runs again one queued word, from before the reset if the FIFO
+held one, can follow the word in flight before the idle words.
 
 10 Tile Interface
 =================

@@ -276,6 +276,18 @@ underrun, finishes the word in flight and sends idle words. Draining
 therefore always starts from empty at half full, and the latency after any
 reset is the same.
 
+The flush needs tx_ref, so RESET.CORE is written while tx_ref runs
+(interface specification, section 9.2). With tx_ref stopped, the combiner's
+writes are not held: they fill the FIFO and set TX_FULL, also after the core
+has left reset. When tx_ref runs again, the request reaches the read side
+only after the two stages of its synchronizer, and a word boundary among
+those edges takes one queued word. The flush then moves the Gray-coded read
+pointer by up to eight places in one tx_ref edge, which the write side's
+synchronizer, built for steps of one, can take mixed for a core cycle and
+read as full. With tx_ref at 60 MHz, the flush crosses both ways in at most
+about 150 ns, within the 32 cycles of the core reset and before the combiner
+writes again.
+
 Each lane serializes 12 nibbles a sample. Data and frame are launched on
 tx_ref falling edges. A divider register toggles on tx_ref rising edges and
 drives the forwarded clock through a clock buffer and a matched delay, so data
