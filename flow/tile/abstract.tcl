@@ -87,12 +87,26 @@ if {$view_corner eq "slow"} {
 
   # TopMetal1 holds only the supply stripes, which are pins, so its blanket
   # obstruction is dropped to keep the stripes reachable from TopMetal2.
+  #
+  # The blanket obstruction of each other layer is the box around the
+  # database's shapes, which ends 10 um inside the tile's west, south and
+  # north edges. The tile's GDS holds density fill on Metal1 to Metal5 up to
+  # 6 um from every edge (flow/tile/tile.mk), which the database lacks, so
+  # those layers are obstructed over the whole tile: the chip's router would
+  # otherwise run its wires through the tile's fill.
+  set die [[ord::get_db_block] getDieArea]
+  set whole [format "RECT 0 0 %.3f %.3f ;" [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+  if {[$die xMin] != 0 || [$die yMin] != 0} {
+    utl::error FLW 973 "The tile's die does not start at the origin."
+  }
+  set filled {Metal1 Metal2 Metal3 Metal4 Metal5}
   set file [open $out/fce_tile.lef]
   set lines [split [read $file] "\n"]
   close $file
   set kept {}
   set in_obs 0
-  set skip 0
+  set layer ""
+  set widened {}
   foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obs 1
@@ -100,15 +114,27 @@ if {$view_corner eq "slow"} {
       set in_obs 0
     }
     if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-      set skip [expr {$layer eq "TopMetal1"}]
+      if {$layer in $filled} {
+        lappend kept $line "     $whole"
+        lappend widened $layer
+        continue
+      }
     }
-    if {!($in_obs && $skip)} {
-      lappend kept $line
+    if {$in_obs && $layer eq "TopMetal1"} {
+      continue
     }
+    if {$in_obs && $layer in $filled && [regexp {^\s*(RECT|POLYGON)\s} $line]} {
+      continue
+    }
+    lappend kept $line
+  }
+  if {[lsort $widened] ne [lsort $filled]} {
+    utl::error FLW 974 "The abstract obstructs [lsort $widened], not each of $filled once."
   }
   set file [open $out/fce_tile.lef w]
   puts -nonewline $file [join $kept "\n"]
   close $file
+  puts "Obstructions of $filled widened to the whole tile: $whole"
 }
 set file [open $out/SOURCE w]
 puts $file $stem
