@@ -10,7 +10,7 @@ SIGNOFF    := signoff
 CHECKS     := $(BUILD)/checks
 
 .PHONY: help model-test bench early xcheck long-runs ci signoff signoff-steps \
-        tile-views scan-flush-tile scan-flush-top clean
+        tile-views scan-flush-tile scan-flush-top seam-drc clean
 
 help:
 	@echo "model-test   reference model unit checks"
@@ -23,6 +23,7 @@ help:
 	@echo "xcheck       four-state reset check of the chip RTL"
 	@echo "long-runs    testbench runs too long for CI (k saturation)"
 	@echo "targets      specification targets outside signoff, on the final databases and sign-off parasitics"
+	@echo "seam-drc     the kit's main and extra rule decks on windows along the tiles' edges in the chip GDS"
 	@echo "ci           the continuous integration checks"
 	@echo "signoff      both levels to GDS, the signoff command and the own checks"
 	@echo "handoff      GDS, netlists, parasitics, SDC and abstracts for the package team"
@@ -70,6 +71,15 @@ scan-flush-tile:
 scan-flush-top:
 	scripts/scan_flush/scan_flush.sh --top fce_top --chains 12 $(SCAN_HOLDS) --hold spi_cs_n=0 \
 	    --out $(CHECKS)/scan_flush_top $(FINAL_TOP)/6_final.v $(FINAL_TILE)/6_final.v
+
+# The chip's sign-off holds each tile as a black box without its fill and
+# leaves the kit's extra rules out, so the kit's decks run here on windows
+# cut along every edge of every tile (README, section Sign-off).
+SEAM_DRC_JOBS ?= 3
+
+seam-drc:
+	$(PYTHON_EXE) scripts/clip_drc/clip_drc.py --gds $(FINAL_TOP)/6_finished.gds --top fce_top \
+	    --seams fce_tile --jobs $(SEAM_DRC_JOBS) --out $(CHECKS)/seam_drc
 
 # ----------------------------------------------------------------------------
 # Early constraint checks on the placed databases
@@ -159,7 +169,7 @@ endef
 #   the RTL's reset check and long run beside the tile flow,
 #   the tile's scan flush beside its views and the chip flow,
 #   the tile's sign-off beside the chip flow,
-#   the chip's scan flush beside its sign-off.
+#   the chip's scan flush and seam check beside its sign-off.
 # The chip's sign-off waits for the tile's, whose run its levels check
 # reads, so no two sign-off runs of a whole level overlap. The chip's
 # targets follow its sign-off, because flat timing reads the parasitics
@@ -182,14 +192,16 @@ signoff-steps:
 	    > $(BUILD)/signoff/fce_tile.log 2>&1 & tile_signoff=$$!; \
 	$(STEP_MAKE) top-final || failed=1; \
 	$(call side-step,$$tile_signoff,$(BUILD)/signoff/fce_tile.log) \
-	taskset -c $(SIGNOFF_CHECK_CPUS) $(STEP_MAKE) scan-flush-top \
-	    > $(BUILD)/signoff/scan_flush_top.log 2>&1 & top_flush=$$!; \
+	( side=0; \
+	  taskset -c $(SIGNOFF_CHECK_CPUS) $(STEP_MAKE) scan-flush-top || side=1; \
+	  taskset -c $(SIGNOFF_CHECK_CPUS) $(STEP_MAKE) seam-drc || side=1; \
+	  exit $$side ) > $(BUILD)/signoff/top_checks.log 2>&1 & top_flush=$$!; \
 	$(SIGNOFF) run signoff/fce_top.toml --record --out $(BUILD)/signoff/fce_top || failed=1; \
 	taskset -c $(SIGNOFF_CHECK_CPUS) $(STEP_MAKE) targets > $(BUILD)/signoff/targets.log 2>&1 || failed=1; \
 	echo "== $(BUILD)/signoff/targets.log"; cat $(BUILD)/signoff/targets.log; \
 	$(call side-step,$$rtl,$(BUILD)/signoff/rtl.log) \
 	$(call side-step,$$tile_flush,$(BUILD)/signoff/scan_flush_tile.log) \
-	$(call side-step,$$top_flush,$(BUILD)/signoff/scan_flush_top.log) \
+	$(call side-step,$$top_flush,$(BUILD)/signoff/top_checks.log) \
 	exit $$failed
 
 clean:

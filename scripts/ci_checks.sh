@@ -56,6 +56,7 @@ step top_function signoff_step build/ci/top_function.verdict \
 step reset_xcheck scripts/xcheck/xcheck.sh --out build/ci/xcheck
 step slope_term_proof scripts/mutant_proof/slope_term.sh
 step flat_timing_selftest bash scripts/flat_timing/selftest.sh
+step seam_drc_selftest bash scripts/clip_drc/selftest.sh
 
 # ----------------------------------------------------------------------------
 # Tile flow through global placement
