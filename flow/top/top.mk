@@ -220,10 +220,20 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs $(TOP_STAMPS)/route.done
 	$(call top-eco-round,2,5_route_eco1.odb,round2,5_5_eco)
 	touch $@
 
+# A third round on the second's routed result. Routing a round's changes
+# moves other nets: in chip run C47 round 2 met setup in its own estimate
+# (-0.004 ns before routing) and its routed result read -0.200 ns, from
+# u_tile0/part_data[122] into u_combiner.pair_low[144], through an xnor2_1
+# that drove 1.024 ns of wire and that no round had buffered.
+$(TOP_STAMPS)/eco3.done: $(TOP_STAMPS)/eco.done
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_eco2.odb
+	$(call top-eco-round,3,5_route_eco2.odb,round3,5_6_eco)
+	touch $@
+
 # Decap cells then take the place of fillers where the chip's cells hold
 # little Activ and no routed Metal1 comes near (decap_plan.py), and the GDS
 # is written again.
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs $(TOP_STAMPS)/eco.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.inputs $(TOP_STAMPS)/eco3.done
 	rm -f $(TOP_RESULTS)/6_finished.gds
 	$(TOP_ORFS_BACKEND) do-finish do-gds PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl
 	$(call top-stage-report,6_final)
@@ -243,5 +253,5 @@ top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
-top-eco: $(TOP_STAMPS)/eco.done
+top-eco: $(TOP_STAMPS)/eco3.done
 top-final: $(TOP_STAMPS)/final.done
