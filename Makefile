@@ -74,12 +74,16 @@ scan-flush-top:
 
 # The chip's sign-off holds each tile as a black box without its fill and
 # leaves the kit's extra rules out, so the kit's decks run here on windows
-# cut along every edge of every tile (README, section Sign-off).
+# cut along every edge of every tile (README, section Use). The windows
+# reach into the SRAM macros at the tiles' edges, and the kit's SRAM
+# macros are checked alone too, since the 64x64 one breaks
+# metal1_pin_Offgrid on its own; those markers are listed, not counted.
 SEAM_DRC_JOBS ?= 3
 
 seam-drc:
 	$(PYTHON_EXE) scripts/clip_drc/clip_drc.py --gds $(FINAL_TOP)/6_finished.gds --top fce_top \
-	    --seams fce_tile --jobs $(SEAM_DRC_JOBS) --out $(CHECKS)/seam_drc
+	    --seams fce_tile --reference RM_IHPSG13_1P_64x64_c2_bm_bist \
+	    --reference RM_IHPSG13_2P_256x32_c2_bm_bist --jobs $(SEAM_DRC_JOBS) --out $(CHECKS)/seam_drc
 
 # ----------------------------------------------------------------------------
 # Early constraint checks on the placed databases

@@ -18,12 +18,19 @@
 # and reach --band beyond the seam on both sides, so that every point within
 # band - margin of a seam is counted in some window.
 #
+# The kit's SRAM macros break some of the kit's rules on their own (the
+# 64x64 one breaks metal1_pin_Offgrid). Each cell named by --reference is
+# therefore checked alone, by the same decks, and a marker of a window that
+# is one of those markers where an instance of that cell lies (same rule,
+# same box within 2 nm) is listed apart as the cell's own and not counted.
+#
 # Exit status 0 only when every window ran both decks to their end and no
 # counted marker was found; 1 on markers; 2 when a window could not be
 # checked (a deck that stopped early, a missing report, an unread value).
 #
 #   $PYTHON_EXE scripts/clip_drc/clip_drc.py --gds GDS --top fce_top \
-#       --seams fce_tile --out build/checks/clip_drc [--window NAME:X1,Y1,X2,Y2]
+#       --seams fce_tile --reference RM_IHPSG13_2P_256x32_c2_bm_bist \
+#       --out build/checks/seam_drc [--window NAME:X1,Y1,X2,Y2]
 # =============================================================================
 
 import argparse
@@ -55,6 +62,8 @@ def arguments():
     parser.add_argument("--band", type=float, default=14.0, help="um either side of a seam")
     parser.add_argument("--length", type=float, default=520.0, help="um of seam a window")
     parser.add_argument("--margin", type=float, default=2.0, help="um at a window's edge where markers are not counted")
+    parser.add_argument("--reference", action="append", default=[],
+                        help="a cell checked alone, whose own markers are not counted where it is placed")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--minutes", type=float, default=30.0, help="time-out of one deck on one window")
     return parser.parse_args()
@@ -118,6 +127,32 @@ def cut(layout, top, name, window, folder):
     return path
 
 
+def whole(layout, master, folder):
+    """Writes the cell master alone as folder/NAME.gds, with its own name."""
+    cell = layout.cell(master)
+    if cell is None:
+        sys.exit(f"clip_drc: no cell {master} in the GDS")
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    options.select_cell(cell.cell_index())
+    path = folder / f"{master}.gds"
+    layout.write(str(path), options)
+    return path
+
+
+def placements(layout, top, master):
+    """The whole transformation of each instance of master under top, in um."""
+    found = []
+    iterator = top.begin_instances_rec()
+    iterator.targets = [layout.cell(master).cell_index()]
+    while not iterator.at_end():
+        found.append(iterator.dtrans() * iterator.inst_dtrans())
+        iterator.next()
+    if not found:
+        sys.exit(f"clip_drc: {top.name} places no {master}")
+    return found
+
+
 def numbers(text):
     return [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", text)]
 
@@ -148,7 +183,7 @@ def markers(report):
 
 
 def check(name, window, gds, folder, margin, minutes):
-    """Both decks on one window: (counted, at the edge, problem)."""
+    """Both decks on one window, or on a whole cell when window is None: (counted, at the edge, problem)."""
     run = folder / name
     run.mkdir(parents=True, exist_ok=True)
     for old in run.glob("*.lyrdb"):
@@ -175,6 +210,8 @@ def check(name, window, gds, folder, margin, minutes):
         found = markers(reports[0])
     except (ValueError, ElementTree.ParseError) as problem:
         return [], [], str(problem)
+    if window is None:
+        return found, [], None
     x1, y1, x2, y2 = window
     inner = (x1 + margin, y1 + margin, x2 - margin, y2 - margin)
     counted, edge = [], []
@@ -204,13 +241,17 @@ def main():
         windows += seam_windows(layout, top, master, args.band, args.length, args.margin)
     if not windows:
         sys.exit("clip_drc: no window: give --seams or --window")
+    places = {master: placements(layout, top, master) for master in args.reference}
     paths = {name: cut(layout, top, name, window, cuts) for name, window in windows}
-    print(f"clip_drc: {len(windows)} windows cut from {args.gds}", flush=True)
+    paths.update({master: whole(layout, master, cuts) for master in args.reference})
+    print(f"clip_drc: {len(windows)} windows cut from {args.gds}, "
+          f"{len(args.reference)} cells checked alone", flush=True)
 
-    problems, counted_all, edge_all = [], [], []
+    problems, counted_all, edge_all, own = [], [], [], set()
+    jobs = [(master, None) for master in args.reference] + windows
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(check, name, window, paths[name].resolve(), out, args.margin, args.minutes): (name, window)
-                   for name, window in windows}
+                   for name, window in jobs}
         for future in concurrent.futures.as_completed(futures):
             name, window = futures[future]
             counted, edge, problem = future.result()
@@ -218,14 +259,30 @@ def main():
                 problems.append(f"{name}: {problem}")
                 print(f"clip_drc: NOT CHECKED {name}: {problem}", flush=True)
                 continue
+            if window is None:
+                for rule, box in counted:
+                    for trans in places[name]:
+                        placed = trans * db.DBox(*box)
+                        own.add((rule, tuple(round(v / 0.002) for v in (placed.left, placed.bottom, placed.right, placed.top))))
+                print(f"clip_drc: {name} alone: {len(counted)} markers"
+                      + (f" ({', '.join(sorted({rule for rule, _ in counted}))})" if counted else ""), flush=True)
+                continue
             print(f"clip_drc: {name} ({', '.join('%.3f' % v for v in window)}): "
                   f"{len(counted)} markers, {len(edge)} at the cut's edge", flush=True)
             counted_all += [(name, *marker) for marker in counted]
             edge_all += [(name, *marker) for marker in edge]
 
+    # A marker that a reference cell has on its own, where it is placed
+    def its_own(rule, box):
+        return (rule, tuple(round(v / 0.002) for v in box)) in own
+
+    kept = [(name, rule, box) for name, rule, box in counted_all if not its_own(rule, box)]
+    theirs = [(name, rule, box) for name, rule, box in counted_all if its_own(rule, box)]
+    counted_all = kept
+
     with open(out / "markers.tsv", "w") as table:
-        table.write("window\trule\tcounted\tx1\ty1\tx2\ty2\n")
-        for rows, flag in ((counted_all, "yes"), (edge_all, "no")):
+        table.write("window\trule\tclass\tx1\ty1\tx2\ty2\n")
+        for rows, flag in ((counted_all, "counted"), (edge_all, "edge"), (theirs, "reference")):
             for name, rule, box in sorted(rows):
                 table.write(f"{name}\t{rule}\t{flag}\t" + "\t".join("%.3f" % v for v in box) + "\n")
     # Windows overlap, so a marker can be found twice
@@ -235,6 +292,9 @@ def main():
     for rule, boxes in sorted(by_rule.items()):
         first = boxes[0]
         print(f"clip_drc: {rule}: {len(boxes)} markers, first at ({first[0]:.3f}, {first[1]:.3f})")
+    own_rules = sorted({rule for _, rule, _ in theirs})
+    print(f"clip_drc: {len({(rule, box) for _, rule, box in theirs})} markers that the cells checked alone have"
+          " on their own not counted" + (f" ({', '.join(own_rules)})" if own_rules else ""))
     edge_rules = sorted({rule for _, rule, _ in edge_all})
     print(f"clip_drc: {len(edge_all)} markers at the cuts' edges not counted"
           + (f" ({', '.join(edge_rules)})" if edge_rules else ""))

@@ -10,7 +10,10 @@
 # GAP below 0.42 um it breaks the kit's M2Fil.c), and a Metal3 filler square
 # outside the block, 1 um from the top's Metal3 wire.
 #
-#   $PYTHON_EXE tests/cases/clip_drc/seam_case.py OUT.gds GAP
+# With a third argument "own", the block also breaks M2Fil.c on its own: a
+# second filler square 0.3 um from its wire, far from the seam.
+#
+#   $PYTHON_EXE tests/cases/clip_drc/seam_case.py OUT.gds GAP [own]
 # =============================================================================
 
 import sys
@@ -32,6 +35,8 @@ def box(x1, y1, x2, y2):
 block = layout.create_cell("block")
 block.shapes(metal2).insert(box(2.0, 20.0, 30.0, 20.3))
 block.shapes(metal2_fill).insert(box(10.0, 21.0, 12.0, 23.0))
+if len(sys.argv) > 3 and sys.argv[3] == "own":
+    block.shapes(metal2_fill).insert(box(20.0, 18.7, 22.0, 19.7))
 
 top = layout.create_cell("case")
 top.insert(db.DCellInstArray(block.cell_index(), db.DTrans(db.DVector(20.0, 20.0))))
