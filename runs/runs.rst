@@ -171,6 +171,11 @@ record, where it has one, is the file of the same name.
    S61    fce_tile     a39b5d8   signoff   +0.143     n/a       +0.061     0      765,766       T27, tile bench, 30/30, SIGNOFF PASS
    S62    fce_top      20644ef   signoff   +0.176     n/a       +0.064     0      n/a           C46, 29 passed, mutants open 25/30
    S63    fce_top      e46ba07   signoff   +0.176     n/a       +0.064     0      n/a           C46 with rx_fast, SIGNOFF PASS
+   T28    fce_tile     d850597   final     +0.143     0.000     +0.061     0      765,766       Rebuild from an empty folder, repeats T27
+   S64    fce_tile     2fad92e   signoff   +0.143     n/a       +0.061     0      765,766       T28, SIGNOFF PASS, repeats S59
+   C47a   fce_top      2fad92e   final     -0.200     -0.200    +0.112     0      n/a           Tile obstructed whole, ECO round 2 routed
+   C47    fce_top      5b16be5   final     +0.162     0.000     +0.112     0      n/a           From global route, third ECO round
+   S65    fce_top      5b16be5   signoff   failed     n/a       n/a        n/a    n/a           Started before the GDS was written
    =====  ===========  ========  ========  =========  ========  =========  =====  ============  ====================================
 
 Hold before the clock tree is measured with ideal clocks and is not repaired

@@ -15,20 +15,20 @@ fce_tile,timed_endpoints,12926
 fce_tile,wire_length_um,1.68756e+06
 fce_top,bench_sample_cycles,27
 fce_top,bench_sample_latency,33
-fce_top,cell_area_um2,365580
+fce_top,cell_area_um2,364834
 fce_top,core_area_um2,1.27329e+07
 fce_top,die_area_um2,1.8447e+07
 fce_top,excepted_endpoints,1556
 fce_top,exceptions,32
-fce_top,hold_slack_ns,0.063565
+fce_top,hold_slack_ns,0.111847
 fce_top,max_delays_ns,7
 fce_top,multicycles,3
 fce_top,period_ns,7.142
-fce_top,power_mw,69.4771
-fce_top,setup_slack_ns,0.176485
+fce_top,power_mw,69.6835
+fce_top,setup_slack_ns,0.162052
 fce_top,synth_cells,11301
 fce_top,timed_endpoints,11724
-fce_top,wire_length_um,3.53602e+06
+fce_top,wire_length_um,3.54011e+06
 fce_top_clip,bench_sample_cycles,27
 fce_top_clip,bench_sample_latency,33
 fce_top_clip,cell_area_um2,359587
