@@ -74,7 +74,7 @@ scan-flush-top:
 
 # The chip's sign-off holds each tile as a black box without its fill and
 # leaves the kit's extra rules out, so the kit's decks run here on windows
-# cut along every edge of every tile (README, section Use). The windows
+# cut along every edge of every tile (README, section Main). The windows
 # reach into the SRAM macros at the tiles' edges, and the kit's SRAM
 # macros are checked alone too, since the 64x64 one breaks
 # metal1_pin_Offgrid on its own; those markers are listed, not counted.
